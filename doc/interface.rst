@@ -1,0 +1,315 @@
+=======================
+Midge-DPD interface
+=======================
+
+This document gives what is seen at the ports and registers of ``midge_dpd``, fully enough to verify from.
+The arithmetic behind the samples is in ``specification.rst``.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - clk_tx
+     - in
+     - 1
+     -
+     - north
+     - 1228.8 MHz sample clock
+   * - clk_trn
+     - in
+     - 1
+     -
+     - north
+     - 983.04 MHz training clock
+   * - clk_shift
+     - in
+     - 1
+     -
+     - north
+     - 100 MHz scan shift clock
+   * - rst_tx_n, rst_trn_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - domain resets, active low
+   * - clk_fab
+     - in
+     - 1
+     -
+     - south
+     - 400 MHz fabric clock
+   * - rst_fab_n
+     - in
+     - 1
+     - asynchronous
+     - south
+     - fabric domain reset, active low
+   * - s_axis_tdata
+     - in
+     - 64
+     - clk_tx
+     - west
+     - {Q1, I1, Q0, I0}, 16-bit two's complement each
+   * - s_axis_tvalid
+     - in
+     - 1
+     - clk_tx
+     - west
+     - one sample pair per frame, no backpressure
+   * - m_axis_tdata
+     - out
+     - 64
+     - clk_tx
+     - east
+     - {Q1, I1, Q0, I0}
+   * - m_axis_tvalid
+     - out
+     - 1
+     - clk_tx
+     - east
+     - one cycle per output sample pair
+   * - obs_tdata
+     - in
+     - 32
+     - clk_tx
+     - south
+     - observation sample {Q, I}
+   * - obs_tuser
+     - in
+     - 1
+     - clk_tx
+     - south
+     - chain tag of the observation sample
+   * - obs_tvalid
+     - in
+     - 1
+     - clk_tx
+     - south
+     - at most one sample every three cycles
+   * - ahb_hsel, ahb_haddr[15:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0], ahb_hwdata[31:0], ahb_hready
+     - in
+     -
+     - clk_fab
+     - south
+     - AHB-Lite slave inputs
+   * - ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+     - out
+     -
+     - clk_fab
+     - south
+     - AHB-Lite slave outputs
+   * - test_mode, test_se
+     - in
+     - 1
+     - clk_shift
+     - north
+     - test mode and scan enable
+   * - test_si, test_so
+     - in, out
+     - 16
+     - clk_shift
+     - north
+     - scan chains 0 to 4 on clk_tx, 5 to 14 on clk_trn, 15 on clk_fab
+   * - test_tx_trigger, test_trn_trigger
+     - in
+     - 1
+     - asynchronous
+     - north
+     - clock controller triggers
+
+Streams
+=======
+
+Normal operation
+----------------
+
+The crest-factor reduction block sends one sample pair every six clk_tx cycles. The block locks its frame to the
+first s_axis_tvalid and gives out one sample pair per frame on m_axis, a fixed number of cycles later. The
+latency from the cycle in which s_axis_tvalid is sampled high to the cycle in which m_axis_tvalid is high is
+LATENCY clk_tx cycles (given in the table below, at most 32). m_axis_tdata holds its last value between beats
+and is zero after reset. m_axis_tvalid is high for exactly one cycle per accepted sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - LATENCY
+     - set by the RTL, see the pipeline table in the datapath notes
+   * - Sample pairs per frame
+     - 1
+   * - Frame
+     - 6 clk_tx cycles
+
+Special cases
+-------------
+
+- A tvalid outside the locked phase is dropped and sets the tvalid-drop flag (STATUS bit 19). A locked phase
+  without tvalid releases the lock, and the framing rules of the specification find the new phase.
+- While clk_tx is in reset or not yet restored, s_axis and obs inputs are ignored and m_axis_tvalid is low.
+- The observation stream may carry a sample in any cycle, at most one every three cycles. Only a capture reads it.
+
+Registers
+=========
+
+Accesses are 32-bit words (ahb_hsize = 2, address aligned). Any other size or alignment, an unmapped address,
+a write to a read-only register, or a refused command ends with a two-cycle ERROR response. Commands are posted:
+an accepted command gets OKAY at once and its progress is seen in STATUS and EVENTS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - R
+     - 0x4D440100
+     - block identifier and version
+   * - 0x0004
+     - STATUS
+     - R
+     - see fields
+     - [3:0] active set, [7:4] pending set, [8] switch pending, [10:9] capture state (0 idle, 1 filling,
+       2 full, 3 read by training), [11] training busy, [15:12] training target, [16] tx up, [17] trn up,
+       [18] sync (after rst_fab_n), [19] tvalid dropped (live from clk_tx)
+   * - 0x0008
+     - EVENTS
+     - R, write 1 to clear
+     - 0
+     - [0] capture done, [1] capture failed, [2] training done, [3] training failed, [4] switch done, [5] switch
+       failed. Writing 1 to bit 19 sends CLEAR_DROP to clk_tx (ERROR if that channel is busy).
+   * - 0x000C
+     - SET_SELECT
+     - R/W
+     - 0
+     - write [3:0] = set to switch to; read gives the active set
+   * - 0x0010
+     - CAPTURE
+     - W
+     -
+     - any write starts a capture with the loop delay of LOOP_DELAY
+   * - 0x0014
+     - LOOP_DELAY
+     - R/W
+     - 0
+     - [7:0] loop delay D in samples
+   * - 0x0018
+     - TRAIN
+     - R/W
+     - 0
+     - write starts training: [3:0] target set, [7:4] passes - 1, [11:8] learning-rate shift k. Read gives the
+       last value written.
+   * - 0x1000 to 0x1FFF
+     - COEFF window
+     - W
+     -
+     - row r (0 to 63), macro m (0 to 5), half w: address 0x1000 + 64 r + 8 m + 4 w. Write the low half (w = 0)
+       first. The write of the high half writes the 64-bit word. Reads end with ERROR (review finding DR-8).
+   * - 0x2000 to 0x23CF
+     - WEIGHT window
+     - R/W
+     -
+     - working weight i (0 to 243) at 0x2000 + 4 i, in bits [15:0]; reads return it sign-extended
+   * - 0x4000 to 0x57FF
+     - CAPTURE window
+     - R
+     -
+     - macro m (0 to 5), row r (0 to 127), half w: 0x4000 + 0x400 m + 8 r + 4 w
+
+Window accesses cross into clk_trn and take wait states (ahb_hreadyout low) until it answers.
+
+Ownership rules
+===============
+
+clk_fab decides every request in the cycle it is accepted. A request is refused with ERROR, and changes
+nothing, in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Refused when
+   * - SET_SELECT s
+     - s > 9, a switch is pending, s is the training target while training runs, tx is down, or sync
+   * - CAPTURE
+     - the capture state is filling or read by training, training runs, tx is down, or sync
+   * - TRAIN T
+     - T > 9, T is the active or the pending set, training runs, the capture state is not full, trn is down,
+       or sync
+   * - COEFF window write
+     - the row belongs to the active set, the pending set or the training target while training runs,
+       training runs, trn is down, or sync; the low-half write is checked the same way
+   * - WEIGHT window access
+     - training runs, trn is down, or sync
+   * - CAPTURE window read
+     - the capture state is filling or read by training, trn is down, or sync
+
+Requests that meet
+------------------
+
+Because clk_fab updates its state in the cycle it accepts a request, back-to-back requests are decided in the
+order they arrive on the bus, and the second sees the first's effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First request
+     - Second request
+     - Outcome
+   * - SET_SELECT s
+     - TRAIN with target s
+     - switch accepted, training refused (s is pending, then active)
+   * - TRAIN with target s
+     - SET_SELECT s
+     - training accepted, switch refused until training ends
+   * - CAPTURE
+     - TRAIN
+     - capture accepted, training refused (capture state filling)
+   * - TRAIN
+     - CAPTURE
+     - training accepted, capture refused (capture memory read by training)
+   * - SET_SELECT s
+     - SET_SELECT u
+     - first accepted, second refused while the first is pending
+   * - TRAIN with target T
+     - COEFF window write to set T or any set
+     - write refused while training runs (the write port belongs to the write-back)
+   * - COEFF window write to set s
+     - SET_SELECT s
+     - both accepted, in order: the write has finished before the switch is sent, because window accesses hold
+       the bus until they finish
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Seen at the ports
+   * - rst_tx_n
+     - m_axis_tvalid low and inputs ignored from the reset until clk_fab has restored the active set. A pending
+       switch ends with EVENTS switch failed, a running capture with capture failed. The datapath resumes with
+       the active set that STATUS shows.
+   * - rst_trn_n
+     - A running training ends with training failed, the capture state returns to full. A window access in
+       progress ends with ERROR. Accesses to trn resources end with ERROR until trn is up again.
+   * - rst_fab_n
+     - Every access but ID and STATUS ends with ERROR while STATUS sync is set. Commands already in flight
+       finish. The active set and capture state are then read back, so the datapath never changes set.
+
+An access in the first cycle after a reset ends is decided by the same rules: it is refused while the domain it
+needs is down or while clk_fab is in sync.
