@@ -1,0 +1,71 @@
+// Set selection, up flag and drop status of the clk_tx domain.
+module tx_ctrl (
+  input  logic       clk,
+  input  logic       rst,
+
+  // tx set channel
+  input  logic       cmd_valid,
+  input  logic [1:0] cmd_op,
+  input  logic [3:0] cmd_set,
+  output logic       cmd_ready,
+  output logic       cmd_done,
+  output logic [5:0] cmd_reply,   // {capture running, capture valid, set}
+
+  // datapath and capture
+  input  logic       frame_start,
+  input  logic       drop,
+  input  logic       cap_running,
+  input  logic       cap_valid,
+
+  output logic       up,
+  output logic [3:0] set_next,
+  output logic       drop_flag
+);
+
+  localparam logic [1:0] OP_RESTORE    = 2'd0;
+  localparam logic [1:0] OP_SWITCH     = 2'd1;
+  localparam logic [1:0] OP_CLEAR_DROP = 2'd3;  // query (2) only returns the reply
+
+  // COMMANDS
+  logic take;
+  logic switching;  // waiting for the frame that latches the new set
+
+  assign cmd_ready = up || (cmd_op == OP_RESTORE);
+  assign take = cmd_valid && cmd_ready;
+
+  // A switch is answered at the first frame start after set_next has changed, so the datapath has latched it
+  assign cmd_done = (take && (cmd_op != OP_SWITCH)) || (switching && frame_start);
+  assign cmd_reply = {cap_running, cap_valid, set_next};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      up <= 1'b0;
+      set_next <= 4'd0;
+      switching <= 1'b0;
+    end else begin
+      if (take && (cmd_op == OP_RESTORE)) begin
+        up <= 1'b1;
+      end
+      if (take && ((cmd_op == OP_RESTORE) || (cmd_op == OP_SWITCH))) begin
+        set_next <= cmd_set;
+      end
+      if (take && (cmd_op == OP_SWITCH)) begin
+        switching <= 1'b1;
+      end else if (frame_start) begin
+        switching <= 1'b0;
+      end
+    end
+  end
+
+  // DROP STATUS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_flag <= 1'b0;
+    end else if (drop) begin
+      drop_flag <= 1'b1;
+    end else if (take && (cmd_op == OP_CLEAR_DROP)) begin
+      drop_flag <= 1'b0;
+    end
+  end
+
+endmodule
