@@ -256,14 +256,16 @@ def test_schedule_properties():
     for job in output:
         assert job.cycle == 5 and job.slice == job.unit
 
-    # The activations of a sample are ready two cycles after its last hidden job (accumulate and
-    # activation stages) and are read in cycle 5 of the next frame.
+    # The last products of a sample pass multiply, adder tree, accumulate and activation stages, so its
+    # activations are ready in cycle 2 of the next frame. Its output slot reads them in cycle 5 of that frame,
+    # which leaves room for two added MAC stages.
+    mac_stages = 4
     last_hidden = max(job.cycle for job in hidden)
-    ready = last_hidden + 2
+    ready = last_hidden + mac_stages
+    assert ready == dpd.FRAME + 2
     for job in output:
         read = job.cycle + dpd.FRAME
-        assert read > ready
-        assert read - ready - 1 >= 2
+        assert read - ready >= 2
 
 
 # COEFFICIENT MEMORY
