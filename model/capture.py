@@ -1,5 +1,3 @@
-"""Capture memory model: pair and observation captures into the six capture macros."""
-
 PAIR_SAMPLES = 512
 OBS_SAMPLES = 256
 CAPTURE_ROWS = 128

@@ -1,5 +1,3 @@
-"""Bit-exact model of the Midge-DPD datapath and coefficient memory."""
-
 from dataclasses import dataclass, field
 
 HIDDEN = 8

@@ -1,5 +1,3 @@
-"""Writes the testbench cases of tests/cases/ (make cases)."""
-
 import argparse
 import os
 import sys
@@ -97,7 +95,7 @@ def coefficient_sets(rng):
 def main_stimulus(rng):
     words = []
     words += stimulus.to_words(stimulus.multitone(rng, 1536, 40, 0.3, 0.5))
-    corners = stimulus.corner_runs(rng, 32)
+    corners = stimulus.corner_runs(32)
     words += corners
     words += stimulus.random_corners(rng, 128)
     words += stimulus.random_full_range(rng, 512 - len(corners) - 128)

@@ -1,8 +1,6 @@
-"""Synthetic dual-chain transmitter and observation receiver for training tests."""
-
 import numpy as np
 
-from dpd import join_sample, split_sample
+from dpd import split_sample
 
 # Memory polynomial of the PA, coefficient [order index][tap] for odd orders 1, 3, 5.
 PA_COEFFICIENTS = np.array([
@@ -26,13 +24,6 @@ def words_to_complex(words):
         data[0, n] = complex(i0, q0) / 32768
         data[1, n] = complex(i1, q1) / 32768
     return data
-
-
-def complex_to_words(data):
-    """A (2, N) array to sample words, rounded and saturated to 16 bits."""
-    real = np.clip(np.round(data.real * 32768), -32768, 32767).astype(int)
-    imag = np.clip(np.round(data.imag * 32768), -32768, 32767).astype(int)
-    return [join_sample([real[0, n], imag[0, n], real[1, n], imag[1, n]]) for n in range(data.shape[1])]
 
 
 def memory_polynomial(x):

@@ -1,5 +1,3 @@
-"""Test signals: multitone pairs, full-scale runs and ramps."""
-
 import numpy as np
 
 from dpd import join_sample
@@ -38,7 +36,7 @@ def constant_run(values, length):
     return [join_sample(values)] * length
 
 
-def corner_runs(rng, run):
+def corner_runs(run):
     words = []
     words += constant_run([FULL_LOW] * 4, run)
     words += constant_run([FULL_HIGH] * 4, run)

@@ -1,5 +1,3 @@
-"""Bit-exact model of the training engine: forward, backpropagation, update and write-back."""
-
 from dpd import (CoeffSet, FEATURES, HIDDEN, OUTPUTS, TAPS, feature_vector, rnd, sat, split_sample,
                  to_signed, pack_set)
 
