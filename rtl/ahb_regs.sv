@@ -432,13 +432,19 @@ module ahb_regs (
     endcase
   end
 
+  // A transfer that arrives while clk_fab is in reset gets an ERROR response, so that an access in the cycles
+  // between rst_fab_n rising and the synchronized release is refused rather than lost.
+  logic reset_error;           // ERROR first cycle given in reset
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      bus_state <= BUS_IDLE;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
+      reset_error <= transfer;
+      bus_state <= transfer ? BUS_ERROR1 : (reset_error ? BUS_ERROR2 : BUS_IDLE);
+      hreadyout <= !transfer;
+      hresp <= transfer || reset_error;
       window_sent <= 1'b0;
     end else begin
+      reset_error <= 1'b0;
       bus_state <= bus_next;
       hreadyout <= (bus_next == BUS_IDLE) || (bus_next == BUS_ERROR2);
       hresp <= (bus_next == BUS_ERROR1) || (bus_next == BUS_ERROR2);
