@@ -144,12 +144,14 @@ For each chain c (0, 1) and each input sample (I, Q) the feature unit forms::
     m2 = mx - (mx >>> 3) + (mn >>> 1)
     fm = max(mx, m2) >>> 1              # 0 to 352
 
-``fm`` is an approximation of half the magnitude of (fi, fq) with a peak error of about 3%. It is never
+``fm`` is an approximation of half the magnitude of (fi, fq), with a peak error of 3.2% above a magnitude of
+128 and 4.8% below. Its largest value is 352, at (-512, -512). It is never
 negative, so it fits the signed 10-bit operand at any input, full scale included (review finding DR-6).
 
 A four-tap delay line per chain keeps the features of samples n, n-1, n-2 and n-3 (tap k = 0 is the current
-sample). The feature vector has 24 entries, indexed ``i = 12 c + 3 k + j`` with j = 0 for I, 1 for Q and 2 for
-the magnitude. After reset the delay line holds zeros. Group g (0, 1, 2) is features 8g to 8g+7.
+sample). The delay line shifts once for each accepted sample, and a frame without a sample leaves it as it
+is. The feature vector has 24 entries, indexed ``i = 12 c + 3 k + j`` with j = 0 for I, 1 for Q and 2 for the
+magnitude. After reset the delay line holds zeros. Group g (0, 1, 2) is features 8g to 8g+7.
 
 Hidden layer
 ------------
@@ -181,7 +183,9 @@ DC term, rounds and saturates::
     sc = S[c][r][0] * I + S[c][r][1] * Q            # Q.28
     y[o] = sat((sc + (acco << 14) + (DC[o] << 13) + 4096) >>> 13, 16)
 
-The output word is {y[3], y[2], y[1], y[0]} = {Q1, I1, Q0, I0}. With S[c] the identity matrix (8192 on the
+The output accumulator reaches its positive limit only when all eight products are -128 x -512. Its lowest
+sum is -523,264, so the negative limit is never reached. The output word is {y[3], y[2], y[1], y[0]} =
+{Q1, I1, Q0, I0}. With S[c] the identity matrix (8192 on the
 diagonal) and every other coefficient zero the block passes its input through unchanged.
 
 Schedule
@@ -289,14 +293,17 @@ Capture
 
 A capture command carries the loop delay D (0 to 255 samples). A capture frame is the six clk_tx cycles that
 start with the output slot, the frame cycle in which m_axis_tvalid can be asserted. The capture starts at the
-first output slot after the command reaches clk_tx, which is capture frame 0.
+first output slot after the command reaches clk_tx, which is capture frame 0. A sample belongs to the capture
+frame in which it is seen at the port: the m_axis beat in the frame's first cycle, and an observation sample in
+the cycle where obs_tvalid is sampled high.
 
 - Pair: in capture frame p (0 to 511) the m_axis sample, if one is valid in that frame, is written to pair index
   p: capture macro p / 128, row p mod 128, as {Q1, I1, Q0, I0}.
 - Observation: a valid observation sample of chain c (obs_tuser) in capture frame D + f (f = 0 to 255) is
   written to observation index f of chain c: capture macro 4 + c, row f / 2, the low 32 bits for even f and the
   high 32 bits for odd f, as {Q, I}. A later sample of the same chain in the same frame overwrites it.
-- The capture ends after capture frame max(511, D + 255) and reports done.
+- The capture ends after capture frame 511 and reports done. Since D is at most 255, the last observation
+  frame D + 255 is never later than that.
 
 With D set to the loop delay in samples, pair index n and observation index n belong to the same instant at the
 PA, so training compares samples of the same instant (review case: a capture with no loop delay compares an
@@ -346,13 +353,15 @@ pair sample n, and the observation of chain c at n is (oI[c], oQ[c]).
 
 Forward pass::
 
-    acc[h] = (B1[h] << 8) + sum over i of W1[h][i] * x[i]       # Q.22, 32 bits, no saturation
+    acc[h] = (B1[h] << 8) + sum over i of W1[h][i] * x[i]       # Q.22, 32 bits, never overflows
     a[h]   = sat(acc[h] >>> 13, 10)
     d[h]   = 1 if -512 <= (acc[h] >>> 13) <= 511 else 0
     nn[o]  = sum over h of W2[o][h] * a[h]                        # Q.22
     sc[o]  = S[c][r][0] * oI[c] + S[c][r][1] * oQ[c]              # Q.28, c = o / 2, r = o mod 2
     y[o]   = sat((sc[o] + (nn[o] << 6) + (DC[o] << 13) + 4096) >>> 13, 16)
     e[o]   = sat(t[o] - y[o], 16)
+
+The sum inside y needs 35 bits, since nn << 6 reaches 2^33, and g below needs 34 bits.
 
 Backpropagation, with the weights as they were before this sample's update::
 

@@ -1,0 +1,145 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again later from the plan and the
+requirements alone. Each finding below has its failing case, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named as in ``verification.rst`` (``test=NAME``).
+
+Findings of the first review
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A synchronized shift/PLL select cannot leave the shift branch while clk_shift is stopped, loses or slows
+       the first capture pulses, and unloads the chains out of step.
+     - Combinational mux after the PLL gate, selected by test_mode AND test_se. Only the gate enable is
+       synchronized into the PLL clock.
+     - Controller simulation (clk_shift stopped in func, every mode change at random phase, each pulse
+       measured). Scan shift simulation after a capture (later work).
+   * - DR-2
+     - high
+     - A trigger during shift opened the gate, the pulse flops were scan flops on the PLL clock, and test mode
+       from power-up left them unreset.
+     - Non-scan PLL-clock flops held idle while test_mode is low or test_se high, armed after test_se is seen
+       low. A trigger already high waits for its next rising edge.
+     - Controller simulation (trigger during shift, trigger held across arming, counts 1 to 4). Four-state
+       simulation from power-up in test mode.
+   * - DR-3
+     - high
+     - Ownership checked against state held in other domains let a training target be selected, a capture
+       start during training, and a fab reset move the set protection.
+     - Ownership state in clk_fab, updated on accept, released by the other domain's acknowledge or its reset.
+       ERROR for every conflict of the ownership table.
+     - test=conflicts (both orders), test=reset_fab.
+   * - DR-4
+     - medium
+     - A set switch mixed the hidden layer of one set with the output layer and side terms of the next.
+     - Set number travels with each sample. Output-layer row, DC and shortcut read with that set. Side
+       registers double-buffered.
+     - test=set_switch, every sample compared with exactly one set.
+   * - DR-5
+     - medium
+     - An asynchronously asserted reset reached synchronous-reset logic over an untimed spread, and a toggle
+       could step falsely out of a domain in reset.
+     - Each reset asserted and released on a clock edge. Up flags and four-phase levels in place of toggles.
+     - test=reset_tx, test=reset_trn, test=reset_fab (mid-traffic, during write-back, access in the first
+       cycle after the reset).
+   * - DR-6
+     - high
+     - An unsigned 10-bit magnitude read as negative above per-component full scale.
+     - Magnitude at half the I and Q scale (0 to 352 with our approximation). Activations clipped to 10 bits.
+     - Model edge tests. test=fullscale.
+   * - DR-7
+     - medium
+     - The output layer read activations in the cycle they were ready, so one added MAC stage moved the
+       latency by a frame.
+     - Hidden layer in cycles 0 to 4, output layer of the previous sample in cycle 5, two stages of slack.
+     - Model schedule test. FIGURE latency_cycles of test=workload.
+   * - DR-8
+     - medium
+     - An AHB read of the coefficient window had no read port.
+     - Coefficient window write-only, a read ends with ERROR.
+     - test=ahb.
+   * - DR-9
+     - high
+     - An LVT controller and tree and a functional clock gate exceeded the 350 ps insertion cap.
+     - SLVT controller cells and tree on M5 and above, no functional gate on clk_tx, at most one gate level
+       on clk_trn.
+     - Insertion-delay script after clock tree synthesis (later work).
+   * - DR-10
+     - medium
+     - Macro clock pins put on a separate macro tree spread 150 to 165 ps.
+     - Macro clock pins taken off before the tree is built and hung on nearby leaves of the register tree.
+     - Skew script with macro pins (later work).
+   * - DR-11
+     - medium
+     - The instance estimate had no layout buffers.
+     - Sizing compares synthesized logic cells with 52,000, and the floorplan leaves room for about 5,000
+       layout buffers.
+     - Cell count by unit at the first synthesis, in ``runs/``.
+   * - DR-12
+     - medium
+     - 15 chains for 16 scan ports, lengths that could not balance.
+     - 5 chains on clk_tx, 10 on clk_trn, 1 on clk_fab with the controllers' segment.
+     - Floorplan and scan check in CI once chains are stitched. Scan shift simulation (later work).
+
+Findings of the second review
+=============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - high
+     - With a 200 ns loop (41 samples) the capture compared observation n with transmit sample n, so training
+       fitted samples of different instants and wrote back a meaningless set.
+     - LOOP_DELAY register. The observation capture starts D sample periods after the pair capture.
+     - test=capture_train with D > 0, model alignment test.
+   * - R2-2
+     - high
+     - An upstream restart in another frame phase dropped every later sample until rst_tx_n.
+     - A locked phase without tvalid releases the lock, and a new phase is taken two frames after the last
+       accepted sample.
+     - test=phase.
+   * - R2-3
+     - high
+     - After rst_fab_n alone, clk_fab forgot the set under write and the capture state, and after rst_tx_n alone
+       clk_tx forgot the active set, so live or busy resources could be written.
+     - After rst_fab_n the register file refuses every command until in-flight commands finish and QUERY reads
+       the state back. After rst_tx_n, clk_fab restores the recorded active set before samples are taken.
+     - test=reset_fab, test=reset_tx.
+   * - R2-4
+     - high
+     - A reset of clk_trn or clk_tx alone left a busy state set for good, because only an acknowledge cleared it.
+     - Up flag per domain, low until clk_fab answers with RESTORE. clk_fab ends outstanding commands of a domain
+       seen down as failed and releases their resources.
+     - test=reset_trn, test=reset_tx.
+   * - R2-5
+     - medium
+     - Raising test_mode and test_se in one vector switched the clock mux at once while the gate closed two PLL
+       cycles later, which can cut a clk_tx or clk_trn pulse.
+     - Tester rules: test_se stays low for one clk_shift period after test_mode rises, and clk_shift is low at
+       every test_mode change.
+     - Controller simulation, including a directed case that breaks the rule and shows the short pulse.
+   * - R2-6
+     - medium
+     - The multipliers could not be tested at speed, because their weights came from macros with unknown
+       contents after shift.
+     - In test mode the weight operand registers hold their scan-loaded value.
+     - Four-state simulation with unknown macro outputs in test mode.
