@@ -227,8 +227,11 @@ tx control
 ==========
 
 tx_ctrl takes RESTORE at any time and the other commands only while up is high. QUERY and CLEAR_DROP are
-answered in the cycle they are taken. SWITCH writes set_next and is answered at the first frame_start after
-that, so the datapath has latched the new set before clk_fab counts it active. The drop flag is set by every
+answered in the cycle they are taken. SWITCH writes set_next and is answered at the second frame_start after
+that. The first frame_start latches the new set for the sample entering that frame, but cycle 5 of the same
+frame still reads the output-layer row of the previous sample with the old set. From the second frame_start
+on the old set is no longer read, so when clk_fab counts the switch done and allows writes to the old set,
+none can meet a read of it. The drop flag is set by every
 dpd_datapath drop pulse and cleared by CLEAR_DROP; a drop in the same cycle wins.
 
 Capture

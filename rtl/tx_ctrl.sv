@@ -27,21 +27,23 @@ module tx_ctrl (
   localparam logic [1:0] OP_CLEAR_DROP = 2'd3;  // query (2) only returns the reply
 
   // COMMANDS
-  logic take;
-  logic switching;  // waiting for the frame that latches the new set
+  logic       take;
+  logic [1:0] switching;  // frame starts still to pass before the switch is answered
 
   assign cmd_ready = up || (cmd_op == OP_RESTORE);
   assign take = cmd_valid && cmd_ready;
 
-  // A switch is answered at the first frame start after set_next has changed, so the datapath has latched it
-  assign cmd_done = (take && (cmd_op != OP_SWITCH)) || (switching && frame_start);
+  // A switch is answered at the second frame start after set_next has changed. The first latches the new set,
+  // and the frame it starts still reads the output-layer row of the old set in cycle 5, so the old set is free
+  // for writing only from the second.
+  assign cmd_done = (take && (cmd_op != OP_SWITCH)) || ((switching == 2'd1) && frame_start);
   assign cmd_reply = {cap_running, cap_valid, set_next};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       up <= 1'b0;
       set_next <= 4'd0;
-      switching <= 1'b0;
+      switching <= 2'd0;
     end else begin
       if (take && (cmd_op == OP_RESTORE)) begin
         up <= 1'b1;
@@ -50,9 +52,9 @@ module tx_ctrl (
         set_next <= cmd_set;
       end
       if (take && (cmd_op == OP_SWITCH)) begin
-        switching <= 1'b1;
-      end else if (frame_start) begin
-        switching <= 1'b0;
+        switching <= 2'd2;
+      end else if (frame_start && (switching != 2'd0)) begin
+        switching <= switching - 2'd1;
       end
     end
   end
