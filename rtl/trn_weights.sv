@@ -1,0 +1,85 @@
+// Working-weight bank of one training lane: a 24-word ring for W1 and the lane's other weights.
+module trn_weights #(
+  parameter bit OUTPUT_LANE = 1'b0    // holds DC, S0 and S1 of output o = lane
+) (
+  input  logic        clk,
+
+  // W1 ring
+  input  logic        ring_shift,
+  input  logic        ring_write,
+  output logic [15:0] ring_head,
+  output logic [15:0] ring_prior,
+
+  // other weights
+  input  logic        aux_write,
+  input  logic [2:0]  aux_waddr,
+  input  logic [2:0]  aux_raddr,
+  output logic [15:0] aux_rdata,
+
+  input  logic [15:0] wdata,
+
+  // direct taps
+  output logic [63:0] w2,             // {W2[3][h], W2[2][h], W2[1][h], W2[0][h]}
+  output logic [15:0] b1,
+  output logic [15:0] dc
+);
+
+  // While the ring shifts, W1[i] sits at position (i - j) mod 24 in walk cycle
+  // j. An update issued in walk cycle i reads the old weight three cycles later
+  // at position 21 and writes the new one a cycle after that, into the flop
+  // that position 20 shifts into.
+  localparam int RING = 24;
+  localparam int PRIOR_SLOT = 21;
+  localparam int WRITE_SLOT = 19;
+
+  // Other weights: 0 to 3 W2[o][h], 4 B1[h], 5 DC[o], 6 S[c][r][0], 7 S[c][r][1]
+  localparam int AUX_WORDS = OUTPUT_LANE ? 8 : 5;
+
+  // W1 RING
+  logic [15:0] ring [RING];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < RING; p++) begin
+      if (p == WRITE_SLOT && ring_write) begin
+        ring[p] <= wdata;
+      end else if (ring_shift) begin
+        ring[p] <= ring[(p + 1) % RING];
+      end
+    end
+  end
+
+  assign ring_head = ring[0];
+  assign ring_prior = ring[PRIOR_SLOT];
+
+  // OTHER WEIGHTS
+  logic [15:0] aux [AUX_WORDS];
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < AUX_WORDS; a++) begin
+      if (aux_write && aux_waddr == 3'(a)) begin
+        aux[a] <= wdata;
+      end
+    end
+  end
+
+  always_comb begin
+    aux_rdata = aux[0];
+    for (int a = 1; a < AUX_WORDS; a++) begin
+      if (aux_raddr == 3'(a)) begin
+        aux_rdata = aux[a];
+      end
+    end
+  end
+
+  assign w2 = {aux[3], aux[2], aux[1], aux[0]};
+  assign b1 = aux[4];
+
+  generate
+    if (OUTPUT_LANE) begin : g_output
+      assign dc = aux[5];
+    end else begin : g_hidden
+      assign dc = 16'd0;
+    end
+  endgenerate
+
+endmodule
