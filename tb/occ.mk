@@ -40,3 +40,27 @@ occ-sim: $(OCC_DIR)/obj/occ_tb $(OCC_DIR)/occ_tb.vvp
 	    esac; \
 	done; \
 	[ $$status = 0 ] && echo "occ-sim PASS" || { echo "occ-sim FAIL"; exit 1; }
+
+# The four-state simulation takes the whole top once rtl/midge_dpd.sv exists, else the clocking units alone
+FOURSTATE_TOP ?= $(if $(wildcard rtl/midge_dpd.sv),1,)
+FOURSTATE_FILES = tb/fourstate_tb.sv $(OCC_CELLS) \
+                  $(if $(FOURSTATE_TOP),$(sort $(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv),$(OCC_RTL))
+
+$(OCC_DIR)/fourstate_tb.vvp: $(FOURSTATE_FILES)
+	mkdir -p $(OCC_DIR)
+	iverilog -g2012 -s fourstate_tb $(if $(FOURSTATE_TOP),-DFOURSTATE_TOP) -o $@ $(FOURSTATE_FILES)
+
+# The run with +no_shift powers up in capture without a shift, which leaves the pulse logic unknown, and must fail
+fourstate-sim: $(OCC_DIR)/fourstate_tb.vvp
+	@status=0; \
+	for run in func test test:+no_shift; do \
+	    log=$(OCC_DIR)/fourstate_$$(echo $$run | tr ':+' '_.').log; \
+	    vvp -n $(OCC_DIR)/fourstate_tb.vvp +start=$$(echo $$run | tr ':' ' ') > $$log 2>&1; \
+	    code=$$?; \
+	    line=$$(grep -E '^fourstate_tb (PASS|FAIL):' $$log | tail -1); \
+	    case $$run in \
+	        *no_shift) case "$$code $$line" in [1-9]*" fourstate_tb FAIL: "*) echo "$$run: caught as expected, $$line";; *) status=1; echo "$$run: not caught, exit $$code $$line";; esac;; \
+	        *) case "$$code $$line" in "0 fourstate_tb PASS: "*" 0 failed") echo "$$run: $$line";; *) status=1; echo "$$run: exit $$code $$line";; esac;; \
+	    esac; \
+	done; \
+	[ $$status = 0 ] && echo "fourstate-sim PASS" || { echo "fourstate-sim FAIL"; exit 1; }
