@@ -94,9 +94,9 @@ module fourstate_tb;
     dut.u_occ_tx.enable,
     dut.u_occ_trn.enable,
     dut.u_occ_fab.u_gate.enable,
-    dut.u_rst_tx.rst,
-    dut.u_rst_trn.rst,
-    dut.u_rst_fab.rst,
+    dut.u_reset_tx.rst,
+    dut.u_reset_trn.rst,
+    dut.u_reset_fab.rst,
     dut.u_occ_config.tx_pulses,
     dut.u_occ_config.trn_pulses
   };

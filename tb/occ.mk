@@ -41,8 +41,8 @@ occ-sim: $(OCC_DIR)/obj/occ_tb $(OCC_DIR)/occ_tb.vvp
 	done; \
 	[ $$status = 0 ] && echo "occ-sim PASS" || { echo "occ-sim FAIL"; exit 1; }
 
-# The four-state simulation takes the whole top once rtl/midge_dpd.sv exists, else the clocking units alone
-FOURSTATE_TOP ?= $(if $(wildcard rtl/midge_dpd.sv),1,)
+# The four-state simulation takes the clocking units alone, or the whole top with FOURSTATE_TOP=1
+FOURSTATE_TOP ?=
 FOURSTATE_FILES = tb/fourstate_tb.sv $(OCC_CELLS) \
                   $(if $(FOURSTATE_TOP),$(sort $(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv),$(OCC_RTL))
 
