@@ -96,10 +96,10 @@ transfer that follows on the bus sees the change.
      - 1
      - as IDLE, since the next transfer may be sampled in this cycle
 
-A write of SET_SELECT, CAPTURE or TRAIN that passes the rules but finds its channel still busy (the
-acknowledge of the previous command not yet fallen) stays in WRITE and is decided again in every cycle until
-the channel is ready. The wait is a few clk_fab cycles at most, and it means that a command is always
-started in the cycle it is accepted, with the data that was accepted. A window access holds the bus in
+A write of SET_SELECT, CAPTURE, TRAIN or of EVENTS with bit 19 that passes the rules but finds its channel
+still busy (the acknowledge of the previous command not yet fallen) stays in WRITE and is decided again in
+every cycle until the channel is ready. The wait is a few clk_fab cycles at most, and it means that a command
+is always started in the cycle it is accepted, with the data that was accepted. A window access holds the bus in
 WINDOW until clk_trn answers. The master must hold hwdata stable during these wait states, as AHB-Lite
 requires, and the window write takes its data from hwdata when the command starts.
 
@@ -137,6 +137,9 @@ channel has one command in flight, so the two never meet on one field.
 
 The COEFF window keeps one staging register. The high-half write always uses the last low half accepted,
 whatever its address, so software must write the two halves of a word back to back.
+
+The EVENTS write that sends CLEAR_DROP is refused while a switch is pending, since the tx set channel then
+carries the switch. Once the switch is answered, the write only waits for the channel.
 
 Sync state
 ----------

@@ -324,7 +324,8 @@ module ahb_regs (
       KIND_REG: begin
         case (reg_q)
           REG_EVENTS: begin
-            write_refused = sync || (hwdata[19] && (switch_pending || !tx_up_seen || !txset_ready));
+            write_refused = sync || (hwdata[19] && (switch_pending || !tx_up_seen));
+            write_waits = hwdata[19] && !txset_ready;
           end
           REG_SET_SELECT: begin
             write_refused = sync || (write_set > LAST_SET) || switch_pending || !tx_up_seen ||
