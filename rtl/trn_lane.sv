@@ -3,20 +3,19 @@ module trn_lane #(
   parameter bit OUTPUT_LANE = 1'b0    // also computes output o = lane and holds its DC and shortcut
 ) (
   input  logic        clk,
+  input  logic        test_se,
 
   // issue stage
   input  logic [2:0]  a_select,
   input  logic [15:0] b_operand,
   input  logic [15:0] gather_w2,      // W2[o][h] of the neuron under the output step
 
-  // accumulate stage
-  input  logic [1:0]  acc_mode,
+  // accumulate and result stages, each given a cycle early
+  input  logic [1:0]  acc_mode_early,
+  input  logic [2:0]  load_early,     // {delta, error, activation}
+  input  logic [4:0]  shift_early,
 
   // result stage
-  input  logic        load_activation,
-  input  logic        load_error,
-  input  logic        load_delta,
-  input  logic [4:0]  update_shift,
   input  logic        prior_from_ring,
   input  logic [15:0] target,
 
@@ -61,8 +60,9 @@ module trn_lane #(
   trn_weights #(
     .OUTPUT_LANE(OUTPUT_LANE)
   ) weights (
-    .clk       (clk),
-    .ring_shift(ring_shift),
+    .clk        (clk),
+    .test_enable(test_se),
+    .ring_shift (ring_shift),
     .ring_write(ring_write),
     .ring_head (ring_head),
     .ring_prior(ring_prior),
@@ -115,6 +115,21 @@ module trn_lane #(
     carry_q <= product_carry;
   end
 
+  // LOCAL CONTROLS
+  // Registered here to keep the fanout of eight lanes off the accumulator
+  // and shifter paths.
+  logic [1:0]  acc_mode;
+  logic        load_activation;
+  logic        load_error;
+  logic        load_delta;
+  logic [4:0]  update_shift;
+
+  always_ff @(posedge clk) begin
+    acc_mode <= acc_mode_early;
+    {load_delta, load_error, load_activation} <= load_early;
+    update_shift <= shift_early;
+  end
+
   // ACCUMULATE
   logic [34:0] acc;
   logic [34:0] base;
@@ -159,11 +174,30 @@ module trn_lane #(
     end
   end
 
+  // The three candidate differences are formed in parallel with the
+  // saturation test on the accumulator, which keeps the error in one cycle.
   generate
     if (OUTPUT_LANE) begin : g_error
+      logic [16:0] target_wide;
+      logic [16:0] difference_in;
+      logic [16:0] difference_high;
+      logic [16:0] difference_low;
       logic [16:0] difference;
 
-      assign difference = {target[15], target} - {scaled16[15], scaled16};
+      assign target_wide = {target[15], target};
+      assign difference_in = target_wide - {scaled[15], scaled[15:0]};
+      assign difference_high = target_wide - 17'd32767;
+      assign difference_low = target_wide + 17'd32768;
+
+      always_comb begin
+        if (fits16) begin
+          difference = difference_in;
+        end else if (scaled[21]) begin
+          difference = difference_low;
+        end else begin
+          difference = difference_high;
+        end
+      end
 
       always_ff @(posedge clk) begin
         if (load_error) begin
@@ -198,15 +232,19 @@ module trn_lane #(
     old_weight <= prior_from_ring ? ring_prior : aux_rdata;
   end
 
-  // WRITE
+  // SUM
   // The rounding of rnd(v, s) is folded into one add: with the step taken as
   // v >>> (s - 1), w + rnd(v, s) = (2 w + 1 + step) >>> 1.
   logic [18:0] rounded;
   logic [17:0] updated;
 
   assign rounded = {step[17], step} + {{2{old_weight[15]}}, old_weight, 1'b1};
-  assign updated = rounded[18:1];
 
+  always_ff @(posedge clk) begin
+    updated <= rounded[18:1];
+  end
+
+  // WRITE
   always_comb begin
     if (write_command) begin
       wdata = command_value;

@@ -3,6 +3,7 @@ module trn_weights #(
   parameter bit OUTPUT_LANE = 1'b0    // holds DC, S0 and S1 of output o = lane
 ) (
   input  logic        clk,
+  input  logic        test_enable,    // scan shift clocks the ring
 
   // W1 ring
   input  logic        ring_shift,
@@ -26,30 +27,41 @@ module trn_weights #(
 
   // While the ring shifts, W1[i] sits at position (i - j) mod 24 in walk cycle
   // j. An update issued in walk cycle i reads the old weight three cycles later
-  // at position 21 and writes the new one a cycle after that, into the flop
-  // that position 20 shifts into.
+  // at position 21 and writes the new one five cycles later, into the flop
+  // that position 19 shifts into.
   localparam int RING = 24;
   localparam int PRIOR_SLOT = 21;
-  localparam int WRITE_SLOT = 19;
+  localparam int WRITE_SLOT = 18;
 
   // Other weights: 0 to 3 W2[o][h], 4 B1[h], 5 DC[o], 6 S[c][r][0], 7 S[c][r][1]
   localparam int AUX_WORDS = OUTPUT_LANE ? 8 : 5;
 
   // W1 RING
+  // The ring has its own gated clock, which runs only while it shifts. Odd
+  // positions hold the complement of their weight, so every flop loads the
+  // inverted output of the next one and the ring needs no logic at all.
+  logic        ring_clk;
   logic [15:0] ring [RING];
 
-  always_ff @(posedge clk) begin
+  clock_gate ring_gate (
+    .clk        (clk),
+    .enable     (ring_shift),
+    .test_enable(test_enable),
+    .clk_gated  (ring_clk)
+  );
+
+  always_ff @(posedge ring_clk) begin
     for (int p = 0; p < RING; p++) begin
       if (p == WRITE_SLOT && ring_write) begin
-        ring[p] <= wdata;
-      end else if (ring_shift) begin
-        ring[p] <= ring[(p + 1) % RING];
+        ring[p] <= (p % 2 == 1) ? ~wdata : wdata;
+      end else begin
+        ring[p] <= ~ring[(p + 1) % RING];
       end
     end
   end
 
   assign ring_head = ring[0];
-  assign ring_prior = ring[PRIOR_SLOT];
+  assign ring_prior = (PRIOR_SLOT % 2 == 1) ? ~ring[PRIOR_SLOT] : ring[PRIOR_SLOT];
 
   // OTHER WEIGHTS
   logic [15:0] aux [AUX_WORDS];
