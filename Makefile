@@ -1,0 +1,116 @@
+THREADS ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD_DIR ?= build/flow
+VT_LIST ?= LVT RVT SLVT
+ABC_DELAY_PS ?= 814
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+TOP ?= midge_dpd
+
+export THREADS FLOW_HOME PLATFORM_DIR BUILD_DIR VT_LIST ABC_DELAY_PS RTL_FILES TOP
+
+YOSYS ?= yosys
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
+
+.PHONY: all flow ci-flow synth scan floorplan pdn global_place place clean-flow check-floorplan test-check-floorplan
+
+all: flow
+
+# CONTENT KEYS
+# A stage reruns when the content of its scripts, inputs or settings
+# changes, not when a date does. Each key folds in the key of the stage
+# before it, and the stamp of a stage is named after its key.
+digest = $(shell cat $(1) /dev/null | { cat; echo '$(2)'; } | sha256sum | cut -c1-16)
+
+LIB_KEY := $(call digest,,$(PLATFORM_DIR) $(VT_LIST))
+SYNTH_KEY := $(call digest,$(RTL_FILES) flow/synth.tcl,$(LIB_KEY) $(TOP) $(ABC_DELAY_PS))
+SCAN_KEY := $(call digest,flow/load.tcl flow/scan.tcl,$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call digest,flow/load.tcl flow/floorplan.tcl,$(SCAN_KEY))
+PDN_KEY := $(call digest,flow/load.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
+GLOBAL_PLACE_KEY := $(call digest,flow/load.tcl flow/global_place.tcl flow/timing.tcl constraints/func.sdc,$(PDN_KEY))
+PLACE_KEY := $(call digest,flow/load.tcl flow/place.tcl flow/timing.tcl flow/layout_image.py constraints/func.sdc,$(GLOBAL_PLACE_KEY))
+
+STAMP := $(BUILD_DIR)/stamp
+LOG := $(BUILD_DIR)/logs
+
+# Marks a stage done under its key and forgets its older keys.
+define stamp
+	rm -f $(STAMP)/$(1).*
+	touch $(STAMP)/$(1).$(2)
+endef
+
+# LIBRARIES
+$(STAMP)/lib.$(LIB_KEY):
+	mkdir -p $(BUILD_DIR)/lib $(STAMP) $(LOG)
+	rm -f $(BUILD_DIR)/lib/*.lib
+	for vt in $(VT_LIST); do \
+	    for lib in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$${vt}_SS_nldm_*.lib*; do \
+	        case $$lib in *FAKE*) continue;; esac; \
+	        name=$$(basename $$lib .gz); \
+	        if [ "$${lib%.gz}" != "$$lib" ]; then zcat $$lib > $(BUILD_DIR)/lib/$$name; \
+	        else cp $$lib $(BUILD_DIR)/lib/$$name; fi; \
+	    done; \
+	done
+	cp $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(BUILD_DIR)/lib/
+	$(call stamp,lib,$(LIB_KEY))
+
+# SYNTHESIS
+synth: $(STAMP)/synth.$(SYNTH_KEY)
+$(STAMP)/synth.$(SYNTH_KEY): $(STAMP)/lib.$(LIB_KEY)
+	$(YOSYS) -q -l $(LOG)/synth.log -c flow/synth.tcl
+	$(call stamp,synth,$(SYNTH_KEY))
+
+# SCAN REPLACEMENT
+scan: $(STAMP)/scan.$(SCAN_KEY)
+$(STAMP)/scan.$(SCAN_KEY): $(STAMP)/synth.$(SYNTH_KEY)
+	$(OPENROAD_RUN) -log $(LOG)/scan.log flow/scan.tcl
+	$(call stamp,scan,$(SCAN_KEY))
+
+# FLOORPLAN, MACROS AND PINS
+floorplan: $(STAMP)/floorplan.$(FLOORPLAN_KEY)
+$(STAMP)/floorplan.$(FLOORPLAN_KEY): $(STAMP)/scan.$(SCAN_KEY)
+	$(OPENROAD_RUN) -log $(LOG)/floorplan.log flow/floorplan.tcl
+	$(call stamp,floorplan,$(FLOORPLAN_KEY))
+
+# POWER GRID
+pdn: $(STAMP)/pdn.$(PDN_KEY)
+$(STAMP)/pdn.$(PDN_KEY): $(STAMP)/floorplan.$(FLOORPLAN_KEY)
+	$(OPENROAD_RUN) -log $(LOG)/pdn.log flow/pdn.tcl
+	$(call stamp,pdn,$(PDN_KEY))
+
+# GLOBAL PLACEMENT
+global_place: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
+$(STAMP)/global_place.$(GLOBAL_PLACE_KEY): $(STAMP)/pdn.$(PDN_KEY)
+	$(OPENROAD_RUN) -log $(LOG)/global_place.log flow/global_place.tcl
+	$(call stamp,global_place,$(GLOBAL_PLACE_KEY))
+
+# REPAIR AND DETAILED PLACEMENT
+place: $(STAMP)/place.$(PLACE_KEY)
+$(STAMP)/place.$(PLACE_KEY): $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
+	$(OPENROAD_RUN) -log $(LOG)/place.log flow/place.tcl
+	$(PYTHON_EXE) flow/layout_image.py $(BUILD_DIR)/place.def $(BUILD_DIR)/reports/place.png
+	$(call stamp,place,$(PLACE_KEY))
+
+flow: place
+
+clean-flow:
+	rm -rf $(BUILD_DIR)/stamp
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: $(STAMP)/place.$(PLACE_KEY)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
+
+# The check must fail on the damaged copies, and name each fault.
+BAD_DIR := $(BUILD_DIR)/bad_floorplan
+test-check-floorplan: $(STAMP)/place.$(PLACE_KEY)
+	rm -rf $(BAD_DIR)
+	BAD_DIR=$(BAD_DIR) $(OPENROAD) -exit -no_init tests/cases/check_floorplan/damage.tcl > /dev/null
+	BAD_DIR=$(BAD_DIR) $(OPENROAD) -exit -no_init tests/cases/check_floorplan/damage_placed.tcl > /dev/null
+	if $(OPENROAD) -python -exit scripts/check_floorplan.py $(BAD_DIR)/floorplan.odb $(BAD_DIR)/place.odb \
+	    > $(BAD_DIR)/check.txt 2>&1; then \
+	    echo "check_floorplan passed a damaged layout"; exit 1; fi
+	for item in utilization "macro legality" "macro orientation" "pin sides"; do \
+	    grep -q "^FAIL $$item:" $(BAD_DIR)/check.txt || { echo "check_floorplan missed: $$item"; exit 1; }; done
+	echo "check_floorplan caught every planted fault"

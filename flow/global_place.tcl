@@ -1,0 +1,22 @@
+source flow/load.tcl
+read_stage pdn
+source flow/timing.tcl
+
+# TIE CELLS
+# The register files' constant mask pins share one tie cell per constant in
+# synthesis. Each load gets a tie cell of its own next to it instead of a
+# net across the die.
+set tag [regsub {VT$} [lindex $::env(VT_LIST) 0] {}]
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_$tag/H
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$tag/L
+
+# GLOBAL PLACEMENT
+# A density above the 54% start leaves the placer room to pull timing
+# paths together, and one-site padding keeps pin access open on M1.
+set_placement_padding -global -left 1 -right 1
+global_placement -timing_driven -routability_driven -density 0.65 \
+    -pad_left 1 -pad_right 1
+
+estimate_parasitics -placement
+write_stage global_place
+report_stage global_place

@@ -1,0 +1,19 @@
+source flow/load.tcl
+read_stage global_place
+source flow/timing.tcl
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+repair_design -slew_margin 10 -cap_margin 10
+
+# DETAILED PLACEMENT
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose -report_file_name $reports/place.check.txt
+
+estimate_parasitics -placement
+write_stage place
+write_def $build/place.def
+report_stage place
+report_design_area > $reports/place.area.txt

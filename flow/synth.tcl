@@ -1,0 +1,103 @@
+yosys -import
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set top $::env(TOP)
+
+# LIBRARIES
+# Run-time copies of the SS Liberty, unzipped for ABC. The first threshold
+# voltage in the list gives the flops.
+set vt_list $::env(VT_LIST)
+set cell_libs {}
+foreach vt $vt_list {
+    lappend cell_libs {*}[lsort [glob $build/lib/asap7sc7p5t_*_${vt}_SS_*.lib]]
+}
+set flop_lib [glob $build/lib/asap7sc7p5t_SEQ_[lindex $vt_list 0]_SS_*.lib]
+set tag [regsub {VT$} [lindex $vt_list 0] {}]
+set macro_libs [lsort [glob $build/lib/fakeregfile_*.lib]]
+
+set liberty_args {}
+foreach lib $cell_libs {
+    lappend liberty_args -liberty $lib
+}
+
+# Small drive strengths congest ASAP7 rows, scan and clock-gate cells come
+# only from the scan step or the RTL wrappers, and DFFHQx4 has no scan twin.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASRHQN* DHL* DLL*}
+set dont_use_args {}
+foreach cell $dont_use {
+    lappend dont_use_args -dont_use $cell
+}
+
+foreach lib [concat $cell_libs $macro_libs] {
+    read_liberty -lib -overwrite $lib
+}
+
+# READ
+read_slang --top $top --keep-hierarchy --ignore-assertions -D SYNTHESIS {*}$::env(RTL_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# KIT CELLS IN WRAPPERS
+# Clock gates, clock muxes and synchronizer cells that the wrappers
+# instantiate are kept as they are.
+select -set kit_cells t:*_ASAP7_75t_*
+setattr -set keep 1 @kit_cells
+select -clear
+
+# UNIT BOUNDARIES
+# Every module the top instantiates stays a module until the cells are
+# counted, so that the count follows the units.
+set units {}
+foreach module [tee -q -s result.string select -list-mod $top/c:* %M] {
+    if {[regexp {_ASAP7_75t_|^fakeregfile_} $module]} {
+        continue
+    }
+    lappend units $module
+}
+foreach module $units {
+    setattr -mod -set keep_hierarchy 1 $module
+}
+
+# GENERIC SYNTHESIS
+# The stock full-adder map and the internal ABC pass are left out: ABC maps
+# the adders and multipliers itself, which closes timing at this clock.
+synth -top $top -flatten -noabc -run :fine
+synth -top $top -noabc -run fine:check
+chformal -remove
+delete {t:$print}
+
+# REGISTER NAMES
+# Flops are named after the register bit they hold, so that equivalence
+# matches them by name.
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+opt_clean -purge
+
+# FLOPS
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+
+# COMBINATIONAL MAPPING
+setundef -zero
+set constraints [open $build/abc.constr w]
+puts $constraints "set_driving_cell BUFx4_ASAP7_75t_$tag"
+puts $constraints "set_load 3.9"
+close $constraints
+abc {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr -D $::env(ABC_DELAY_PS)
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
+
+# CELLS BY UNIT
+tee -o $reports/synth_stat_by_unit.txt stat -top $top {*}$liberty_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+
+# FLAT NETLIST
+setattr -mod -unset keep_hierarchy {*}$units
+flatten
+opt_clean -purge
+insbuf -buf BUFx2_ASAP7_75t_$tag A Y
+tee -o $reports/synth_check.txt check
+check -assert -mapped
+tee -o $reports/synth_stat.txt stat {*}$liberty_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+write_verilog -noattr -noexpr -nohex -nodec $build/synth.v

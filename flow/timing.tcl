@@ -1,0 +1,38 @@
+# PARASITIC ESTIMATES
+source $platform/setRC.tcl
+
+# ROUTING LAYERS
+# Signals stay on M2 to M7 (M1 only for pin access) and clocks on M4 to M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# CONSTRAINTS
+# The flow times the functional mode. The scan enable and the controllers'
+# select pins are then under case analysis, and the shift and capture modes
+# are read by sign-off from their own files.
+read_sdc constraints/func.sdc
+
+# Controller and synchronizer cells that the RTL instantiates keep their
+# names and sizes, because the constraints name their pins.
+set kept [get_cells -quiet -filter "ref_name =~ ICG*" *]
+foreach pattern {*.u_mux.u_mux *.u_mux.u_select_inv} {
+    set kept [concat $kept [get_cells -quiet $pattern]]
+}
+set_dont_touch $kept
+
+# Writes the worst slack per clock and the worst paths of a stage.
+proc report_stage {stage} {
+    global reports
+    set report [open $reports/$stage.timing.txt w]
+    foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] {{path delay}}] {
+        set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 1]
+        set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+        puts $report [format "worst setup slack %-12s %s" $group $slack]
+        puts [format "%s: worst setup slack %-12s %s" $stage $group $slack]
+    }
+    puts $report [format "total negative slack %s" [sta::format_time [sta::total_negative_slack_cmd max] 1]]
+    puts $report [format "worst hold slack %s" [sta::format_time [sta::worst_slack_cmd min] 1]]
+    close $report
+    report_checks -path_delay max -sort_by_slack -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $reports/$stage.paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$stage.electrical.txt
+}
