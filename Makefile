@@ -114,3 +114,8 @@ test-check-floorplan: $(STAMP)/place.$(PLACE_KEY)
 	for item in utilization "macro legality" "macro orientation" "pin sides"; do \
 	    grep -q "^FAIL $$item:" $(BAD_DIR)/check.txt || { echo "check_floorplan missed: $$item"; exit 1; }; done
 	echo "check_floorplan caught every planted fault"
+
+# SIMULATION AND MODEL
+include model/model.mk
+include tb/occ.mk
+include tb/bench.mk
