@@ -90,12 +90,6 @@ set_max_delay -ignore_clock_latency 10000.0 -from [get_ports rst_fab_n]
 set_false_path -hold -from [get_ports {rst_tx_n rst_trn_n rst_fab_n}]
 
 # CLOCK CROSSINGS
-# clk_tx and clk_trn are asynchronous. Every crossing between them ends in
-# a two-flop synchronizer or is data held stable behind a synchronized
-# handshake, so each keeps a bound of the capturing clock's period.
-set_max_delay -ignore_clock_latency 813.8 -from [get_clocks clk_trn] -to [get_clocks clk_tx]
-# Crossings into clk_trn, bounded by its period as above
-set_max_delay -ignore_clock_latency 1017.2 -from [get_clocks clk_tx] -to [get_clocks clk_trn]
 # Data on clk_shift is loaded in shift and holds while the controllers
 # release their pulses, so crossings from clk_shift keep a bound of one shift period.
 set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks clk_shift] -to [get_clocks {clk_tx clk_trn}]
@@ -103,8 +97,8 @@ set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks clk_shift] -to [ge
 # burst and keep a bound of one shift period.
 set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks {clk_tx clk_trn}] -to [get_clocks clk_shift]
 # Crossings into clk_tx have no hold check, because the clocks have no fixed phase.
-set_false_path -hold -from [get_clocks {clk_trn clk_shift}] -to [get_clocks clk_tx]
+set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_tx]
 # Crossings into clk_trn, no hold check as above
-set_false_path -hold -from [get_clocks {clk_tx clk_shift}] -to [get_clocks clk_trn]
+set_false_path -hold -from [get_clocks clk_shift] -to [get_clocks clk_trn]
 # Crossings into clk_shift, no hold check as above
 set_false_path -hold -from [get_clocks {clk_tx clk_trn}] -to [get_clocks clk_shift]

@@ -63,12 +63,17 @@ set_input_delay {*}$fab_outside -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_h
 set_output_delay {*}$fab_outside -max 1250.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 set_output_delay {*}$fab_outside -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
-# clk_shift: test pins, at 40% of the shift period
+# clk_shift: scan outputs, at 40% of the shift period
 set shift_outside [at_mean_arrival clk_shift]
-set_input_delay {*}$shift_outside -max 4000.0 [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]
-set_input_delay {*}$shift_outside -min 0.0 [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]
 set_output_delay {*}$shift_outside -max 4000.0 [get_ports {test_so[*]}]
 set_output_delay {*}$shift_outside -min 0.0 [get_ports {test_so[*]}]
+
+# TEST INPUTS
+# Scan inputs and controller triggers are asynchronous to the running
+# clocks in this mode, so they keep a bound of the clk_tx period.
+set_max_delay -ignore_clock_latency 813.8 -from [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]
+# Asynchronous test inputs have no hold check.
+set_false_path -hold -from [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]
 
 # RESETS
 # Each reset is timed from its own domain's clock edge and then bounded as
@@ -96,17 +101,12 @@ set_max_delay -ignore_clock_latency 813.8 -from [get_clocks {clk_trn clk_fab}] -
 set_max_delay -ignore_clock_latency 1017.2 -from [get_clocks {clk_tx clk_fab}] -to [get_clocks clk_trn]
 # Crossings into clk_fab, bounded by its period as above
 set_max_delay -ignore_clock_latency 2500.0 -from [get_clocks {clk_tx clk_trn}] -to [get_clocks clk_fab]
-# The pulse counts and test pins on clk_shift change only in shift, while
-# the PLL domains are idle, so crossings from clk_shift keep a bound of one
-# shift period.
+# The pulse counts on clk_shift change only in shift, while the PLL
+# domains are idle, so crossings from clk_shift keep a bound of one shift period.
 set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks clk_shift] -to [get_clocks {clk_tx clk_trn clk_fab}]
-# Crossings into clk_shift reach only the scan outputs and keep a bound of one shift period.
-set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks {clk_tx clk_trn clk_fab}] -to [get_clocks clk_shift]
 # Crossings into clk_tx have no hold check, because the clocks have no fixed phase.
 set_false_path -hold -from [get_clocks {clk_trn clk_fab clk_shift}] -to [get_clocks clk_tx]
 # Crossings into clk_trn, no hold check as above
 set_false_path -hold -from [get_clocks {clk_tx clk_fab clk_shift}] -to [get_clocks clk_trn]
 # Crossings into clk_fab, no hold check as above
 set_false_path -hold -from [get_clocks {clk_tx clk_trn clk_shift}] -to [get_clocks clk_fab]
-# Crossings into clk_shift, no hold check as above
-set_false_path -hold -from [get_clocks {clk_tx clk_trn clk_fab}] -to [get_clocks clk_shift]

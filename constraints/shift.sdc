@@ -42,11 +42,16 @@ set_input_delay {*}$shift_outside -min 0.0 [get_ports {test_se test_si[*] test_t
 set_output_delay {*}$shift_outside -max 4000.0 [get_ports {test_so[*]}]
 set_output_delay {*}$shift_outside -min 0.0 [get_ports {test_so[*]}]
 
-# clk_shift: functional pins, held by the tester and timed like the test pins
-set_input_delay {*}$shift_outside -max 4000.0 [get_ports {s_axis_* obs_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay {*}$shift_outside -min 0.0 [get_ports {s_axis_* obs_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay {*}$shift_outside -max 4000.0 [get_ports {m_axis_* ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_output_delay {*}$shift_outside -min 0.0 [get_ports {m_axis_* ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+# FUNCTIONAL PINS
+# The tester holds the functional inputs through shift, and the outputs are
+# not sampled then, so each keeps a bound of one shift period.
+set_max_delay -ignore_clock_latency 10000.0 -from [get_ports {s_axis_* obs_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+# Held functional inputs have no hold check.
+set_false_path -hold -from [get_ports {s_axis_* obs_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+# Functional outputs are bounded by one shift period, as above.
+set_max_delay -ignore_clock_latency 10000.0 -to [get_ports {m_axis_* ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+# Functional outputs are not sampled in shift and have no hold check.
+set_false_path -hold -to [get_ports {m_axis_* ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # RESETS
 # The resets are timed from the shift clock edge and then bounded as
