@@ -47,7 +47,6 @@ module trn_lane #(
   localparam logic [1:0] ACC_ADD = 2'd0;
   localparam logic [1:0] ACC_BIAS = 2'd1;
   localparam logic [1:0] ACC_DC = 2'd2;
-  localparam logic [1:0] ACC_ZERO = 2'd3;
 
   // WEIGHT BANK
   logic [15:0] ring_head;
@@ -116,16 +115,18 @@ module trn_lane #(
   end
 
   // LOCAL CONTROLS
-  // Registered here to keep the fanout of eight lanes off the accumulator
-  // and shifter paths.
-  logic [1:0]  acc_mode;
+  logic        keep_sum;
+  logic        start_bias;
+  logic        start_dc;
   logic        load_activation;
   logic        load_error;
   logic        load_delta;
   logic [4:0]  update_shift;
 
   always_ff @(posedge clk) begin
-    acc_mode <= acc_mode_early;
+    keep_sum <= (acc_mode_early == ACC_ADD);
+    start_bias <= (acc_mode_early == ACC_BIAS);
+    start_dc <= (acc_mode_early == ACC_DC);
     {load_delta, load_error, load_activation} <= load_early;
     update_shift <= shift_early;
   end
@@ -136,15 +137,10 @@ module trn_lane #(
   logic [34:0] merged_sum;
   logic [34:0] merged_carry;
 
-  always_comb begin
-    case (acc_mode)
-      ACC_ADD:  base = acc;
-      ACC_BIAS: base = 35'($signed({b1, 8'd0}));
-      ACC_DC:   base = 35'($signed({dc, 13'h1000}));
-      ACC_ZERO: base = 35'd0;
-      default:  base = 35'd0;
-    endcase
-  end
+  // A product that stands alone selects none of the three.
+  assign base = ({35{keep_sum}} & acc)
+              | ({35{start_bias}} & 35'($signed({b1, 8'd0})))
+              | ({35{start_dc}} & 35'($signed({dc, 13'h1000})));
 
   assign merged_sum = base ^ sum_q ^ carry_q;
   assign merged_carry = ((base & sum_q) | (base & carry_q) | (sum_q & carry_q)) << 1;
