@@ -90,7 +90,34 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 
 # CELLS BY UNIT
-tee -o $reports/synth_stat_by_unit.txt stat -top $top {*}$liberty_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]
+set stat_args [concat $liberty_args -liberty [lindex $macro_libs 0] -liberty [lindex $macro_libs 1]]
+tee -q -o $reports/synth_stat_by_unit.txt stat -top $top {*}$stat_args
+set file [open $reports/synth_stat_by_unit.txt]
+set lines [split [read $file] "\n"]
+close $file
+set table [open $reports/synth_units.txt w]
+puts $table [format "%-40s %8s %10s" "unit (module)" cells area_um2]
+set total_cells 0
+set total_area 0.0
+set module ""
+foreach line $lines {
+    if {[regexp {^=== (\S+) ===} $line -> module]} {
+        continue
+    }
+    if {$module ne "" && [regexp {^\s+(\d+)\s+([0-9.eE+]+) cells$} $line -> cells area]} {
+        set name "$top (top level)"
+        regexp {^([^$]+)\$.*\.([^.]+)$} $module -> type instance
+        if {$module ne $top} {
+            set name "$instance ($type)"
+        }
+        puts $table [format "%-40s %8d %10.1f" $name $cells $area]
+        incr total_cells $cells
+        set total_area [expr {$total_area + $area}]
+        set module ""
+    }
+}
+puts $table [format "%-40s %8d %10.1f" total $total_cells $total_area]
+close $table
 
 # FLAT NETLIST
 setattr -mod -unset keep_hierarchy {*}$units
