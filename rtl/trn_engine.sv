@@ -66,7 +66,7 @@ module trn_engine (
   localparam logic [1:0] FETCH_WORD = 2'd1;
   localparam logic [1:0] FETCH_OBS = 2'd2;
 
-  localparam logic [6:0] SAMPLE_CYCLES = 7'd76;
+  localparam logic [6:0] SAMPLE_CYCLES = 7'd78;
   localparam logic [6:0] FLUSH_CYCLES = 7'd24;
   localparam logic [7:0] FIRST_SAMPLE = 8'd3;
   localparam logic [7:0] LAST_SAMPLE = 8'd130;
@@ -143,8 +143,8 @@ module trn_engine (
       command_lane <= index_lane;
       command_local <= index_local;
       ring_read_cycle <= {index_third, cmd_addr[2:0]};
-      ring_write_cycle <= ({index_third, cmd_addr[2:0]} >= 5'd19) ? {index_third, cmd_addr[2:0]} - 5'd19
-                                                                   : {index_third, cmd_addr[2:0]} + 5'd5;
+      ring_write_cycle <= ({index_third, cmd_addr[2:0]} >= 5'd18) ? {index_third, cmd_addr[2:0]} - 5'd18
+                                                                   : {index_third, cmd_addr[2:0]} + 5'd6;
     end
   end
 
@@ -323,10 +323,10 @@ module trn_engine (
   // Decoded from the step counter and registered, so every control below
   // acts one cycle after its count. Sample steps (count):
   //   0 to 23   forward, W1[h][i] x x[i] from the ring, bias first
-  //   27 to 36  output o in lanes 0 to 3: W2[o][h] x a[h] << 6, then S x oI, S x oQ, DC first
-  //   40 to 43  backpropagation, W2[o][h] x e[o]
-  //   44 to 51  updates of W2, B1, DC and S
-  //   52 to 75  update walk of W1, which the next forward walk follows directly
+  //   28 to 37  output o in lanes 0 to 3: W2[o][h] x a[h] << 6, then S x oI, S x oQ, DC first
+  //   42 to 45  backpropagation, W2[o][h] x e[o]
+  //   46 to 53  updates of W2, DC, S and B1
+  //   54 to 77  update walk of W1, which the next forward walk follows directly
   logic        next_ring_shift;
   logic [2:0]  next_a_select;
   logic [2:0]  next_b_select;
@@ -377,57 +377,57 @@ module trn_engine (
         next_index = count[4:0];
         next_acc_mode = (count == 7'd0) ? ACC_BIAS : ACC_ADD;
         next_load = (count == 7'd23) ? 3'b001 : 3'b000;
-      end else if (count >= 7'd27 && count <= 7'd34) begin
+      end else if (count >= 7'd28 && count <= 7'd35) begin
         next_a_select = A_GATHER;
         next_b_select = B_ACTIVATION;
-        next_index = 5'(count - 7'd27);
-        next_acc_mode = (count == 7'd27) ? ACC_DC : ACC_ADD;
-      end else if (count == 7'd35 || count == 7'd36) begin
+        next_index = 5'(count - 7'd28);
+        next_acc_mode = (count == 7'd28) ? ACC_DC : ACC_ADD;
+      end else if (count == 7'd36 || count == 7'd37) begin
         next_a_select = A_AUX;
-        next_b_select = (count == 7'd35) ? B_OBS_I : B_OBS_Q;
-        next_aux_raddr = (count == 7'd35) ? 3'd6 : 3'd7;
-        next_load = (count == 7'd36) ? 3'b010 : 3'b000;
-      end else if (count >= 7'd40 && count <= 7'd43) begin
+        next_b_select = (count == 7'd36) ? B_OBS_I : B_OBS_Q;
+        next_aux_raddr = (count == 7'd36) ? 3'd6 : 3'd7;
+        next_load = (count == 7'd37) ? 3'b010 : 3'b000;
+      end else if (count >= 7'd42 && count <= 7'd45) begin
         next_a_select = A_AUX;
         next_b_select = B_ERROR;
-        next_index = 5'(count - 7'd40);
-        next_aux_raddr = 3'(count - 7'd40);
-        next_acc_mode = (count == 7'd40) ? ACC_ZERO : ACC_ADD;
-        next_load = (count == 7'd43) ? 3'b100 : 3'b000;
-      end else if (count >= 7'd44 && count <= 7'd47) begin
+        next_index = 5'(count - 7'd42);
+        next_aux_raddr = 3'(count - 7'd42);
+        next_acc_mode = (count == 7'd42) ? ACC_ZERO : ACC_ADD;
+        next_load = (count == 7'd45) ? 3'b100 : 3'b000;
+      end else if (count >= 7'd46 && count <= 7'd49) begin
         next_a_select = A_ACTIVATION;
         next_b_select = B_ERROR;
-        next_index = 5'(count - 7'd44);
+        next_index = 5'(count - 7'd46);
         next_acc_mode = ACC_ZERO;
         next_step = STEP_WIDE;
         next_aux_write = 1'b1;
-        next_aux_waddr = 3'(count - 7'd44);
-      end else if (count == 7'd48) begin
-        next_a_select = A_DELTA;
-        next_b_select = B_ONE;
-        next_acc_mode = ACC_ZERO;
-        next_step = STEP_BIAS;
-        next_aux_write = 1'b1;
-        next_aux_waddr = 3'd4;
-      end else if (count == 7'd49) begin
+        next_aux_waddr = 3'(count - 7'd46);
+      end else if (count == 7'd50) begin
         next_a_select = A_ERROR;
         next_b_select = B_TWO;
         next_acc_mode = ACC_ZERO;
         next_step = STEP_BIAS;
         next_aux_write = 1'b1;
         next_aux_waddr = 3'd5;
-      end else if (count == 7'd50 || count == 7'd51) begin
+      end else if (count == 7'd51 || count == 7'd52) begin
         next_a_select = A_ERROR;
-        next_b_select = (count == 7'd50) ? B_OBS_I : B_OBS_Q;
+        next_b_select = (count == 7'd51) ? B_OBS_I : B_OBS_Q;
         next_acc_mode = ACC_ZERO;
         next_step = STEP_WIDE;
         next_aux_write = 1'b1;
-        next_aux_waddr = (count == 7'd50) ? 3'd6 : 3'd7;
-      end else if (count >= 7'd52) begin
+        next_aux_waddr = (count == 7'd51) ? 3'd6 : 3'd7;
+      end else if (count == 7'd53) begin
+        next_a_select = A_DELTA;
+        next_b_select = B_ONE;
+        next_acc_mode = ACC_ZERO;
+        next_step = STEP_BIAS;
+        next_aux_write = 1'b1;
+        next_aux_waddr = 3'd4;
+      end else if (count >= 7'd54) begin
         next_ring_shift = 1'b1;
         next_a_select = A_DELTA;
         next_b_select = B_FEATURE;
-        next_index = 5'(count - 7'd52);
+        next_index = 5'(count - 7'd54);
         next_acc_mode = ACC_ZERO;
         next_step = STEP_W1;
         next_ring_write = 1'b1;
@@ -474,16 +474,16 @@ module trn_engine (
 
   // PIPELINED CONTROLS
   // Stage n acts n cycles after the issue stage: the accumulator in stage 2,
-  // results and step shift in stage 3, the old weight read in stage 3 and the
-  // weight write in stage 5. The lanes register the stage 2 and 3 controls
-  // themselves, so those leave here a cycle early.
+  // its carry resolved in stage 3, results, step shift and old weight read in
+  // stage 4, the weight write in stage 6. The lanes register the stage 2 and 4
+  // controls themselves, so those leave here a cycle early.
   logic [1:0]  acc_mode [1:1];
-  logic [2:0]  load [1:2];
-  logic [4:0]  step [1:1];
+  logic [2:0]  load [1:3];
+  logic [4:0]  step [1:2];
   logic [4:0]  shift_early;
-  logic        ring_write [1:5];
-  logic        aux_write [1:5];
-  logic [2:0]  aux_waddr [1:5];
+  logic        ring_write [1:6];
+  logic        aux_write [1:6];
+  logic [2:0]  aux_waddr [1:6];
   logic [1:0]  issue_acc_mode;
   logic [2:0]  issue_load;
   logic [4:0]  issue_step;
@@ -496,9 +496,10 @@ module trn_engine (
       issue_load <= 3'b000;
       issue_ring_write <= 1'b0;
       issue_aux_write <= 1'b0;
-      load[1] <= 3'b000;
-      load[2] <= 3'b000;
-      for (int n = 1; n <= 5; n++) begin
+      for (int n = 1; n <= 3; n++) begin
+        load[n] <= 3'b000;
+      end
+      for (int n = 1; n <= 6; n++) begin
         ring_write[n] <= 1'b0;
         aux_write[n] <= 1'b0;
       end
@@ -507,10 +508,12 @@ module trn_engine (
       issue_ring_write <= next_ring_write;
       issue_aux_write <= next_aux_write;
       load[1] <= issue_load;
-      load[2] <= load[1];
       ring_write[1] <= issue_ring_write;
       aux_write[1] <= issue_aux_write;
-      for (int n = 2; n <= 5; n++) begin
+      for (int n = 2; n <= 3; n++) begin
+        load[n] <= load[n - 1];
+      end
+      for (int n = 2; n <= 6; n++) begin
         ring_write[n] <= ring_write[n - 1];
         aux_write[n] <= aux_write[n - 1];
       end
@@ -523,9 +526,10 @@ module trn_engine (
     issue_aux_waddr <= next_aux_waddr;
     acc_mode[1] <= issue_acc_mode;
     step[1] <= issue_step;
-    shift_early <= step[1] + {1'b0, value[11:8]};
+    step[2] <= step[1];
+    shift_early <= step[2] + {1'b0, value[11:8]};
     aux_waddr[1] <= issue_aux_waddr;
-    for (int n = 2; n <= 5; n++) begin
+    for (int n = 2; n <= 6; n++) begin
       aux_waddr[n] <= aux_waddr[n - 1];
     end
   end
@@ -660,18 +664,18 @@ module trn_engine (
     for (int h = 0; h < 8; h++) begin
       lane_ring_shift[h] = issue_ring_shift || (state == S_WALK && count < FLUSH_CYCLES)
                         || writeback_ring_shift[h];
-      lane_ring_write[h] = ring_write[5] || (walk_write_hit && command_lane == 3'(h));
-      lane_aux_write[h] = aux_write[5] || (state == S_AUX && count == 7'd0 && op == OP_WEIGHT_WRITE
+      lane_ring_write[h] = ring_write[6] || (walk_write_hit && command_lane == 3'(h));
+      lane_aux_write[h] = aux_write[6] || (state == S_AUX && count == 7'd0 && op == OP_WEIGHT_WRITE
                                            && command_lane == 3'(h));
     end
   end
 
   assign lane_write_command = (state == S_WALK) || (state == S_AUX);
-  assign lane_aux_waddr = (state == S_AUX) ? command_local : aux_waddr[5];
+  assign lane_aux_waddr = (state == S_AUX) ? command_local : aux_waddr[6];
 
   always_comb begin
-    if (aux_write[3]) begin
-      lane_aux_raddr = aux_waddr[3];
+    if (aux_write[4]) begin
+      lane_aux_raddr = aux_waddr[4];
     end else if (writeback_active) begin
       lane_aux_raddr = writeback_aux_raddr;
     end else if (state == S_AUX) begin
@@ -695,9 +699,9 @@ module trn_engine (
         .b_operand      (b_bus[h / 2 == 1 ? 1 : 0]),
         .gather_w2      (gather[h % 4]),
         .acc_mode_early (acc_mode[1]),
-        .load_early     (load[2]),
+        .load_early     (load[3]),
         .shift_early    (shift_early),
-        .prior_from_ring(ring_write[3]),
+        .prior_from_ring(ring_write[4]),
         .target         (capture_word[16 * (h % 4) +: 16]),
         .ring_write     (lane_ring_write[h]),
         .aux_write      (lane_aux_write[h]),

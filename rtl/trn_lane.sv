@@ -132,21 +132,37 @@ module trn_lane #(
   end
 
   // ACCUMULATE
-  logic [34:0] acc;
+  // The sum is held as two halves, with the carry out of bit 17 kept over to
+  // the next cycle, so that each half takes an 18-bit add. The next stage
+  // resolves it.
+  logic [34:0] partial;
+  logic        partial_carry;
   logic [34:0] base;
   logic [34:0] merged_sum;
   logic [34:0] merged_carry;
+  logic [18:0] low_total;
+  logic [16:0] high_total;
 
   // A product that stands alone selects none of the three.
-  assign base = ({35{keep_sum}} & acc)
+  assign base = ({35{keep_sum}} & partial)
               | ({35{start_bias}} & 35'($signed({b1, 8'd0})))
               | ({35{start_dc}} & 35'($signed({dc, 13'h1000})));
 
   assign merged_sum = base ^ sum_q ^ carry_q;
   assign merged_carry = ((base & sum_q) | (base & carry_q) | (sum_q & carry_q)) << 1;
+  assign low_total = {1'b0, merged_sum[17:0]} + {1'b0, merged_carry[17:0]};
+  assign high_total = merged_sum[34:18] + merged_carry[34:18] + {16'd0, keep_sum & partial_carry};
 
   always_ff @(posedge clk) begin
-    acc <= merged_sum + merged_carry;
+    partial <= {high_total, low_total[17:0]};
+    partial_carry <= low_total[18];
+  end
+
+  // RESOLVE
+  logic [34:0] acc;
+
+  always_ff @(posedge clk) begin
+    acc <= {partial[34:18] + {16'd0, partial_carry}, partial[17:0]};
   end
 
   // RESULTS

@@ -26,12 +26,12 @@ module trn_weights #(
 );
 
   // While the ring shifts, W1[i] sits at position (i - j) mod 24 in walk cycle
-  // j. An update issued in walk cycle i reads the old weight three cycles later
-  // at position 21 and writes the new one five cycles later, into the flop
-  // that position 19 shifts into.
+  // j. An update issued in walk cycle i reads the old weight four cycles later
+  // at position 20 and writes the new one six cycles later, into the flop
+  // that position 18 shifts into.
   localparam int RING = 24;
-  localparam int PRIOR_SLOT = 21;
-  localparam int WRITE_SLOT = 18;
+  localparam int PRIOR_SLOT = 20;
+  localparam int WRITE_SLOT = 17;
 
   // Other weights: 0 to 3 W2[o][h], 4 B1[h], 5 DC[o], 6 S[c][r][0], 7 S[c][r][1]
   localparam int AUX_WORDS = OUTPUT_LANE ? 8 : 5;
