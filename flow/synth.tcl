@@ -47,14 +47,13 @@ setattr -set keep 1 @kit_cells
 select -clear
 
 # UNIT BOUNDARIES
-# Every module the top instantiates stays a module until the cells are
-# counted, so that the count follows the units.
+# Every module that the top instantiates stays a module until the cells are
+# counted, so that the count and the mapping follow the units.
 set units {}
 foreach module [tee -q -s result.string select -list-mod $top/c:* %M] {
-    if {[regexp {_ASAP7_75t_|^fakeregfile_} $module]} {
-        continue
+    if {![regexp {_ASAP7_75t_|^fakeregfile_} $module]} {
+        lappend units $module
     }
-    lappend units $module
 }
 foreach module $units {
     setattr -mod -set keep_hierarchy 1 $module
@@ -106,7 +105,7 @@ foreach line $lines {
     }
     if {$module ne "" && [regexp {^\s+(\d+)\s+([0-9.eE+]+) cells$} $line -> cells area]} {
         set name "$top (top level)"
-        regexp {^([^$]+)\$.*\.([^.]+)$} $module -> type instance
+        regexp {^([^$]+)\$[^.]+\.(.+)$} $module -> type instance
         if {$module ne $top} {
             set name "$instance ($type)"
         }
