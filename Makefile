@@ -98,6 +98,16 @@ flow: place
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamp
 
+# CI FLOW
+# Through global placement, then each mode's constraints, the macros and
+# the supplies. A constraint that names nothing fails through its warning.
+ci-flow: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
+	for mode in func shift capture; do \
+	    MODE=$$mode $(OPENROAD_RUN) -log $(LOG)/ci.$$mode.log flow/ci_checks.tcl || exit 1; \
+	    if grep -E "WARNING STA-036[0-9]" $(LOG)/ci.$$mode.log; then \
+	        echo "$$mode constraints name objects that do not exist"; exit 1; fi; \
+	done
+
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(STAMP)/place.$(PLACE_KEY)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
