@@ -646,8 +646,7 @@ module trn_engine (
         B_OBS_I:      b_bus[c] = current[32 * c +: 16];
         B_OBS_Q:      b_bus[c] = current[32 * c + 16 +: 16];
         B_ONE:        b_bus[c] = 16'd1;
-        B_TWO:        b_bus[c] = 16'd2;
-        default:      b_bus[c] = 16'd0;
+        default:      b_bus[c] = 16'd2;         // B_TWO
       endcase
     end
   end

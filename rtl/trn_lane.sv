@@ -42,7 +42,6 @@ module trn_lane #(
   localparam logic [2:0] A_AUX = 3'd2;
   localparam logic [2:0] A_DELTA = 3'd3;
   localparam logic [2:0] A_ACTIVATION = 3'd4;
-  localparam logic [2:0] A_ERROR = 3'd5;
 
   localparam logic [1:0] ACC_ADD = 2'd0;
   localparam logic [1:0] ACC_BIAS = 2'd1;
@@ -90,8 +89,7 @@ module trn_lane #(
       A_AUX:        operand_a <= aux_rdata;
       A_DELTA:      operand_a <= delta;
       A_ACTIVATION: operand_a <= {activation, 6'd0};
-      A_ERROR:      operand_a <= error;
-      default:      operand_a <= 16'd0;
+      default:      operand_a <= error;       // select 5
     endcase
     operand_b <= b_operand;
   end
