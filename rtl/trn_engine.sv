@@ -138,6 +138,8 @@ module trn_engine (
   logic [4:0] ring_read_cycle;
   logic [4:0] ring_write_cycle;
 
+  // A walk reads W1[i] at the ring head in walk cycle i and writes it at the
+  // ring's write slot in walk cycle (i + 6) mod 24.
   always_ff @(posedge clk) begin
     if (take) begin
       command_lane <= index_lane;
