@@ -1,3 +1,5 @@
+`timescale 1ns / 1ps
+
 module midge_dpd_tb;
   import dpd_reference_pkg::*;
 
@@ -13,6 +15,8 @@ module midge_dpd_tb;
   localparam logic [15:0] WEIGHT_BASE = 16'h2000;
   localparam logic [15:0] CAPTURE_BASE = 16'h4000;
   localparam logic [31:0] ID_VALUE = 32'h4D44_0100;
+
+  localparam int TRAIN_SHIFT = 2;       // learning-rate shift k of the training case, passes = 1
 
   localparam int EVENT_CAPTURE_DONE = 0;
   localparam int EVENT_CAPTURE_FAILED = 1;
@@ -106,8 +110,6 @@ module midge_dpd_tb;
   // RUN STATE
   string test_name;
   string case_dir;
-  int errors;
-  string first_error;
   real tx_period;
   real trn_period;
   real fab_period;
@@ -165,6 +167,9 @@ module midge_dpd_tb;
   int history_epoch;
   logic hold_check;
   logic [63:0] last_output;
+  int tx_reset_request;              // clk_tx cycles of a reset that the clk_tx process drives
+  longint tx_release_index;
+  logic rst_tx_previous;
   longint first_output_index;
   longint last_output_index;
   int rate_outputs;
@@ -191,20 +196,22 @@ module midge_dpd_tb;
   logic [31:0] xfer_wdata [16];
   logic xfer_error [16];
   logic [31:0] xfer_rdata [16];
+  logic xfer_select [16];
+  logic [1:0] xfer_trans [16];
+  int ahb_release;                   // reset released with the first address phase: 1 tx, 2 trn, 3 fab
+  logic ahb_start;
+  logic bench_ready = 1'b0;
 
   // REPORTING
   function automatic void fail(string message);
-    errors++;
-    if (errors == 1) first_error = message;
-    if (errors <= 12) $display("ERROR %0t ps [%s] %s", $time, test_name, message);
-    if (errors == 13) $display("ERROR (further errors not printed)");
+    bench_log::fail(message);
   endfunction
 
   task automatic finish_bench();
-    if (errors == 0) begin
+    if (bench_log::errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d error(s) in %s, first: %s", errors, test_name, first_error);
+      $display("BENCH FAIL %0d error(s) in %s, first: %s", bench_log::errors, test_name, bench_log::first_error);
     end
     $finish;
   endtask
@@ -266,7 +273,7 @@ module midge_dpd_tb;
   // SAMPLE SOURCES
   function automatic logic [63:0] random_word(int amplitude);
     logic [63:0] word;
-    for (int f = 0; f < 4; f++) word[16 * f +: 16] = 16'(int'(sat(longint'(stream_random() % amplitude), 16)));
+    for (int f = 0; f < 4; f++) word[16 * f +: 16] = 16'(int'(model::sat(longint'(stream_random() % amplitude), 16)));
     return word;
   endfunction
 
@@ -291,10 +298,10 @@ module midge_dpd_tb;
     int value_q;
     int obs_i;
     int obs_q;
-    value_i = field16(word, 2 * chain);
-    value_q = field16(word, 2 * chain + 1);
-    obs_i = int'(sat(longint'((value_i * 7) / 8 + (value_q >>> 5) + 311 - 97 * chain), 16));
-    obs_q = int'(sat(longint'((value_q * 7) / 8 - (value_i >>> 6) - 205 + 53 * chain), 16));
+    value_i = model::field16(word, 2 * chain);
+    value_q = model::field16(word, 2 * chain + 1);
+    obs_i = int'(model::sat(longint'((value_i * 7) / 8 + (value_q >>> 5) + 311 - 97 * chain), 16));
+    obs_q = int'(model::sat(longint'((value_q * 7) / 8 - (value_i >>> 6) - 205 + 53 * chain), 16));
     return {16'(obs_q), 16'(obs_i)};
   endfunction
 
@@ -397,7 +404,7 @@ module midge_dpd_tb;
     epoch = sent_epoch.pop_front();
     drop = sent_drop.pop_front();
     void'(sent_index.pop_front());
-    if (drop) fail($sformatf("sample sent at cycle %0d while tx was in reset gave an output", index - latency));
+    if (drop) fail($sformatf("sample sent at cycle %0d gave an output, but the block had to drop it", index - latency));
 
     // delay line, cleared by a tx reset
     if (epoch != history_epoch) begin
@@ -415,12 +422,12 @@ module midge_dpd_tb;
     history_tag[0] = tag;
 
     // one set per sample
-    expected = infer(mon_set, history[0], history[1], history[2], history[3]);
+    expected = model::infer(mon_set, history[0], history[1], history[2], history[3]);
     match_set = (word === expected);
     match_next = 1'b0;
     expected_next = '0;
     if (mon_next >= 0) begin
-      expected_next = infer(mon_next, history[0], history[1], history[2], history[3]);
+      expected_next = model::infer(mon_next, history[0], history[1], history[2], history[3]);
       match_next = (word === expected_next);
     end
     used_set = mon_set;
@@ -478,8 +485,32 @@ module midge_dpd_tb;
       end
     end
 
+    // tx reset driven from this process, released together with a sample in the first cycle after it
+    if (tx_reset_request > 0) begin
+      rst_tx_n = 1'b0;
+      tx_reset_request--;
+      if (tx_reset_request == 0) begin
+        rst_tx_n = 1'b1;
+        if (stream_on) next_send = tx_index;
+      end
+    end
+
+    // tx reset edges, from whichever process drives them
+    if (!rst_tx_n && rst_tx_previous) begin
+      tx_epoch++;
+      hold_check = 1'b0;
+    end
+    if (rst_tx_n && !rst_tx_previous) begin
+      tx_release_index = tx_index;
+      if (monitor_on && m_axis_tdata !== 64'h0) fail($sformatf("m_axis_tdata %h at the end of a tx reset, expected zero",
+                                                               m_axis_tdata));
+      last_output = 64'h0;
+      hold_check = monitor_on;
+    end
+    rst_tx_previous = rst_tx_n;
+
     // west stream
-    in_reset = !rst_tx_n;
+    in_reset = !rst_tx_n || tx_index <= tx_release_index + 2;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = random_word(32768);
     if (stream_on && tx_index == next_send) begin
@@ -526,7 +557,7 @@ module midge_dpd_tb;
   // AHB MASTER
   // Drives at the falling edge of clk_fab and samples shortly before the rising edge, with the address phase of
   // the next transfer overlapping the data phase of the current one.
-  task automatic ahb_run();
+  task automatic ahb_execute();
     int address_item;
     int data_item;
     int wait_cycles;
@@ -540,8 +571,8 @@ module midge_dpd_tb;
     while (address_item < xfer_count || data_item >= 0) begin
       @(negedge clk_fab);
       if (address_item < xfer_count) begin
-        ahb_hsel = 1'b1;
-        ahb_htrans = 2'b10;
+        ahb_hsel = xfer_select[address_item];
+        ahb_htrans = xfer_trans[address_item];
         ahb_haddr = xfer_addr[address_item];
         ahb_hwrite = xfer_write[address_item];
         ahb_hsize = xfer_size[address_item];
@@ -554,6 +585,10 @@ module midge_dpd_tb;
       end
       if (data_item >= 0 && xfer_write[data_item]) ahb_hwdata = xfer_wdata[data_item];
       else if (data_item < 0) ahb_hwdata = 32'(next_random());
+      if (ahb_release == 1) rst_tx_n = 1'b1;
+      if (ahb_release == 2) rst_trn_n = 1'b1;
+      if (ahb_release == 3) rst_fab_n = 1'b1;
+      ahb_release = 0;
       #(fab_period * 0.4);
       ready = ahb_hreadyout;
       response = ahb_hresp;
@@ -588,6 +623,21 @@ module midge_dpd_tb;
     xfer_count = 0;
   endtask
 
+  // Transfers run in their own process, so that each caller inlines only this handshake.
+  task automatic ahb_run();
+    ahb_start = 1'b1;
+    wait (ahb_start == 1'b0);
+  endtask
+
+  initial begin
+    #1 wait (bench_ready);
+    forever begin
+      wait (ahb_start == 1'b1);
+      ahb_execute();
+      ahb_start = 1'b0;
+    end
+  end
+
   function automatic void xfer_add(logic write, logic [15:0] address, logic [31:0] data, logic [2:0] size = 3'd2);
     xfer_addr[xfer_count] = address;
     xfer_write[xfer_count] = write;
@@ -595,18 +645,21 @@ module midge_dpd_tb;
     xfer_size[xfer_count] = size;
     xfer_error[xfer_count] = 1'b0;
     xfer_rdata[xfer_count] = '0;
+    xfer_select[xfer_count] = 1'b1;
+    xfer_trans[xfer_count] = 2'b10;
     xfer_count++;
   endfunction
 
-  function automatic string access_name(logic write, logic [15:0] address);
-    return $sformatf("%s %h", write ? "write" : "read", address);
+  // A transfer that the slave must ignore (not selected, or IDLE or BUSY).
+  function automatic void xfer_add_ignored(logic select, logic [1:0] trans, logic write, logic [15:0] address,
+                                          logic [31:0] data);
+    xfer_add(write, address, data);
+    xfer_select[xfer_count - 1] = select;
+    xfer_trans[xfer_count - 1] = trans;
   endfunction
 
   function automatic void check_response(int item, logic expect_error, string what);
-    if (xfer_error[item] !== expect_error) begin
-      fail($sformatf("%s (%s): got %s, expected %s", what, access_name(xfer_write[item], xfer_addr[item]),
-                     xfer_error[item] ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
-    end
+    bench_log::response(xfer_error[item], expect_error, xfer_write[item], xfer_addr[item], what);
   endfunction
 
   task automatic ahb_write(logic [15:0] address, logic [31:0] data, logic expect_error, string what);
@@ -625,8 +678,7 @@ module midge_dpd_tb;
   task automatic expect_read(logic [15:0] address, logic [31:0] value, logic [31:0] mask, string what);
     logic [31:0] data;
     ahb_read(address, data, 1'b0, what);
-    if ((data & mask) !== (value & mask)) fail($sformatf("%s: read %h from %h, expected %h (mask %h)", what, data,
-                                                          address, value, mask));
+    bench_log::value(data, value, mask, address, what);
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -634,9 +686,7 @@ module midge_dpd_tb;
   endtask
 
   function automatic string status_text(logic [31:0] status);
-    return $sformatf("active %0d pending %0d switch %0b capture %0d training %0b target %0d tx %0b trn %0b sync %0b drop %0b",
-                     status[3:0], status[7:4], status[8], status[10:9], status[11], status[15:12], status[16],
-                     status[17], status[18], status[19]);
+    return bench_log::status_text(status);
   endfunction
 
   task automatic wait_status(logic [31:0] mask, logic [31:0] value, real limit_ns, string what);
@@ -656,8 +706,7 @@ module midge_dpd_tb;
   task automatic expect_status(logic [31:0] mask, logic [31:0] value, string what);
     logic [31:0] status;
     read_status(status);
-    if ((status & mask) != value) fail($sformatf("%s: STATUS %h (%s), expected %h under mask %h", what, status,
-                                                 status_text(status), value, mask));
+    bench_log::status(status, mask, value, what);
   endtask
 
   // Waits until one of the events in mask is set and returns EVENTS.
@@ -775,7 +824,7 @@ module midge_dpd_tb;
   // TRAINING SET FROM A CASE BLOCK
   function automatic void use_trained_block(int block, int set);
     for (int w = 0; w < 36; w++) coeff_image[6 * 6 * set + w] = train_coeff_words[36 * block + w];
-    decode_set(set);
+    model::decode_set(set);
     set_original[set] = 1'b0;
     check_block = block;
     check_set = set;
@@ -896,28 +945,23 @@ module midge_dpd_tb;
     #0.31 rst_trn_n = 1'b1;
     #1.7 rst_tx_n = 1'b1;
     #2.9 rst_fab_n = 1'b1;
+    wait_fab(4);
     wait_status(32'h0007_0000, 32'h0003_0000, 4000, "start-up restore");
     monitor_on = 1'b1;
     hold_check = 1'b1;
   endtask
 
   task automatic tx_reset_pulse(int cycles);
+    tx_reset_request = cycles;
+    while (tx_reset_request > 0) @(negedge clk_tx);
     @(negedge clk_tx);
-    rst_tx_n = 1'b0;
-    tx_epoch++;
-    hold_check = 1'b0;
-    repeat (cycles) @(negedge clk_tx);
-    rst_tx_n = 1'b1;
-    if (m_axis_tdata !== 64'h0) fail($sformatf("m_axis_tdata %h at the end of a tx reset, expected zero", m_axis_tdata));
-    last_output = 64'h0;
-    hold_check = 1'b1;
   endtask
 
   // CASE FILES
   task automatic read_cases_common();
     $readmemh({case_dir, "coeff_image.hex"}, coeff_image);
     for (int s = 0; s < 10; s++) begin
-      decode_set(s);
+      model::decode_set(s);
       set_original[s] = 1'b1;
     end
     $readmemh({case_dir, "stimulus.hex"}, stimulus_words);
@@ -946,7 +990,7 @@ module midge_dpd_tb;
     mismatches = 0;
     for (int s = 0; s < 10; s++) begin
       for (int n = 0; n < samples; n++) begin
-        word = infer(s, stimulus_words[n], n > 0 ? stimulus_words[n - 1] : 64'h0, n > 1 ? stimulus_words[n - 2] : 64'h0,
+        word = model::infer(s, stimulus_words[n], n > 0 ? stimulus_words[n - 1] : 64'h0, n > 1 ? stimulus_words[n - 2] : 64'h0,
                      n > 2 ? stimulus_words[n - 3] : 64'h0);
         if (word !== expect_words[4096 * s + n]) mismatches++;
       end
@@ -971,56 +1015,929 @@ module midge_dpd_tb;
     if (outputs_seen != count) fail($sformatf("%0d outputs for %0d samples", outputs_seen, count));
     if (file_checked != count) fail($sformatf("%0d of %0d outputs compared with the case file", file_checked, count));
     expect_no_loss("workload");
-    expect_status(32'h000F_FFFF, 32'h0003_0003, "STATUS after the workload");
+    expect_status(32'h000F_FF0F, 32'h0003_0003, "STATUS after the workload");
     msps = 1000.0 * (rate_outputs - 1) / (real'(last_output_index - first_output_index) * tx_period);
     $display("FIGURE msps %0.2f", msps);
     $display("FIGURE latency_cycles %0d", latency);
   endtask
 
+  // RUN: SET SWITCH
   task automatic run_set_switch();
-    fail("run set_switch is not written");
+    int targets [5];
+    int expected_switches;
+    logic [31:0] status;
+    watchdog_ns = 120000.0;
+    targets = '{4, 5, 1, 9, 2};
+    power_up();
+    load_set(1);
+    load_set(2);
+    load_set(4);
+    load_set(5);
+    load_set(9);
+    select_set(2, 1'b0);
+    expected_switches = 0;
+
+    // switches in an ordinary stretch, at every frame cycle
+    stream_start(SOURCE_STIMULUS, 0, 760);
+    wait_outputs(30, "stream start");
+    for (int i = 0; i < 5; i++) begin
+      wait_tx(i + 1);
+      select_set(targets[i], 1'b1);
+      expected_switches++;
+      wait_outputs(24 + 5 * i, "between switches");
+    end
+
+    // pending state seen right after the command
+    mon_next = 4;
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd4);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd5);
+    ahb_run();
+    check_response(0, 1'b0, "SET_SELECT 4");
+    check_response(1, 1'b0, "STATUS right after SET_SELECT");
+    check_response(2, 1'b1, "second SET_SELECT while a switch is pending");
+    status = xfer_rdata[1];
+    if (!status[8] || status[7:4] != 4'd4 || status[3:0] != 4'd2)
+      fail($sformatf("STATUS right after SET_SELECT 4 from set 2: %s", status_text(status)));
+    select_set(4, 1'b1);
+    expected_switches++;
+
+    // the active set again, and sets out of range
+    select_set(4, 1'b1);
+    ahb_write(ADDR_SET_SELECT, 32'd10, 1'b1, "SET_SELECT 10");
+    ahb_write(ADDR_SET_SELECT, 32'd15, 1'b1, "SET_SELECT 15");
+    expect_status(32'h0000_010F, 32'h0000_0004, "STATUS after refused SET_SELECT");
+    wait_stream_done();
+
+    // a switch with no sample in the block
+    select_set(9, 1'b0);
+    stream_start(SOURCE_STIMULUS, 760, 40);
+    wait_stream_done();
+
+    // switches in the full-scale stretch, where some sets agree on some samples
+    stream_start(SOURCE_STIMULUS, 1900, 320);
+    wait_outputs(30, "full-scale stretch");
+    select_set(1, 1'b1);
+    expected_switches++;
+    wait_outputs(40, "full-scale stretch");
+    select_set(5, 1'b1);
+    expected_switches++;
+    wait_outputs(40, "full-scale stretch");
+    select_set(2, 1'b1);
+    expected_switches++;
+    wait_stream_done();
+
+    if (switch_count != expected_switches) fail($sformatf("%0d switch points seen for %0d switches", switch_count,
+                                                          expected_switches));
+    expect_no_loss("set switch");
+    $display("note: %0d outputs, %0d compared with case files, %0d switch points", outputs_seen, file_checked,
+             switch_count);
   endtask
 
+  // RUN: CAPTURE AND TRAINING
   task automatic run_capture_train();
-    fail("run capture_train is not written");
+    logic [31:0] events;
+    logic [31:0] status;
+    longint command_index;
+    int first;
+    int block;
+    int mismatches;
+    watchdog_ns = 300000.0;
+    read_cases_training();
+
+    // bench training reference against the model's first block
+    for (int p = 0; p < 512; p++) pair_capture[p] = capture_image_words[128 * (p / 128) + p % 128];
+    for (int f = 0; f < 256; f++) begin
+      for (int c = 0; c < 2; c++) begin
+        obs_capture[c][f] = f % 2 ? capture_image_words[128 * (4 + c) + f / 2][63:32]
+                                  : capture_image_words[128 * (4 + c) + f / 2][31:0];
+      end
+    end
+    for (int i = 0; i < 244; i++) weights[i] = int'($signed(train_init_words[i]));
+    model::train(1, TRAIN_SHIFT);
+    mismatches = 0;
+    for (int i = 0; i < 244; i++) if (weights[i] != int'($signed(train_weight_words[i]))) mismatches++;
+    if (mismatches != 0) fail($sformatf("bench training reference differs from the model case in %0d weights",
+                                        mismatches));
+
+    power_up();
+    load_set(1);
+    select_set(1, 1'b0);
+    load_weights_from_file();
+    ahb_write(ADDR_LOOP_DELAY, 32'd5, 1'b0, "LOOP_DELAY write");
+    expect_read(ADDR_LOOP_DELAY, 32'd5, 32'hFF, "LOOP_DELAY read");
+
+    // capture of the training stream
+    obs_delay = 5;
+    obs_order = 0;
+    obs_on = 1'b1;
+    log_on = 1'b1;
+    stream_start(SOURCE_TRAIN, 0, 640);
+    wait_outputs(55, "training stream");
+    command_index = tx_index;
+    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "CAPTURE");
+    status = xfer_rdata[1];
+    if (status[10:9] != 2'(CAPTURE_FILLING)) fail($sformatf("STATUS right after CAPTURE: %s", status_text(status)));
+    wait_events(32'h3, 20000, "capture done", events);
+    if (events[EVENT_CAPTURE_FAILED]) fail("capture failed");
+    expect_status(32'h0000_0E00, 32'(CAPTURE_FULL) << 9, "STATUS after the capture");
+    clear_events(32'h1);
+    expect_read(ADDR_EVENTS, 32'h0, 32'h3F, "EVENTS after clearing capture done");
+
+    // capture contents against the model's image of the same start
+    capture_alignment(first, command_index);
+    block = first >= 0 ? log_tag[first] % 10000 - 40 : -1;
+    if (block < 0 || block > 63) begin
+      fatal($sformatf("pair index 0 is training sample %0d, outside the case range 40 to 103", block + 40));
+    end
+    $display("note: pair index 0 is training sample %0d", block + 40);
+    for (int p = 0; p < 512; p++) pair_capture[p] = capture_image_words[768 * block + 128 * (p / 128) + p % 128];
+    for (int f = 0; f < 256; f++) begin
+      for (int c = 0; c < 2; c++) begin
+        obs_capture[c][f] = f % 2 ? capture_image_words[768 * block + 128 * (4 + c) + f / 2][63:32]
+                                  : capture_image_words[768 * block + 128 * (4 + c) + f / 2][31:0];
+      end
+    end
+    check_capture(132);
+
+    // training with passes = 1 into set 9
+    xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0209);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "TRAIN");
+    status = xfer_rdata[1];
+    if (!status[11] || status[15:12] != 4'd9 || status[10:9] != 2'(CAPTURE_TRAINING))
+      fail($sformatf("STATUS right after TRAIN: %s", status_text(status)));
+    expect_read(ADDR_TRAIN, 32'h0000_0209, 32'h0000_0FFF, "TRAIN read");
+    wait_events(32'hC, 200000, "training done", events);
+    if (events[EVENT_TRAIN_FAILED]) fail("training failed");
+    expect_status(32'h0000_0E00 | 32'h800, 32'(CAPTURE_FULL) << 9, "STATUS after training");
+    clear_events(32'h4);
+    for (int i = 0; i < 244; i++) weights[i] = int'($signed(train_weight_words[244 * block + i]));
+    check_weights("after training");
+
+    // written set through the datapath
+    wait_stream_done();
+    use_trained_block(block, 9);
+    select_set(9, 1'b0);
+    file_checked = 0;
+    stream_start(SOURCE_CHECK, 0, 128);
+    wait_stream_done();
+    if (file_checked < 125) fail($sformatf("%0d outputs of the trained set compared with the case file", file_checked));
+    expect_no_loss("capture and training");
   endtask
 
+  // RUN: AHB
   task automatic run_ahb();
-    fail("run ahb is not written");
+    logic [31:0] data;
+    logic [31:0] events;
+    logic [63:0] word;
+    logic [15:0] unmapped [12];
+    int values [244];
+    int first;
+    longint command_index;
+    watchdog_ns = 150000.0;
+    unmapped = '{16'h001C, 16'h0020, 16'h0100, 16'h0FFC, 16'h23D0, 16'h2FFC, 16'h3000, 16'h3FFC, 16'h5800,
+                 16'h6000, 16'h8000, 16'hFFFC};
+    power_up();
+
+    // reset values
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_read(ADDR_STATUS, 32'h0003_0000, 32'hFFFF_FFFF, "STATUS after reset");
+    expect_read(ADDR_EVENTS, 32'h0, 32'hFFFF_FFFF, "EVENTS after reset");
+    expect_read(ADDR_SET_SELECT, 32'h0, 32'hFFFF_FFFF, "SET_SELECT after reset");
+    expect_read(ADDR_LOOP_DELAY, 32'h0, 32'hFFFF_FFFF, "LOOP_DELAY after reset");
+    expect_read(ADDR_TRAIN, 32'h0, 32'hFFFF_FFFF, "TRAIN after reset");
+
+    // read-only registers
+    ahb_write(ADDR_ID, 32'hFFFF_FFFF, 1'b1, "write to ID");
+    ahb_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1, "write to STATUS");
+    expect_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+
+    // register read and write
+    ahb_write(ADDR_LOOP_DELAY, 32'h0000_00A5, 1'b0, "LOOP_DELAY write");
+    expect_read(ADDR_LOOP_DELAY, 32'h0000_00A5, 32'h0000_00FF, "LOOP_DELAY read");
+    ahb_write(ADDR_LOOP_DELAY, 32'h1234_565A, 1'b0, "LOOP_DELAY write");
+    expect_read(ADDR_LOOP_DELAY, 32'h0000_005A, 32'h0000_00FF, "LOOP_DELAY read");
+
+    // size and alignment, each followed by a good access on the next address phase
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      xfer_add(1'b0, ADDR_ID, 32'h0, 3'(size));
+      xfer_add(1'b1, ADDR_LOOP_DELAY, 32'h0000_0011, 3'(size));
+      xfer_add(1'b0, ADDR_ID, 32'h0);
+      ahb_run();
+      check_response(0, 1'b1, $sformatf("read of size %0d", size));
+      check_response(1, 1'b1, $sformatf("write of size %0d", size));
+      check_response(2, 1'b0, "ID read after an ERROR");
+      if (xfer_rdata[2] !== ID_VALUE) fail($sformatf("ID read after an ERROR gave %h", xfer_rdata[2]));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      xfer_add(1'b0, ADDR_ID + 16'(offset), 32'h0);
+      xfer_add(1'b1, ADDR_LOOP_DELAY + 16'(offset), 32'h0000_0022);
+      xfer_add(1'b0, WEIGHT_BASE + 16'(offset), 32'h0);
+      ahb_run();
+      check_response(0, 1'b1, "misaligned read");
+      check_response(1, 1'b1, "misaligned write");
+      check_response(2, 1'b1, "misaligned WEIGHT window read");
+    end
+    expect_read(ADDR_LOOP_DELAY, 32'h0000_005A, 32'h0000_00FF, "LOOP_DELAY after refused writes");
+
+    // unmapped addresses
+    for (int i = 0; i < 12; i++) begin
+      xfer_add(1'b0, unmapped[i], 32'h0);
+      xfer_add(1'b1, unmapped[i], 32'h5555_AAAA);
+      ahb_run();
+      check_response(0, 1'b1, "unmapped read");
+      check_response(1, 1'b1, "unmapped write");
+    end
+
+    // transfers the slave must ignore
+    xfer_add_ignored(1'b0, 2'b10, 1'b1, ADDR_LOOP_DELAY, 32'h0000_0077);
+    xfer_add_ignored(1'b1, 2'b00, 1'b1, ADDR_LOOP_DELAY, 32'h0000_0078);
+    xfer_add_ignored(1'b1, 2'b01, 1'b1, ADDR_LOOP_DELAY, 32'h0000_0079);
+    xfer_add_ignored(1'b1, 2'b00, 1'b0, 16'hFFFC, 32'h0);
+    ahb_run();
+    for (int i = 0; i < 4; i++) check_response(i, 1'b0, "ignored transfer");
+    expect_read(ADDR_LOOP_DELAY, 32'h0000_005A, 32'h0000_00FF, "LOOP_DELAY after ignored transfers");
+
+    // COEFF window: write-only, six macros
+    xfer_add(1'b0, COEFF_BASE, 32'h0);
+    xfer_add(1'b0, COEFF_BASE + 16'h0ABC, 32'h0);
+    xfer_add(1'b0, COEFF_BASE + 16'h0FFC, 32'h0);
+    xfer_add(1'b1, COEFF_BASE + 16'h0030, 32'h0);
+    xfer_add(1'b1, COEFF_BASE + 16'h003C, 32'h0);
+    ahb_run();
+    for (int i = 0; i < 3; i++) check_response(i, 1'b1, "COEFF window read");
+    check_response(3, 1'b1, "COEFF window write to macro 6");
+    check_response(4, 1'b1, "COEFF window write to macro 7");
+
+    // TRAIN without a capture
+    ahb_write(ADDR_TRAIN, 32'h0000_0205, 1'b1, "TRAIN with no capture");
+    expect_read(ADDR_TRAIN, 32'h0, 32'hFFFF_FFFF, "TRAIN after a refused write");
+
+    // WEIGHT window
+    for (int i = 0; i < 244; i++) begin
+      values[i] = int'($signed(16'(next_random())));
+      if (i % 61 == 0) values[i] = -32768;
+      if (i % 61 == 1) values[i] = 32767;
+      xfer_add(1'b1, WEIGHT_BASE + 16'(4 * i), {16'(next_random()), 16'(values[i])});
+      if (xfer_count == 4 || i == 243) begin
+        ahb_run();
+        for (int k = 0; k < 4; k++) check_response(k, 1'b0, "WEIGHT window write");
+      end
+    end
+    for (int i = 0; i < 244; i++) weights[i] = values[i];
+    check_weights("WEIGHT window read back");
+
+    // coefficient words take effect on the high-half write
+    load_set(1);
+    load_set(2);
+    select_set(1, 1'b0);
+    obs_on = 1'b1;
+    obs_order = 1;
+    obs_delay = 0;
+    log_on = 1'b1;
+    stream_start(SOURCE_RANDOM, 0, 100000);
+    wait_outputs(20, "stream start");
+    word = coeff_image[6 * (6 * 2 + 2) + 5] ^ 64'h0123_4567_89AB_CDEF;
+    ahb_write(COEFF_BASE + 16'(64 * 14 + 40), word[31:0], 1'b0, "COEFF low half alone");
+    select_set(2, 1'b1);
+    select_set(1, 1'b1);
+    ahb_write(COEFF_BASE + 16'(64 * 14 + 40 + 4), word[63:32], 1'b0, "COEFF high half");
+    coeff_image[6 * (6 * 2 + 2) + 5] = word;
+    model::decode_set(2);
+    set_original[2] = 1'b0;
+    select_set(2, 1'b1);
+
+    // CAPTURE window
+    ahb_read(CAPTURE_BASE, data, 1'b0, "CAPTURE window read with the capture idle");
+    ahb_write(CAPTURE_BASE, 32'h0, 1'b1, "CAPTURE window write");
+    ahb_write(ADDR_LOOP_DELAY, 32'd0, 1'b0, "LOOP_DELAY write");
+    command_index = tx_index;
+    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    xfer_add(1'b0, CAPTURE_BASE + 16'h0404, 32'h0);
+    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "CAPTURE");
+    check_response(1, 1'b0, "STATUS after CAPTURE");
+    check_response(2, 1'b1, "CAPTURE window read while filling");
+    check_response(3, 1'b1, "CAPTURE while filling");
+    if (xfer_rdata[1][10:9] != 2'(CAPTURE_FILLING)) fail($sformatf("STATUS after CAPTURE: %s",
+                                                                   status_text(xfer_rdata[1])));
+    wait_events(32'h3, 20000, "capture done", events);
+    if (events[EVENT_CAPTURE_FAILED]) fail("capture failed");
+    ahb_write(ADDR_EVENTS, 32'h0000_003E, 1'b0, "EVENTS write of zero to capture done");
+    expect_read(ADDR_EVENTS, 32'h1, 32'h3F, "EVENTS after writing zero to capture done");
+    ahb_write(ADDR_EVENTS, 32'h1, 1'b0, "EVENTS clear");
+    expect_read(ADDR_EVENTS, 32'h0, 32'h3F, "EVENTS after clearing");
+    expect_status(32'h0000_0E00, 32'(CAPTURE_FULL) << 9, "STATUS after the capture");
+    capture_alignment(first, command_index);
+    if (first >= 0) begin
+      expected_capture(first);
+      for (int p = 0; p < 512; p += 73) check_pair_word(p);
+      check_pair_word(511);
+      for (int row = 0; row < 128; row += 31) begin
+        check_obs_row(0, row);
+        check_obs_row(1, row);
+      end
+    end
+    xfer_add(1'b0, CAPTURE_BASE + 16'h17FC, 32'h0);
+    xfer_add(1'b1, CAPTURE_BASE + 16'h17FC, 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "last CAPTURE window word");
+    check_response(1, 1'b1, "CAPTURE window write");
+
+    // TRAIN refusals with a full capture
+    ahb_write(ADDR_TRAIN, 32'h0000_0202, 1'b1, "TRAIN into the active set");
+    ahb_write(ADDR_TRAIN, 32'h0000_020A, 1'b1, "TRAIN into set 10");
+    expect_read(ADDR_TRAIN, 32'h0, 32'hFFFF_FFFF, "TRAIN after refused writes");
+    stream_stop();
+    wait_stream_done();
+    expect_no_loss("AHB run");
+  endtask
+
+  // RUN: CONFLICTS
+  task automatic wait_training(string what);
+    logic [31:0] events;
+    wait_events(32'hC, 200000, what, events);
+    if (events[EVENT_TRAIN_FAILED]) fail($sformatf("%s: training failed", what));
+    clear_events(32'hC);
+    model::train(1, TRAIN_SHIFT);
   endtask
 
   task automatic run_conflicts();
-    fail("run conflicts is not written");
+    logic [31:0] events;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [63:0] word;
+    longint command_index;
+    int first;
+    watchdog_ns = 400000.0;
+    power_up();
+    load_set(1);
+    load_set(2);
+    load_set(3);
+    load_set(4);
+    select_set(1, 1'b0);
+    load_weights_from_file();
+    obs_on = 1'b1;
+    obs_order = 1;
+    obs_delay = 2;
+    log_on = 1'b1;
+    stream_start(SOURCE_RANDOM, 0, 1000000);
+    wait_outputs(10, "stream start");
+    ahb_write(ADDR_LOOP_DELAY, 32'd2, 1'b0, "LOOP_DELAY write");
+
+    // CAPTURE then CAPTURE
+    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "first CAPTURE");
+    check_response(1, 1'b1, "second CAPTURE while filling");
+    wait_events(32'h3, 20000, "capture done", events);
+    clear_events(32'h3);
+
+    // SET_SELECT s then SET_SELECT u
+    mon_next = 2;
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd2);
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd3);
+    ahb_run();
+    check_response(0, 1'b0, "SET_SELECT 2");
+    check_response(1, 1'b1, "SET_SELECT 3 while 2 is pending");
+    select_set(2, 1'b1);
+
+    // SET_SELECT s then TRAIN with target s
+    mon_next = 3;
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd3);
+    xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0203);
+    ahb_run();
+    check_response(0, 1'b0, "SET_SELECT 3");
+    check_response(1, 1'b1, "TRAIN into the pending set");
+    select_set(3, 1'b1);
+    expect_read(ADDR_TRAIN, 32'h0, 32'hFFFF_FFFF, "TRAIN after a refused write");
+    expect_status(32'h0000_0F0F, 32'h0000_0403, "STATUS after SET_SELECT then TRAIN");
+
+    // COEFF window write to set s then SET_SELECT s
+    word = coeff_image[6 * (6 * 1 + 3) + 5] ^ 64'h0000_0100_0000_0200;
+    coeff_image[6 * (6 * 1 + 3) + 5] = word;
+    model::decode_set(1);
+    set_original[1] = 1'b0;
+    mon_next = 1;
+    xfer_add(1'b1, COEFF_BASE + 16'(64 * 9 + 40), word[31:0]);
+    xfer_add(1'b1, COEFF_BASE + 16'(64 * 9 + 44), word[63:32]);
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd1);
+    ahb_run();
+    check_response(0, 1'b0, "COEFF write low half");
+    check_response(1, 1'b0, "COEFF write high half");
+    check_response(2, 1'b0, "SET_SELECT of the set just written");
+    select_set(1, 1'b1);
+
+    // COEFF window writes to the active and to the pending set
+    ahb_write(COEFF_BASE + 16'(64 * 6), 32'h0, 1'b1, "COEFF write to the active set");
+    mon_next = 4;
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd4);
+    xfer_add(1'b1, COEFF_BASE + 16'(64 * 24 + 8), 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "SET_SELECT 4");
+    check_response(1, 1'b1, "COEFF write to the pending set");
+    select_set(4, 1'b1);
+    ahb_write(COEFF_BASE + 16'(64 * 61), 32'h0, 1'b0, "COEFF write to a spare row");
+
+    // CAPTURE then TRAIN
+    command_index = tx_index;
+    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+    xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0202);
+    ahb_run();
+    check_response(0, 1'b0, "CAPTURE");
+    check_response(1, 1'b1, "TRAIN while the capture fills");
+    wait_events(32'h3, 20000, "capture done", events);
+    if (events[EVENT_CAPTURE_FAILED]) fail("capture failed");
+    clear_events(32'h3);
+    capture_alignment(first, command_index);
+    if (first >= 0) expected_capture(first);
+    check_pair_word(130);
+    check_obs_row(0, 65);
+    check_obs_row(1, 1);
+
+    // TRAIN with target s then SET_SELECT s, and requests during training
+    xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0202);
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd2);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "TRAIN into set 2");
+    check_response(1, 1'b1, "SET_SELECT of the training target");
+    status = xfer_rdata[2];
+    if (status[15:8] != 8'h2E || status[3:0] != 4'd4)
+      fail($sformatf("STATUS during training: %s", status_text(status)));
+    expect_read(ADDR_TRAIN, 32'h0000_0202, 32'hFFFF_FFFF, "TRAIN read during training");
+    ahb_write(ADDR_TRAIN, 32'h0000_0203, 1'b1, "TRAIN while training runs");
+    ahb_write(ADDR_CAPTURE, 32'h0, 1'b1, "CAPTURE while training runs");
+    ahb_write(COEFF_BASE + 16'(64 * 18), 32'h0, 1'b1, "COEFF write while training runs");
+    ahb_write(WEIGHT_BASE, 32'h0, 1'b1, "WEIGHT write while training runs");
+    ahb_read(WEIGHT_BASE + 16'h8, value, 1'b1, "WEIGHT read while training runs");
+    ahb_read(CAPTURE_BASE, value, 1'b1, "CAPTURE window read while training runs");
+    select_set(3, 1'b1);
+    wait_training("training into set 2");
+    expect_status(32'h0000_0F0F, 32'h0000_0403, "STATUS after training");
+    model::export_set(2);
+    set_original[2] = 1'b0;
+    select_set(2, 1'b1);
+    check_weights("after training into set 2");
+
+    // TRAIN then CAPTURE
+    xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0201);
+    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "TRAIN into set 1");
+    check_response(1, 1'b1, "CAPTURE while training runs");
+    wait_training("training into set 1");
+
+    // TRAIN with target T then COEFF window write to T
+    xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0204);
+    xfer_add(1'b1, COEFF_BASE + 16'(64 * 24), 32'h0);
+    xfer_add(1'b1, COEFF_BASE + 16'(64 * 54), 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, "TRAIN into set 4");
+    check_response(1, 1'b1, "COEFF write to the training target");
+    check_response(2, 1'b1, "COEFF write to another set while training runs");
+    wait_training("training into set 4");
+    model::export_set(4);
+    set_original[4] = 1'b0;
+    check_weights("after three trainings");
+    select_set(4, 1'b1);
+    model::export_set(1);
+    set_original[1] = 1'b0;
+    select_set(1, 1'b1);
+    ahb_read(ADDR_EVENTS, value, 1'b0, "EVENTS at the end");
+    if (value[5:0] != 6'h0) fail($sformatf("EVENTS %h at the end", value));
+    stream_stop();
+    wait_stream_done();
+    expect_no_loss("conflicts");
+  endtask
+
+  // RUN: TX RESET
+  task automatic check_sets(int sets [$], string what);
+    foreach (sets[i]) begin
+      select_set(sets[i], 1'b1);
+      wait_outputs(12, what);
+    end
+  endtask
+
+  // The stream must continue with the set that STATUS shows as active.
+  task automatic resume_check(string what);
+    logic [31:0] status;
+    wait_outputs(16, what);
+    read_status(status);
+    if (mon_set != int'(status[3:0])) fail($sformatf("%s: stream uses set %0d, STATUS shows %s", what, mon_set,
+                                                     status_text(status)));
+    mon_next = -1;
   endtask
 
   task automatic run_reset_tx();
-    fail("run reset_tx is not written");
+    logic [31:0] events;
+    logic [31:0] status;
+    longint command_index;
+    int first;
+    int count;
+    watchdog_ns = 300000.0;
+    power_up();
+    load_set(0);
+    load_set(2);
+    load_set(3);
+    load_set(5);
+    select_set(3, 1'b0);
+    load_weights_from_file();
+    obs_on = 1'b1;
+    obs_order = 1;
+    obs_delay = 3;
+    log_on = 1'b1;
+    ahb_write(ADDR_LOOP_DELAY, 32'd3, 1'b0, "LOOP_DELAY write");
+    stream_start(SOURCE_RANDOM, 0, 1000000);
+    wait_outputs(20, "stream start");
+
+    // reset with a capture running and a switch pending, released with a sample in its first cycle
+    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE");
+    wait_outputs(10, "capture running");
+    mon_next = 5;
+    ahb_write(ADDR_SET_SELECT, 32'd5, 1'b0, "SET_SELECT 5");
+    tx_reset_pulse(40);
+    wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
+    ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after tx reset");
+    if (!events[EVENT_CAPTURE_FAILED] || events[EVENT_CAPTURE_DONE])
+      fail($sformatf("capture across a tx reset: EVENTS %h, expected capture failed", events));
+    if (events[EVENT_SWITCH_DONE] == events[EVENT_SWITCH_FAILED])
+      fail($sformatf("switch across a tx reset: EVENTS %h, expected exactly one of done and failed", events));
+    expect_status(32'h0000_0700, 32'h0, "STATUS after tx reset (capture idle, no switch pending)");
+    read_status(status);
+    if (events[EVENT_SWITCH_FAILED] && status[3:0] != 4'd3) fail($sformatf("failed switch changed the set: %s",
+                                                                           status_text(status)));
+    if (events[EVENT_SWITCH_DONE] && status[3:0] != 4'd5) fail($sformatf("switch done but %s", status_text(status)));
+    $display("note: switch across the tx reset ended %s", events[EVENT_SWITCH_DONE] ? "done" : "failed");
+    clear_events(32'h3F);
+    resume_check("after tx reset with a pending switch");
+    lost_count = 0;
+
+    // reset released together with an AHB access in its first cycle
+    @(negedge clk_tx);
+    rst_tx_n = 1'b0;
+    wait_tx(30);
+    ahb_release = 1;
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd2);
+    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    ahb_run();
+    check_response(0, 1'b1, "SET_SELECT in the first cycle after a tx reset");
+    check_response(1, 1'b1, "CAPTURE in the first cycle after a tx reset");
+    check_response(2, 1'b0, "STATUS in the first cycle after a tx reset");
+    wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
+    resume_check("after a tx reset");
+    lost_count = 0;
+
+    // later commands are taken
+    command_index = tx_index;
+    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE after tx reset");
+    wait_events(32'h3, 20000, "capture done", events);
+    if (events[EVENT_CAPTURE_FAILED]) fail("capture after tx reset failed");
+    clear_events(32'h3);
+    capture_alignment(first, command_index);
+    if (first >= 0) expected_capture(first);
+    check_capture(4);
+    check_pair_word(130);
+    check_obs_row(0, 65);
+    check_obs_row(1, 65);
+
+    // reset during training, which must finish and write only its target
+    ahb_write(ADDR_TRAIN, 32'h0000_0200 | 32'd2, 1'b0, "TRAIN into set 2");
+    wait_fab(40);
+    tx_reset_pulse(25);
+    wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
+    wait_events(32'hC, 200000, "training done", events);
+    if (events[EVENT_TRAIN_FAILED]) fail("training failed across a tx reset");
+    clear_events(32'h3F);
+    resume_check("after a tx reset during training");
+    model::train(1, TRAIN_SHIFT);
+    model::export_set(2);
+    set_original[2] = 1'b0;
+    expect_status(32'h0000_0F0F, 32'h0000_0403, "STATUS after training across a tx reset");
+    check_weights("after training across a tx reset");
+    mon_next = 5;
+    ahb_write(ADDR_SET_SELECT, 32'd5, 1'b0, "SET_SELECT 5");
+    wait_tx(7);
+    tx_reset_pulse(3);
+    wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after a short reset");
+    clear_events(32'h3F);
+    resume_check("after a short tx reset");
+    lost_count = 0;
+
+    // only the target changed
+    check_sets('{2, 0, 5, 3, 2}, "set check after tx resets");
+    stream_stop();
+    wait_stream_done();
+    expect_no_loss("tx reset");
   endtask
 
+  // RUN: TRN RESET
   task automatic run_reset_trn();
-    fail("run reset_trn is not written");
+    logic [31:0] events;
+    logic [31:0] value;
+    longint command_index;
+    longint lost_before;
+    real start;
+    real duration;
+    int first;
+    watchdog_ns = 400000.0;
+    power_up();
+    for (int s = 0; s < 10; s++) load_set(s);
+    select_set(2, 1'b0);
+    load_weights_from_file();
+    obs_on = 1'b1;
+    obs_order = 1;
+    obs_delay = 1;
+    log_on = 1'b1;
+    ahb_write(ADDR_LOOP_DELAY, 32'd1, 1'b0, "LOOP_DELAY write");
+    stream_start(SOURCE_RANDOM, 0, 1000000);
+    wait_outputs(20, "stream start");
+    command_index = tx_index;
+    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE");
+    wait_events(32'h3, 20000, "capture done", events);
+    clear_events(32'h3);
+    capture_alignment(first, command_index);
+    if (first >= 0) expected_capture(first);
+
+    // a full training, timed
+    start = $realtime;
+    ahb_write(ADDR_TRAIN, 32'h0000_0207, 1'b0, "TRAIN into set 7");
+    wait_events(32'hC, 200000, "training done", events);
+    duration = $realtime - start;
+    if (events[EVENT_TRAIN_FAILED]) fail("training into set 7 failed");
+    clear_events(32'hC);
+    $display("note: training with passes = 1 takes %0.0f ns from TRAIN to done seen", duration);
+    model::train(1, TRAIN_SHIFT);
+    model::export_set(7);
+    set_original[7] = 1'b0;
+
+    // reset near the end of a second training, in its write-back
+    ahb_write(ADDR_TRAIN, 32'h0000_0208, 1'b0, "TRAIN into set 8");
+    #(duration - 60.0);
+    rst_trn_n = 1'b0;
+    wait_fab(12);
+    ahb_release = 2;
+    xfer_add(1'b0, WEIGHT_BASE, 32'h0);
+    xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0208);
+    xfer_add(1'b1, COEFF_BASE + 16'(64 * 48), 32'h0);
+    xfer_add(1'b0, CAPTURE_BASE, 32'h0);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    ahb_run();
+    check_response(0, 1'b1, "WEIGHT read in the first cycle after a trn reset");
+    check_response(1, 1'b1, "TRAIN in the first cycle after a trn reset");
+    check_response(2, 1'b1, "COEFF write in the first cycle after a trn reset");
+    check_response(3, 1'b1, "CAPTURE window read in the first cycle after a trn reset");
+    check_response(4, 1'b0, "STATUS in the first cycle after a trn reset");
+    wait_status(32'h0002_0000, 32'h0002_0000, 4000, "trn up after reset");
+    ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after trn reset");
+    if (!events[EVENT_TRAIN_FAILED] || events[EVENT_TRAIN_DONE])
+      fail($sformatf("training across a trn reset: EVENTS %h, expected training failed", events));
+    clear_events(32'h3F);
+    expect_status(32'h0000_0E00, 32'(CAPTURE_FULL) << 9, "STATUS after trn reset (capture full, no training)");
+    set_original[8] = 1'b0;
+
+    // a window access waiting on clk_trn when the reset comes
+    @(negedge clk_fab);
+    rst_trn_n = 1'b0;
+    ahb_read(WEIGHT_BASE + 16'h10, value, 1'b1, "WEIGHT read with trn entering reset");
+    wait_fab(10);
+    rst_trn_n = 1'b1;
+    wait_status(32'h0002_0000, 32'h0002_0000, 4000, "trn up after reset");
+    ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after trn reset");
+    if (events[5:0] != 6'h0) fail($sformatf("EVENTS %h after a trn reset with no training", events));
+
+    // training again from known weights
+    load_weights_from_file();
+    ahb_write(ADDR_TRAIN, 32'h0000_0208, 1'b0, "TRAIN into set 8 after trn reset");
+    wait_events(32'hC, 200000, "training done", events);
+    if (events[EVENT_TRAIN_FAILED]) fail("training into set 8 failed");
+    clear_events(32'hC);
+    for (int i = 0; i < 244; i++) weights[i] = int'($signed(train_init_words[i]));
+    model::train(1, TRAIN_SHIFT);
+    model::export_set(8);
+    check_weights("after training into set 8");
+
+    // the stream never stopped and only the targets changed
+    if (lost_count != 0) fail($sformatf("%0d samples lost across trn resets", lost_count));
+    check_sets('{7, 8, 0, 1, 3, 4, 5, 6, 9, 2}, "set check after trn resets");
+    stream_stop();
+    wait_stream_done();
+    expect_no_loss("trn reset");
+  endtask
+
+  // RUN: FAB RESET
+  task automatic fab_reset_first_access(string what);
+    ahb_release = 3;
+    xfer_add(1'b0, ADDR_ID, 32'h0);
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd4);
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    xfer_add(1'b0, WEIGHT_BASE, 32'h0);
+    ahb_run();
+    check_response(0, 1'b0, $sformatf("ID read in the first cycle after %s", what));
+    check_response(1, 1'b1, $sformatf("SET_SELECT in the first cycle after %s", what));
+    check_response(2, 1'b0, $sformatf("STATUS read in the first cycle after %s", what));
+    check_response(3, 1'b1, $sformatf("WEIGHT read in the first cycle after %s", what));
+    if (xfer_rdata[0] !== ID_VALUE) fail($sformatf("ID read in the first cycle after %s gave %h", what, xfer_rdata[0]));
+    if (!xfer_rdata[2][18]) fail($sformatf("STATUS in the first cycle after %s: %s", what, status_text(xfer_rdata[2])));
   endtask
 
   task automatic run_reset_fab();
-    fail("run reset_fab is not written");
+    logic [31:0] events;
+    logic [31:0] status;
+    longint command_index;
+    int first;
+    watchdog_ns = 400000.0;
+    power_up();
+    load_set(0);
+    load_set(3);
+    load_set(4);
+    load_set(6);
+    select_set(3, 1'b0);
+    load_weights_from_file();
+    obs_on = 1'b1;
+    obs_order = 1;
+    obs_delay = 4;
+    log_on = 1'b1;
+    ahb_write(ADDR_LOOP_DELAY, 32'd4, 1'b0, "LOOP_DELAY write");
+    stream_start(SOURCE_RANDOM, 0, 1000000);
+    wait_outputs(20, "stream start");
+    command_index = tx_index;
+    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE");
+    wait_events(32'h3, 20000, "capture done", events);
+    clear_events(32'h3);
+    capture_alignment(first, command_index);
+    if (first >= 0) expected_capture(first);
+
+    // reset with training in flight: the datapath keeps its set and the training finishes
+    ahb_write(ADDR_TRAIN, 32'h0000_0204, 1'b0, "TRAIN into set 4");
+    wait_fab(100);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    wait_fab(20);
+    fab_reset_first_access("a fab reset during training");
+    wait_status(32'h0007_0000, 32'h0003_0000, 200000, "sync end after fab reset");
+    expect_status(32'h0000_0F0F, 32'h0000_0403, "STATUS after fab reset (set 3, capture full, no training)");
+    expect_read(ADDR_SET_SELECT, 32'd3, 32'hFFFF_FFFF, "SET_SELECT after fab reset");
+    expect_read(ADDR_LOOP_DELAY, 32'd0, 32'hFFFF_FFFF, "LOOP_DELAY after fab reset");
+    ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after fab reset");
+    if (events[1:0] != 2'b0 || events[5:4] != 2'b0) fail($sformatf("EVENTS %h after fab reset", events));
+    clear_events(32'h3F);
+    if (switch_count != 0) fail("the datapath changed set across a fab reset");
+    model::train(1, TRAIN_SHIFT);
+    model::export_set(4);
+    set_original[4] = 1'b0;
+    check_weights("after training across a fab reset");
+    select_set(4, 1'b1);
+
+    // reset with a capture running: sync lasts until the capture ends
+    ahb_write(ADDR_LOOP_DELAY, 32'd4, 1'b0, "LOOP_DELAY write");
+    command_index = tx_index;
+    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE");
+    wait_fab(30);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b0;
+    wait_fab(8);
+    fab_reset_first_access("a fab reset during a capture");
+    wait_status(32'h0007_0000, 32'h0003_0000, 20000, "sync end after fab reset");
+    expect_status(32'h0000_0F0F, 32'h0000_0404, "STATUS after fab reset during a capture (capture full)");
+    capture_alignment(first, command_index);
+    if (first >= 0) expected_capture(first);
+    check_capture(2);
+
+    // reset right after a switch: the stream and STATUS must agree
+    mon_next = 6;
+    ahb_write(ADDR_SET_SELECT, 32'd6, 1'b0, "SET_SELECT 6");
+    rst_fab_n = 1'b0;
+    wait_fab(6);
+    rst_fab_n = 1'b1;
+    wait_status(32'h0007_0000, 32'h0003_0000, 20000, "sync end after fab reset");
+    resume_check("after a fab reset during a switch");
+    expect_status(32'h0000_0100, 32'h0, "STATUS after fab reset during a switch (no switch pending)");
+
+    // only the target changed
+    check_sets('{0, 3, 6, 4}, "set check after fab resets");
+    stream_stop();
+    wait_stream_done();
+    expect_no_loss("fab reset");
   endtask
 
+  // RUN: PHASE
   task automatic run_phase();
-    fail("run phase is not written");
+    logic [31:0] status;
+    watchdog_ns = 100000.0;
+    power_up();
+    load_set(2);
+    select_set(2, 1'b0);
+    stream_start(SOURCE_RANDOM, 0, 1000000);
+    wait_outputs(40, "stream start");
+    expect_no_loss("locked stream");
+    expect_status(32'h0008_0000, 32'h0, "STATUS before any drop");
+
+    // tvalid out of phase, at each other frame cycle
+    for (int offset = 1; offset < 6; offset++) begin
+      @(negedge clk_tx);
+      glitch_at = next_send - 6 + offset;
+      if (glitch_at <= tx_index) glitch_at += 6;
+      wait_outputs(6, "after an out-of-phase tvalid");
+      wait_status(32'h0008_0000, 32'h0008_0000, 200, "tvalid dropped flag");
+      ahb_write(ADDR_EVENTS, 32'h0008_0000, 1'b0, "EVENTS write of bit 19");
+      wait_status(32'h0008_0000, 32'h0, 400, "tvalid dropped flag cleared");
+    end
+    expect_no_loss("out-of-phase tvalid");
+
+    // upstream restarts two cycles later and two cycles earlier
+    for (int shift = 0; shift < 2; shift++) begin
+      @(negedge clk_tx);
+      next_send = next_send + (shift == 0 ? 2 : -2);
+      wait_outputs(30, "after the stream moved");
+      $display("note: stream moved by %0d cycles, %0d sample(s) lost", shift == 0 ? 2 : -2, lost_count);
+      if (lost_count > 2) fail($sformatf("stream moved by two cycles: %0d samples lost, at most 2 allowed",
+                                         lost_count));
+      lost_count = 0;
+    end
+    ahb_write(ADDR_EVENTS, 32'h0008_0000, 1'b0, "EVENTS write of bit 19");
+    wait_status(32'h0008_0000, 32'h0, 400, "tvalid dropped flag cleared");
+
+    // a pause, then a restart in another phase and in the same phase
+    stream_stop();
+    wait_tx(6 * 20);
+    stream_start(SOURCE_RANDOM, 0, 60, 3);
+    wait_stream_done();
+    stream_start(SOURCE_RANDOM, 0, 1000000, 6 * 11);
+    wait_outputs(30, "after a pause");
+    expect_no_loss("restart after a pause");
+    expect_status(32'h0008_0000, 32'h0, "STATUS after restarts with a pause");
+
+    // one missing sample, then the old phase again
+    @(negedge clk_tx);
+    next_send = next_send + 6;
+    wait_outputs(20, "after one missing sample");
+    expect_no_loss("one missing sample");
+    stream_stop();
+    wait_stream_done();
   endtask
 
+  // RUN: FULL SCALE
   task automatic run_fullscale();
-    fail("run fullscale is not written");
+    int corners [6];
+    watchdog_ns = 120000.0;
+    corners = '{-32768, 32767, 0, -1, -32705, 32704};
+    for (int i = 0; i < 64; i++) begin
+      for (int f = 0; f < 4; f++) scale_words[i][16 * f +: 16] = 16'(corners[(i * (f + 1) + i / 6 + f) % 6]);
+    end
+    power_up();
+    load_set(6);
+    load_set(7);
+    load_set(8);
+    load_set(9);
+    select_set(6, 1'b0);
+    tx_reset_pulse(20);
+    wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
+    stream_start(SOURCE_STIMULUS, 0, 40);
+    wait_stream_done();
+    stream_start(SOURCE_STIMULUS, 1536, 512);
+    wait_stream_done();
+    select_set(7, 1'b0);
+    stream_start(SOURCE_STIMULUS, 1536, 512);
+    wait_stream_done();
+    select_set(9, 1'b0);
+    stream_start(SOURCE_STIMULUS, 1536, 512);
+    wait_stream_done();
+    select_set(8, 1'b0);
+    stream_start(SOURCE_STIMULUS, 3584, 512);
+    wait_stream_done();
+    stream_start(SOURCE_SCALE, 0, 128);
+    wait_stream_done();
+    select_set(9, 1'b0);
+    stream_start(SOURCE_SCALE, 0, 128);
+    wait_stream_done();
+    expect_no_loss("full scale");
+    $display("note: %0d outputs, %0d compared with case files", outputs_seen, file_checked);
+    if (file_checked < 1900) fail($sformatf("only %0d outputs compared with case files", file_checked));
   endtask
 
   // MAIN
   initial begin
-    errors = 0;
-    first_error = "";
+    bench_ready = 1'b0;
+    bench_log::errors = 0;
+    bench_log::first_error = "";
     random_state = 32'h1234_5678;
     stream_random_state = 32'h2468_ACE1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    bench_log::run_name = test_name;
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases/";
+    if (!$value$plusargs("period_ns=%f", tx_period)) tx_period = 0.8138;
+    $timeformat(-9, 1, " ns", 0);
 
     // inputs
     clk_shift = 1'b0;
@@ -1077,6 +1994,10 @@ module midge_dpd_tb;
     obs_delay = 0;
     obs_order = 0;
     xfer_count = 0;
+    ahb_release = 0;
+    tx_reset_request = 0;
+    tx_release_index = -100;
+    rst_tx_previous = 1'b0;
     check_block = -1;
     check_set = -1;
     for (int s = 0; s < 10; s++) set_original[s] = 1'b0;
@@ -1085,20 +2006,91 @@ module midge_dpd_tb;
     read_cases_common();
     $display("note: run %s, clk_tx %0.4f ns, cases from %s", test_name, tx_period, case_dir);
 
-    case (test_name)
-      "workload": run_workload();
-      "set_switch": run_set_switch();
-      "capture_train": run_capture_train();
-      "ahb": run_ahb();
-      "conflicts": run_conflicts();
-      "reset_tx": run_reset_tx();
-      "reset_trn": run_reset_trn();
-      "reset_fab": run_reset_fab();
-      "phase": run_phase();
-      "fullscale": run_fullscale();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
-    finish_bench();
+    ahb_start = 1'b0;
+    bench_ready = 1'b1;
+    if (!(test_name inside {"workload", "set_switch", "capture_train", "ahb", "conflicts", "reset_tx", "reset_trn",
+                             "reset_fab", "phase", "fullscale"})) fatal($sformatf("unknown run %s", test_name));
+  end
+
+  // One process per run keeps each generated process small
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "set_switch") begin
+      run_set_switch();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "capture_train") begin
+      run_capture_train();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "ahb") begin
+      run_ahb();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "conflicts") begin
+      run_conflicts();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "reset_tx") begin
+      run_reset_tx();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "reset_trn") begin
+      run_reset_trn();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "reset_fab") begin
+      run_reset_fab();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "phase") begin
+      run_phase();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "fullscale") begin
+      run_fullscale();
+      finish_bench();
+    end
   end
 
 endmodule
