@@ -69,6 +69,10 @@ set_output_delay {*}$shift_outside -max 4000.0 [get_ports {test_so[*]}]
 set_output_delay {*}$shift_outside -min 0.0 [get_ports {test_so[*]}]
 
 # TEST INPUTS
+# Scan inputs and controller triggers are timed from the clk_shift edge and
+# then bounded as asynchronous inputs below.
+set_input_delay 0.0 -clock clk_shift [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]
+
 # Scan inputs and controller triggers are asynchronous to the running
 # clocks in this mode, so they keep a bound of the clk_tx period.
 set_max_delay -ignore_clock_latency 813.8 -from [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]

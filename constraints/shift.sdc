@@ -43,6 +43,10 @@ set_output_delay {*}$shift_outside -max 4000.0 [get_ports {test_so[*]}]
 set_output_delay {*}$shift_outside -min 0.0 [get_ports {test_so[*]}]
 
 # FUNCTIONAL PINS
+# The functional inputs are timed from the clk_shift edge and then bounded
+# below.
+set_input_delay 0.0 -clock clk_shift [get_ports {s_axis_* obs_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+
 # The tester holds the functional inputs through shift, and the outputs are
 # not sampled then, so each keeps a bound of one shift period.
 set_max_delay -ignore_clock_latency 10000.0 -from [get_ports {s_axis_* obs_* ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]

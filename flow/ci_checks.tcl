@@ -11,11 +11,28 @@ set mode $::env(MODE)
 read_sdc constraints/$mode.sdc
 check_setup -verbose -unconstrained_endpoints > $reports/ci.$mode.check_setup.txt
 set file [open $reports/ci.$mode.check_setup.txt]
-set text [read $file]
+set lines [split [read $file] "\n"]
 close $file
-if {[regexp {unconstrained endpoint} $text]} {
-    lappend failures "$mode: unconstrained endpoints (see ci.$mode.check_setup.txt)"
+
+# An endpoint whose register clock is held constant in this mode (a stopped
+# clock) is not timed here by design. Every other one fails.
+set stopped 0
+foreach line $lines {
+    if {[regexp {^\s+([^/\s]+)$} $line -> port]} {
+        lappend failures "$mode: unconstrained output $port"
+        continue
+    }
+    if {![regexp {^\s+(\S+)/(\S+)$} $line -> instance pin]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet [list $instance/CLK $instance/wclk]]
+    if {[llength $clock_pin] && [sta::pin_sim_logic_value [lindex $clock_pin 0]] in {0 1}} {
+        incr stopped
+        continue
+    }
+    lappend failures "$mode: unconstrained endpoint $instance/$pin"
 }
+puts "$mode: $stopped endpoints on stopped clocks"
 
 # MACROS
 # Each macro is fixed, inside the core and clear of every other macro.

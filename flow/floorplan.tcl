@@ -54,7 +54,7 @@ puts $summary [format "aspect         %10.3f" [expr {$core_width / $core_height}
 # four in the east under the output stage. Those are mirrored top to
 # bottom, so that their read data faces the training engine above them.
 set coefficient_x {0.09 0.23 0.37 0.51 0.65 0.84}
-set capture_x {0.52 0.62 0.72 0.82 0.05 0.15}
+set capture_x {0.50 0.625 0.75 0.875 0.04 0.17}
 
 proc macro_index {inst} {
     regexp {(\d+)$} [$inst getName] -> index
@@ -102,11 +102,12 @@ foreach inst [$block getInsts] {
 close $summary
 
 # HALOS AND CHANNELS
-# Rows are cut 2.16 um around every macro. In front of each west pin edge a
-# soft blockage keeps global placement out of a channel, so that the pins
-# can escape and their hold buffers find room next to them.
-set halo 2.160
-set channel 6.0
+# Rows are cut 1.08 um (four rows) around every macro. In front of each
+# west pin edge a soft blockage keeps global placement out of a 2.7 um
+# channel, so that the 200 pins can escape on M4 and their hold buffers
+# find room next to them.
+set halo 1.080
+set channel 2.7
 foreach inst $macros {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - round(($halo + $channel) * $dbu)}]

@@ -12,10 +12,11 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$tag/L
 
 # GLOBAL PLACEMENT
 # A density above the 54% start leaves the placer room to pull timing
-# paths together, and one-site padding keeps pin access open on M1.
-set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -routability_driven -density 0.65 \
-    -pad_left 1 -pad_right 1
+# paths together.
+global_placement -timing_driven -routability_driven -density 0.65
+
+# New buffers and tie cells join the supply nets.
+global_connect
 
 estimate_parasitics -placement
 write_stage global_place

@@ -7,10 +7,12 @@ estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 
 # DETAILED PLACEMENT
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $reports/place.check.txt
+
+# New buffers and tie cells join the supply nets.
+global_connect
 
 estimate_parasitics -placement
 write_stage place

@@ -11,14 +11,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # are read by sign-off from their own files.
 read_sdc constraints/func.sdc
 
-# Controller and synchronizer cells that the RTL instantiates keep their
-# names and sizes, because the constraints name their pins.
-set kept [get_cells -quiet -filter "ref_name =~ ICG*" *]
-foreach pattern {*.u_mux.u_mux *.u_mux.u_select_inv} {
-    set kept [concat $kept [get_cells -quiet $pattern]]
-}
-set_dont_touch $kept
-
 # Writes the worst slack per clock and the worst paths of a stage.
 proc report_stage {stage} {
     global reports
