@@ -793,11 +793,16 @@ module midge_dpd_tb;
 
   // Switches the active set and waits until the stream shows it.
   task automatic select_set(int set, logic streaming);
-    logic [31:0] events;
-    logic [31:0] status;
     if (streaming && set != mon_set) mon_next = set;
     if (!streaming) mon_set = set;
     ahb_write(ADDR_SET_SELECT, 32'(set), 1'b0, $sformatf("SET_SELECT %0d", set));
+    finish_switch(set, streaming);
+  endtask
+
+  // Waits for the end of an accepted switch.
+  task automatic finish_switch(int set, logic streaming);
+    logic [31:0] events;
+    logic [31:0] status;
     wait_events(32'h1 << EVENT_SWITCH_DONE | 32'h1 << EVENT_SWITCH_FAILED, 2000, "switch done", events);
     if (events[EVENT_SWITCH_FAILED]) fail($sformatf("switch to set %0d failed (EVENTS %h)", set, events));
     clear_events(32'h1 << EVENT_SWITCH_DONE);
@@ -1059,7 +1064,7 @@ module midge_dpd_tb;
     status = xfer_rdata[1];
     if (!status[8] || status[7:4] != 4'd4 || status[3:0] != 4'd2)
       fail($sformatf("STATUS right after SET_SELECT 4 from set 2: %s", status_text(status)));
-    select_set(4, 1'b1);
+    finish_switch(4, 1'b1);
     expected_switches++;
 
     // the active set again, and sets out of range
@@ -1409,7 +1414,7 @@ module midge_dpd_tb;
     ahb_run();
     check_response(0, 1'b0, "SET_SELECT 2");
     check_response(1, 1'b1, "SET_SELECT 3 while 2 is pending");
-    select_set(2, 1'b1);
+    finish_switch(2, 1'b1);
 
     // SET_SELECT s then TRAIN with target s
     mon_next = 3;
@@ -1418,7 +1423,7 @@ module midge_dpd_tb;
     ahb_run();
     check_response(0, 1'b0, "SET_SELECT 3");
     check_response(1, 1'b1, "TRAIN into the pending set");
-    select_set(3, 1'b1);
+    finish_switch(3, 1'b1);
     expect_read(ADDR_TRAIN, 32'h0, 32'hFFFF_FFFF, "TRAIN after a refused write");
     expect_status(32'h0000_0F0F, 32'h0000_0403, "STATUS after SET_SELECT then TRAIN");
 
@@ -1435,7 +1440,7 @@ module midge_dpd_tb;
     check_response(0, 1'b0, "COEFF write low half");
     check_response(1, 1'b0, "COEFF write high half");
     check_response(2, 1'b0, "SET_SELECT of the set just written");
-    select_set(1, 1'b1);
+    finish_switch(1, 1'b1);
 
     // COEFF window writes to the active and to the pending set
     ahb_write(COEFF_BASE + 16'(64 * 6), 32'h0, 1'b1, "COEFF write to the active set");
@@ -1445,7 +1450,7 @@ module midge_dpd_tb;
     ahb_run();
     check_response(0, 1'b0, "SET_SELECT 4");
     check_response(1, 1'b1, "COEFF write to the pending set");
-    select_set(4, 1'b1);
+    finish_switch(4, 1'b1);
     ahb_write(COEFF_BASE + 16'(64 * 61), 32'h0, 1'b0, "COEFF write to a spare row");
 
     // CAPTURE then TRAIN
@@ -1496,6 +1501,8 @@ module midge_dpd_tb;
     check_response(0, 1'b0, "TRAIN into set 1");
     check_response(1, 1'b1, "CAPTURE while training runs");
     wait_training("training into set 1");
+    model::export_set(1);
+    set_original[1] = 1'b0;
 
     // TRAIN with target T then COEFF window write to T
     xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0204);
@@ -1510,8 +1517,6 @@ module midge_dpd_tb;
     set_original[4] = 1'b0;
     check_weights("after three trainings");
     select_set(4, 1'b1);
-    model::export_set(1);
-    set_original[1] = 1'b0;
     select_set(1, 1'b1);
     ahb_read(ADDR_EVENTS, value, 1'b0, "EVENTS at the end");
     if (value[5:0] != 6'h0) fail($sformatf("EVENTS %h at the end", value));
@@ -1546,11 +1551,11 @@ module midge_dpd_tb;
     int count;
     watchdog_ns = 300000.0;
     power_up();
-    load_set(0);
     load_set(2);
     load_set(3);
     load_set(5);
     select_set(3, 1'b0);
+    load_set(0);
     load_weights_from_file();
     obs_on = 1'b1;
     obs_order = 1;
@@ -1594,6 +1599,7 @@ module midge_dpd_tb;
     check_response(0, 1'b1, "SET_SELECT in the first cycle after a tx reset");
     check_response(1, 1'b1, "CAPTURE in the first cycle after a tx reset");
     check_response(2, 1'b0, "STATUS in the first cycle after a tx reset");
+    $display("note: STATUS in the first cycle after a tx reset: %s", status_text(xfer_rdata[2]));
     wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
     resume_check("after a tx reset");
     lost_count = 0;
@@ -1652,8 +1658,9 @@ module midge_dpd_tb;
     int first;
     watchdog_ns = 400000.0;
     power_up();
-    for (int s = 0; s < 10; s++) load_set(s);
+    for (int s = 1; s < 10; s++) load_set(s);
     select_set(2, 1'b0);
+    load_set(0);
     load_weights_from_file();
     obs_on = 1'b1;
     obs_order = 1;
@@ -1698,6 +1705,7 @@ module midge_dpd_tb;
     check_response(2, 1'b1, "COEFF write in the first cycle after a trn reset");
     check_response(3, 1'b1, "CAPTURE window read in the first cycle after a trn reset");
     check_response(4, 1'b0, "STATUS in the first cycle after a trn reset");
+    $display("note: STATUS in the first cycle after a trn reset: %s", status_text(xfer_rdata[4]));
     wait_status(32'h0002_0000, 32'h0002_0000, 4000, "trn up after reset");
     ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after trn reset");
     if (!events[EVENT_TRAIN_FAILED] || events[EVENT_TRAIN_DONE])
@@ -1758,11 +1766,11 @@ module midge_dpd_tb;
     int first;
     watchdog_ns = 400000.0;
     power_up();
-    load_set(0);
     load_set(3);
     load_set(4);
     load_set(6);
     select_set(3, 1'b0);
+    load_set(0);
     load_weights_from_file();
     obs_on = 1'b1;
     obs_order = 1;
@@ -1820,6 +1828,7 @@ module midge_dpd_tb;
     rst_fab_n = 1'b0;
     wait_fab(6);
     rst_fab_n = 1'b1;
+    wait_fab(4);
     wait_status(32'h0007_0000, 32'h0003_0000, 20000, "sync end after fab reset");
     resume_check("after a fab reset during a switch");
     expect_status(32'h0000_0100, 32'h0, "STATUS after fab reset during a switch (no switch pending)");
