@@ -1,4 +1,4 @@
-// Four-state simulation from an unknown power-up: no control output stays unknown after reset.
+// Four-state simulation of the top from an unknown power-up: no control output stays unknown after reset.
 `timescale 1ps / 1fs
 
 module fourstate_tb;
@@ -13,22 +13,10 @@ module fourstate_tb;
   always #(508.6) clk_trn = ~clk_trn;
   always #(1250.0) clk_fab = ~clk_fab;
 
-  // TESTER PINS
+  // PORTS
   logic        rst_tx_n;
   logic        rst_trn_n;
   logic        rst_fab_n;
-  logic        test_mode;
-  logic        test_se;
-  logic [15:0] test_si;
-  logic        test_tx_trigger;
-  logic        test_trn_trigger;
-
-  // DESIGN
-  // Each control signal has a class: 0 is checked from the start of checking, 1 only in func (logic that scan
-  // initializes in silicon has no chains in the RTL), 2 only after the first shift (the pulse counts).
-`ifdef FOURSTATE_TOP
-  localparam int COUNT = 16;
-
   logic [63:0] s_axis_tdata;
   logic        s_axis_tvalid;
   logic [63:0] m_axis_tdata;
@@ -46,7 +34,12 @@ module fourstate_tb;
   logic [31:0] ahb_hrdata;
   logic        ahb_hreadyout;
   logic        ahb_hresp;
+  logic        test_mode;
+  logic        test_se;
+  logic [15:0] test_si;
   logic [15:0] test_so;
+  logic        test_tx_trigger;
+  logic        test_trn_trigger;
 
   midge_dpd dut (
     .clk_tx          (clk_tx),
@@ -81,183 +74,206 @@ module fourstate_tb;
     .test_trn_trigger(test_trn_trigger)
   );
 
-  // Inside the top only the controllers and reset synchronizers are named, by their instance names
-  logic [COUNT-1:0] controls;
-
-  assign controls = {
-    m_axis_tvalid,
-    ahb_hreadyout,
-    ahb_hresp,
-    dut.u_occ_tx.clk_out,
-    dut.u_occ_trn.clk_out,
-    dut.u_occ_fab.clk_out,
-    dut.u_occ_tx.enable,
-    dut.u_occ_trn.enable,
-    dut.u_occ_fab.u_gate.enable,
-    dut.u_reset_tx.rst,
-    dut.u_reset_trn.rst,
-    dut.u_reset_fab.rst,
-    dut.u_occ_config.tx_pulses,
-    dut.u_occ_config.trn_pulses
-  };
-
-  string names[COUNT];
-  int    classes[COUNT];
-
-  initial begin
-    names = '{"m_axis_tvalid", "ahb_hreadyout", "ahb_hresp", "occ_tx clock", "occ_trn clock", "occ_fab clock",
-              "occ_tx enable", "occ_trn enable", "occ_fab enable", "rst_tx", "rst_trn", "rst_fab",
-              "tx_pulses[1]", "tx_pulses[0]", "trn_pulses[1]", "trn_pulses[0]"};
-    classes = '{1, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0, 0, 2, 2, 2, 2};
-  end
-
-  // Idle bus and stream inputs
-  initial begin
-    s_axis_tdata = '0;
-    s_axis_tvalid = 1'b0;
-    obs_tdata = '0;
-    obs_tuser = 1'b0;
-    obs_tvalid = 1'b0;
-    ahb_hsel = 1'b0;
-    ahb_haddr = '0;
-    ahb_htrans = 2'b00;
-    ahb_hwrite = 1'b0;
-    ahb_hsize = 3'b010;
-    ahb_hwdata = '0;
-    ahb_hready = 1'b1;
-  end
-`else
-  localparam int COUNT = 16;
-
-  logic [1:0] tx_pulses;
-  logic [1:0] trn_pulses;
-  logic       scan_out;
-  logic       tx_clock;
-  logic       trn_clock;
-  logic       fab_clock;
-  logic       rst_tx;
-  logic       rst_trn;
-  logic       rst_fab;
-
-  occ_config u_occ_config (
-    .clk       (clk_shift),
-    .test_se   (test_se),
-    .scan_in   (test_si[15]),
-    .scan_out  (scan_out),
-    .tx_pulses (tx_pulses),
-    .trn_pulses(trn_pulses)
-  );
-
-  occ u_occ_tx (
-    .clk      (clk_tx),
-    .clk_shift(clk_shift),
-    .test_mode(test_mode),
-    .test_se  (test_se),
-    .trigger  (test_tx_trigger),
-    .pulses   (tx_pulses),
-    .clk_out  (tx_clock)
-  );
-
-  occ u_occ_trn (
-    .clk      (clk_trn),
-    .clk_shift(clk_shift),
-    .test_mode(test_mode),
-    .test_se  (test_se),
-    .trigger  (test_trn_trigger),
-    .pulses   (trn_pulses),
-    .clk_out  (trn_clock)
-  );
-
-  occ_fab u_occ_fab (
-    .clk      (clk_fab),
-    .clk_shift(clk_shift),
-    .test_mode(test_mode),
-    .clk_out  (fab_clock)
-  );
-
-  // Reset synchronizers on the controller outputs, as the domains see them
-  cdc_reset u_rst_tx (
-    .clk      (tx_clock),
-    .rst_n    (rst_tx_n),
-    .test_mode(test_mode),
-    .rst      (rst_tx)
-  );
-
-  cdc_reset u_rst_trn (
-    .clk      (trn_clock),
-    .rst_n    (rst_trn_n),
-    .test_mode(test_mode),
-    .rst      (rst_trn)
-  );
-
-  cdc_reset u_rst_fab (
-    .clk      (fab_clock),
-    .rst_n    (rst_fab_n),
-    .test_mode(test_mode),
-    .rst      (rst_fab)
-  );
-
-  logic [COUNT-1:0] controls;
-
-  assign controls = {
-    tx_clock,
-    trn_clock,
-    fab_clock,
-    u_occ_tx.enable,
-    u_occ_trn.enable,
-    u_occ_fab.u_gate.enable,
-    u_occ_tx.shift_select,
-    u_occ_trn.shift_select,
-    u_occ_fab.shift_select,
-    rst_tx,
-    rst_trn,
-    rst_fab,
-    tx_pulses,
-    trn_pulses
-  };
-
-  string names[COUNT];
-  int    classes[COUNT];
-
-  initial begin
-    names = '{"occ_tx clock", "occ_trn clock", "occ_fab clock", "occ_tx enable", "occ_trn enable", "occ_fab enable",
-              "occ_tx select", "occ_trn select", "occ_fab select", "rst_tx", "rst_trn", "rst_fab",
-              "tx_pulses[1]", "tx_pulses[0]", "trn_pulses[1]", "trn_pulses[0]"};
-    classes = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 2, 2, 2, 2};
-  end
-`endif
-
-  // SAMPLING
-  // A sampling clock unrelated to every design clock sees each level between edges
+  // RESULTS
   bit    checking = 1'b0;
   bit    functional = 1'b0;
   bit    shifted = 1'b0;
-  int    unknown[COUNT];
   string phase = "power-up";
   int    passed = 0;
   int    failed = 0;
 
-  logic level;
-
-  // The level is copied first: Icarus gives $isunknown of a variable bit-select the wrong answer
-  always #(97.3) begin
-    if (checking) begin
-      for (int i = 0; i < COUNT; i++) begin
-        level = controls[COUNT-1-i];
-        if ((classes[i] == 0 || classes[i] == 1 && functional || classes[i] == 2 && shifted)
-            && level !== 1'b0 && level !== 1'b1) begin
-          if (unknown[i] == 0) begin
-            $display("ERROR %t: %s unknown in %s", $realtime, names[i], phase);
-          end
-          unknown[i]++;
-        end
-      end
+  function automatic void expect_true(bit condition, string message);
+    if (condition) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("ERROR %t: %s", $realtime, message);
     end
-  end
+  endfunction
+
+  // WATCHED SIGNALS
+  // A signal is watched from the start of checking (ALWAYS), only in func (FUNC, logic that scan initializes in
+  // silicon, since the RTL has no chains), or only after the first shift (SHIFTED, the pulse counts).
+  localparam int ALWAYS = 0;
+  localparam int FUNC = 1;
+  localparam int SHIFTED = 2;
+
+  string names[$];
+  int    classes[$];
+  int    unknown[$];
+  event  sample;
+
+  function automatic int enroll(string name, int watch_class);
+    names.push_back(name);
+    classes.push_back(watch_class);
+    unknown.push_back(0);
+    return names.size() - 1;
+  endfunction
+
+  function automatic bit watching(int watch_class);
+    return checking && (watch_class == ALWAYS || watch_class == FUNC && functional
+                        || watch_class == SHIFTED && shifted);
+  endfunction
+
+  function automatic void flag(int index);
+    if (unknown[index] == 0) begin
+      $display("ERROR %t: %s unknown in %s", $realtime, names[index], phase);
+    end
+    unknown[index]++;
+  endfunction
+
+  // A signal is unknown when its XOR reduction is, which any X or Z bit makes so
+  `define WATCH(CLASS, SIGNAL) \
+    initial begin \
+      int index; \
+      index = enroll(`"SIGNAL`", CLASS); \
+      forever begin \
+        @(sample); \
+        if (watching(CLASS) && ((^(SIGNAL)) === 1'bx)) flag(index); \
+      end \
+    end
+
+  // clock controllers and reset synchronizers
+  `WATCH(ALWAYS, dut.u_occ_tx.clk_out)
+  `WATCH(ALWAYS, dut.u_occ_trn.clk_out)
+  `WATCH(ALWAYS, dut.u_occ_fab.clk_out)
+  `WATCH(ALWAYS, dut.u_occ_tx.enable)
+  `WATCH(ALWAYS, dut.u_occ_trn.enable)
+  `WATCH(ALWAYS, dut.u_occ_fab.u_gate.enable)
+  `WATCH(ALWAYS, dut.u_occ_tx.shift_select)
+  `WATCH(ALWAYS, dut.u_occ_trn.shift_select)
+  `WATCH(ALWAYS, dut.u_occ_fab.shift_select)
+  `WATCH(ALWAYS, dut.u_reset_tx.rst)
+  `WATCH(ALWAYS, dut.u_reset_trn.rst)
+  `WATCH(ALWAYS, dut.u_reset_fab.rst)
+  `WATCH(SHIFTED, dut.u_occ_config.tx_pulses)
+  `WATCH(SHIFTED, dut.u_occ_config.trn_pulses)
+
+  // ports
+  `WATCH(FUNC, m_axis_tvalid)
+  `WATCH(FUNC, ahb_hreadyout)
+  `WATCH(FUNC, ahb_hresp)
+
+  // up flags and command channels
+  `WATCH(FUNC, dut.tx_up)
+  `WATCH(FUNC, dut.trn_up)
+  `WATCH(FUNC, dut.u_ahb_regs.tx_up_seen)
+  `WATCH(FUNC, dut.u_ahb_regs.trn_up_seen)
+  `WATCH(FUNC, dut.u_ahb_regs.drop_seen)
+  `WATCH(FUNC, dut.txset_req)
+  `WATCH(FUNC, dut.txset_ack)
+  `WATCH(FUNC, dut.txset_busy)
+  `WATCH(FUNC, dut.capture_req)
+  `WATCH(FUNC, dut.capture_ack)
+  `WATCH(FUNC, dut.capture_busy)
+  `WATCH(FUNC, dut.trn_req)
+  `WATCH(FUNC, dut.trn_ack)
+  `WATCH(FUNC, dut.trn_busy)
+  `WATCH(FUNC, dut.u_txset_dst.taken)
+  `WATCH(FUNC, dut.u_capture_dst.taken)
+  `WATCH(FUNC, dut.u_trn_dst.taken)
+  `WATCH(FUNC, dut.u_ahb_regs.u_txset_src.holdoff)
+  `WATCH(FUNC, dut.u_ahb_regs.u_capture_src.holdoff)
+  `WATCH(FUNC, dut.u_ahb_regs.u_trn_src.holdoff)
+  `WATCH(FUNC, dut.u_ahb_regs.txset_ready)
+  `WATCH(FUNC, dut.u_ahb_regs.capture_ready)
+  `WATCH(FUNC, dut.u_ahb_regs.trn_ready)
+
+  // register file
+  `WATCH(FUNC, dut.u_ahb_regs.sync)
+  `WATCH(FUNC, dut.u_ahb_regs.sync_readback)
+  `WATCH(FUNC, dut.u_ahb_regs.active_set)
+  `WATCH(FUNC, dut.u_ahb_regs.pending_set)
+  `WATCH(FUNC, dut.u_ahb_regs.switch_pending)
+  `WATCH(FUNC, dut.u_ahb_regs.capture_state)
+  `WATCH(FUNC, dut.u_ahb_regs.training_busy)
+  `WATCH(FUNC, dut.u_ahb_regs.train_value)
+  `WATCH(FUNC, dut.u_ahb_regs.loop_delay)
+  `WATCH(FUNC, dut.u_ahb_regs.events)
+  `WATCH(FUNC, dut.u_ahb_regs.bus_state)
+  `WATCH(FUNC, dut.u_ahb_regs.reset_error)
+  `WATCH(FUNC, dut.u_ahb_regs.window_sent)
+
+  // tx control, ingress and sequencer
+  `WATCH(FUNC, dut.u_tx_ctrl.set_next)
+  `WATCH(FUNC, dut.u_tx_ctrl.switching)
+  `WATCH(FUNC, dut.u_tx_ctrl.drop_flag)
+  `WATCH(FUNC, dut.u_datapath.u_ingress.frame_cycle)
+  `WATCH(FUNC, dut.u_datapath.u_ingress.idle_frames)
+  `WATCH(FUNC, dut.u_datapath.u_ingress.sample_valid)
+  `WATCH(FUNC, dut.u_datapath.u_ingress.drop)
+  `WATCH(FUNC, dut.u_datapath.u_features.valid_absolute)
+  `WATCH(FUNC, dut.u_datapath.u_features.valid_estimate)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.set_current)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.set_previous)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.valid_current)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.valid_previous)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.coeff_raddr)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.coeff_ren)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.slot_address)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.valid_address)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.select)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.slot_read)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.slot_multiply)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.slot_sums)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.output_slot)
+  `WATCH(FUNC, dut.u_datapath.u_sequencer.output_valid)
+  `WATCH(FUNC, dut.u_datapath.u_output.out_slot)
+
+  // capture
+  `WATCH(FUNC, dut.u_capture.armed)
+  `WATCH(FUNC, dut.u_capture.running)
+  `WATCH(FUNC, dut.u_capture.cap_valid)
+  `WATCH(FUNC, dut.u_capture.frame)
+  `WATCH(FUNC, dut.u_capture.obs_offset)
+  `WATCH(FUNC, dut.u_capture.pair_wen)
+  `WATCH(FUNC, dut.u_capture.obs_valid_q)
+  `WATCH(FUNC, dut.u_capture.obs_wen)
+
+  // training engine
+  `WATCH(FUNC, dut.u_trn_engine.state)
+  `WATCH(FUNC, dut.u_trn_engine.ready)
+  `WATCH(FUNC, dut.u_trn_engine.busy_training)
+  `WATCH(FUNC, dut.u_trn_engine.count)
+  `WATCH(FUNC, dut.u_trn_engine.writeback_start)
+  `WATCH(FUNC, dut.u_trn_engine.finish)
+  `WATCH(FUNC, dut.u_trn_engine.walk_read_take)
+  `WATCH(FUNC, dut.u_trn_engine.issue_ring_shift)
+  `WATCH(FUNC, dut.u_trn_engine.history_shift)
+  `WATCH(FUNC, dut.u_trn_engine.issue_load)
+  `WATCH(FUNC, dut.u_trn_engine.issue_ring_write)
+  `WATCH(FUNC, dut.u_trn_engine.issue_aux_write)
+  `WATCH(FUNC, dut.u_trn_engine.load[3])
+  `WATCH(FUNC, dut.u_trn_engine.ring_write[4])
+  `WATCH(FUNC, dut.u_trn_engine.ring_write[6])
+  `WATCH(FUNC, dut.u_trn_engine.aux_write[6])
+  `WATCH(FUNC, dut.u_trn_engine.fetch_kind[2])
+  `WATCH(FUNC, dut.u_trn_engine.cap_ren)
+  `WATCH(FUNC, dut.u_trn_engine.writeback.active)
+  `WATCH(FUNC, dut.u_trn_engine.writeback.done)
+  `WATCH(FUNC, dut.u_trn_engine.writeback.take)
+  `WATCH(FUNC, dut.u_trn_engine.writeback.take_field)
+  `WATCH(FUNC, dut.u_trn_engine.writeback.ring_shift)
+  `WATCH(FUNC, dut.u_trn_engine.coef_wen)
+  `WATCH(FUNC, dut.u_trn_engine.coef_wmacro)
+
+  // working-weight ring clocks
+  `WATCH(FUNC, dut.u_trn_engine.g_lane[0].lane.weights.ring_clk)
+  `WATCH(FUNC, dut.u_trn_engine.g_lane[1].lane.weights.ring_clk)
+  `WATCH(FUNC, dut.u_trn_engine.g_lane[2].lane.weights.ring_clk)
+  `WATCH(FUNC, dut.u_trn_engine.g_lane[3].lane.weights.ring_clk)
+  `WATCH(FUNC, dut.u_trn_engine.g_lane[4].lane.weights.ring_clk)
+  `WATCH(FUNC, dut.u_trn_engine.g_lane[5].lane.weights.ring_clk)
+  `WATCH(FUNC, dut.u_trn_engine.g_lane[6].lane.weights.ring_clk)
+  `WATCH(FUNC, dut.u_trn_engine.g_lane[7].lane.weights.ring_clk)
+
+  // SAMPLING
+  // A sampling clock unrelated to every design clock sees each level between edges
+  always #(97.3) -> sample;
 
   // One check per signal and phase
   task automatic end_phase();
-    for (int i = 0; i < COUNT; i++) begin
+    for (int i = 0; i < names.size(); i++) begin
       if (unknown[i] == 0) begin
         passed++;
       end else begin
@@ -272,7 +288,7 @@ module fourstate_tb;
     phase = name;
   endtask
 
-  // TESTER
+  // SCAN AND TRIGGER PINS
   task automatic shift_cycles(int cycles);
     repeat (cycles) begin
       #(5000.0);
@@ -282,8 +298,54 @@ module fourstate_tb;
     end
   endtask
 
+  // AHB-LITE MASTER
+  localparam logic [15:0] ADDR_ID = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS = 16'h0004;
+  localparam logic [15:0] ADDR_SET_SELECT = 16'h000C;
+  localparam logic [15:0] ADDR_TRAIN = 16'h0018;
+  localparam logic [15:0] COEFF_BASE = 16'h1000;
+
+  // Address and control are X outside a transfer, so that only hsel and htrans decide
+  task automatic ahb_idle();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 'x;
+    ahb_hwrite = 1'bx;
+    ahb_hsize = 'x;
+  endtask
+
+  task automatic ahb_transfer(input logic write, input logic [15:0] address, input logic [31:0] data,
+                              output logic [31:0] rdata, output logic error);
+    @(posedge clk_fab);
+    #(300.0);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = 3'b010;
+    @(posedge clk_fab);
+    #(300.0);
+    ahb_idle();
+    ahb_hwdata = write ? data : 'x;
+    for (int i = 0; i < 40; i++) begin
+      @(posedge clk_fab);
+      if (ahb_hreadyout === 1'b1) begin
+        break;
+      end
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hreadyout === 1'b1 ? ahb_hresp : 1'bx;
+    #(300.0);
+    ahb_hwdata = 'x;
+  endtask
+
+  // FUNC
   // The reset synchronizers clock again only once the gates have reopened, so checking pauses for that time
   task automatic run_func();
+    logic [31:0] rdata;
+    logic        error;
+    bit          synced;
+
     end_phase();
     checking = 1'b0;
     #(20000.0);
@@ -295,49 +357,270 @@ module fourstate_tb;
     rst_trn_n = 1'b1;
     rst_fab_n = 1'b1;
     start_phase("func");
-`ifdef FOURSTATE_TOP
-    repeat (200) begin
-      repeat (6) @(posedge clk_tx);
-      #(100.0);
-      s_axis_tvalid = 1'b1;
-      s_axis_tdata = {$urandom, $urandom};
-      @(posedge clk_tx);
-      #(100.0);
-      s_axis_tvalid = 1'b0;
+
+    // Sync state ends once both domains are restored
+    synced = 1'b0;
+    error = 1'b0;
+    for (int i = 0; i < 40 && !synced && !$isunknown(error); i++) begin
+      ahb_transfer(1'b0, ADDR_STATUS, 'x, rdata, error);
+      synced = error === 1'b0 && rdata[18:16] === 3'b011;
     end
-`else
-    #(200000.0);
-`endif
+    expect_true(synced, $sformatf("register file still in sync state, STATUS %h", rdata));
+
+    fork
+      // stream in phase, then out of phase
+      begin
+        repeat (120) begin
+          @(posedge clk_tx);
+          #(100.0);
+          s_axis_tvalid = 1'b1;
+          s_axis_tdata = {$urandom, $urandom};
+          @(posedge clk_tx);
+          #(100.0);
+          s_axis_tvalid = 1'b0;
+          s_axis_tdata = 'x;
+          repeat (4) @(posedge clk_tx);
+        end
+        repeat (20) begin
+          @(posedge clk_tx);
+          #(100.0);
+          s_axis_tvalid = 1'b1;
+          s_axis_tdata = {$urandom, $urandom};
+          @(posedge clk_tx);
+          #(100.0);
+          s_axis_tvalid = 1'b0;
+          s_axis_tdata = 'x;
+          repeat (5) @(posedge clk_tx);
+        end
+      end
+
+      // a switch, a refused training start, a refused coefficient read and register reads
+      begin
+        repeat (20) @(posedge clk_fab);
+        ahb_transfer(1'b1, ADDR_SET_SELECT, 32'd1, rdata, error);
+        expect_true(error === 1'b0, "set switch refused");
+        ahb_transfer(1'b1, ADDR_TRAIN, 32'h0000_0012, rdata, error);
+        expect_true(error === 1'b1, "training start without a capture accepted");
+        ahb_transfer(1'b0, COEFF_BASE, 'x, rdata, error);
+        expect_true(error === 1'b1, "coefficient window read accepted");
+        ahb_transfer(1'b0, ADDR_ID, 'x, rdata, error);
+        expect_true(error === 1'b0 && !$isunknown(rdata), $sformatf("ID read gave %h", rdata));
+        repeat (100) @(posedge clk_fab);
+        ahb_transfer(1'b0, ADDR_STATUS, 'x, rdata, error);
+        expect_true(error === 1'b0 && !$isunknown(rdata), $sformatf("STATUS read gave %h", rdata));
+      end
+    join
+    #(20000.0);
   endtask
 
+  // R2-6 WEIGHT HOLD
+  // Known operands stand for a scan load of the clk_tx flops that feed the MAC slices. Frame row 3 gives
+  // slice 0 feature group 1 and slices 1 to 4 group 2, and the one-hot row held in slot_address makes the
+  // select registers load that row again, so every feature operand reloads its own value.
+  localparam int SLICES = 5;
+
+  logic [63:0] weights [SLICES];
+  logic [9:0]  features [24];
+  logic [3:0]  groups [SLICES];
+  logic [79:0] operands [SLICES];
+  event        load_operands;
+
+  initial begin
+    weights = '{64'h807F_FF01_00C0_55AA, 64'h7F80_01FF_1234_5678, 64'h8080_8080_8080_8080,
+                64'h7F7F_7F7F_7F7F_7F7F, 64'h0102_0408_1020_4080};
+    // spread over the signed range, with both limits in group 2
+    for (int i = 0; i < 24; i++) begin
+      features[i] = 10'(37 * i * i - 300 * i + 11);
+    end
+    features[16] = 10'h200;
+    features[17] = 10'h1FF;
+    features[23] = 10'h200;
+    groups = '{4'b0010, 4'b0100, 4'b0100, 4'b0100, 4'b0100};
+    for (int k = 0; k < SLICES; k++) begin
+      for (int b = 0; b < 8; b++) begin
+        operands[k][10*b +: 10] = features[(k == 0 ? 8 : 16) + b];
+      end
+    end
+  end
+
+  function automatic logic [20:0] expected_sum(int k);
+    int total;
+    total = 0;
+    for (int b = 0; b < 8; b++) begin
+      total += $signed(weights[k][8*b +: 8]) * $signed(operands[k][10*b +: 10]);
+    end
+    return 21'(total);
+  endfunction
+
+  for (genvar c = 0; c < 2; c++) begin : chain
+    for (genvar t = 0; t < 4; t++) begin : tap
+      always @(load_operands) begin
+        dut.u_datapath.u_features.chain[c].iq_tap[t] = {features[12*c+3*t+1], features[12*c+3*t]};
+        dut.u_datapath.u_features.chain[c].magnitude_tap[t] = features[12*c+3*t+2];
+      end
+    end
+  end
+
+  logic [63:0]  weight_seen [SLICES];
+  logic [79:0]  operand_seen [SLICES];
+  logic [125:0] middle_seen [SLICES];
+  logic [20:0]  sum_seen [SLICES];
+
+  for (genvar k = 0; k < SLICES; k++) begin : slice
+    always @(load_operands) begin
+      dut.u_datapath.u_mac_array.slice[k].u_slice.weight = weights[k];
+      dut.u_datapath.u_mac_array.slice[k].u_slice.operand = operands[k];
+    end
+
+    assign weight_seen[k] = dut.u_datapath.u_mac_array.slice[k].u_slice.weight;
+    assign operand_seen[k] = dut.u_datapath.u_mac_array.slice[k].u_slice.operand;
+    assign middle_seen[k] = dut.u_datapath.u_mac_array.slice[k].u_slice.middle;
+    assign sum_seen[k] = dut.u_datapath.u_mac_array.slice[k].u_slice.sum;
+  end
+
+  always @(load_operands) begin
+    dut.u_datapath.u_sequencer.select = {groups[4], groups[3], groups[2], groups[1], groups[0]};
+    dut.u_datapath.u_sequencer.slot_address = 6'b001000;
+    dut.u_datapath.u_ingress.sample_valid = 1'b0;
+    dut.u_datapath.u_features.valid_absolute = 1'b0;
+    dut.u_datapath.u_features.valid_estimate = 1'b0;
+  end
+
+  // Carry-save rows between the stages, added modulo 2^21
+  function automatic logic [20:0] row_total(logic [125:0] rows);
+    logic [20:0] total;
+    total = '0;
+    for (int r = 0; r < 6; r++) begin
+      total += rows[21*r +: 21];
+    end
+    return total;
+  endfunction
+
+  int tx_pulses = 0;
+
+  always @(posedge dut.tx_clock) begin
+    if (phase == "capture") begin
+      tx_pulses++;
+    end
+  end
+
+  task automatic force_macros();
+    force dut.u_coeff_mem.macro_0.rdata_out = 'x;
+    force dut.u_coeff_mem.macro_1.rdata_out = 'x;
+    force dut.u_coeff_mem.macro_2.rdata_out = 'x;
+    force dut.u_coeff_mem.macro_3.rdata_out = 'x;
+    force dut.u_coeff_mem.macro_4.rdata_out = 'x;
+    force dut.u_coeff_mem.macro_5.rdata_out = 'x;
+  endtask
+
+  task automatic run_hold();
+    // test mode from power-up, then a shift that loads the pulse counts with their default of two
+    #(12000.0);
+    test_se = 1'b1;
+    #(10000.0);
+    checking = 1'b1;
+    phase = "shift";
+    shift_cycles(6);
+    shifted = 1'b1;
+    -> load_operands;
+    #(1000.0);
+    test_se = 1'b0;
+    start_phase("capture");
+
+    // macro read data unknown, then one burst of clk_tx pulses
+    force_macros();
+    #(12000.0);
+    test_tx_trigger = 1'b1;
+    #(20000.0);
+    test_tx_trigger = 1'b0;
+    #(10000.0);
+    expect_true(tx_pulses == 2, $sformatf("%0d clk_tx pulses after the trigger, 2 programmed", tx_pulses));
+  endtask
+
+  // With test_mode low the weight registers load the macro read data, so two clk_tx edges after the same load
+  // must leave them unknown
+  task automatic run_hold_off();
+    #(20000.0);
+    checking = 1'b1;
+    phase = "func";
+    force_macros();
+    @(negedge dut.tx_clock);
+    -> load_operands;
+    @(posedge dut.tx_clock);
+    @(posedge dut.tx_clock);
+    #(200.0);
+  endtask
+
+  task automatic check_operands();
+    for (int k = 0; k < SLICES; k++) begin
+      expect_true(weight_seen[k] === weights[k],
+                  $sformatf("slice %0d weight operands %h, loaded %h", k, weight_seen[k], weights[k]));
+      expect_true(operand_seen[k] === operands[k],
+                  $sformatf("slice %0d feature operands %h, loaded %h", k, operand_seen[k], operands[k]));
+      expect_true(!$isunknown(middle_seen[k]) && row_total(middle_seen[k]) === expected_sum(k),
+                  $sformatf("slice %0d products after the second pulse %h, expected sum %h", k,
+                            middle_seen[k], expected_sum(k)));
+      expect_true(sum_seen[k] === expected_sum(k),
+                  $sformatf("slice %0d sum %h, expected %h", k, sum_seen[k], expected_sum(k)));
+      $display("slice %0d: weights %h, features %h, sum %h", k, weight_seen[k], operand_seen[k], sum_seen[k]);
+    end
+  endtask
+
+  // MAIN
   string start = "func";
+  string skip = "";
 
   initial begin
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("start=%s", start));
-    for (int i = 0; i < COUNT; i++) begin
-      unknown[i] = 0;
-    end
-    test_si = '0;
+    void'($value$plusargs("skip_reset=%s", skip));
+    test_si = 'x;
+    test_si[15] = 1'b0;
     test_tx_trigger = 1'b0;
     test_trn_trigger = 1'b0;
+    s_axis_tvalid = 1'b0;
+    s_axis_tdata = 'x;
+    obs_tvalid = 1'b0;
+    obs_tuser = 1'bx;
+    obs_tdata = 'x;
+    ahb_idle();
+    ahb_hready = 1'b1;
+    ahb_hwdata = 'x;
 
     if (start == "func") begin
-      // Power-up in func with clk_shift stopped and the resets asserted
+      // Power-up in func with clk_shift stopped and the resets asserted; +skip_reset=tx leaves one reset off
       test_mode = 1'b0;
       test_se = 1'b0;
-      rst_tx_n = 1'b0;
-      rst_trn_n = 1'b0;
-      rst_fab_n = 1'b0;
+      rst_tx_n = skip == "tx";
+      rst_trn_n = skip == "trn";
+      rst_fab_n = skip == "fab";
       run_func();
-    end else begin
-      // Power-up in test mode with unknown resets; +no_shift starts in capture and never shifts
+    end else if (start == "hold" && $test$plusargs("hold_off")) begin
+      test_mode = 1'b0;
+      test_se = 1'b0;
+      rst_tx_n = 1'b1;
+      rst_trn_n = 1'b1;
+      rst_fab_n = 1'b1;
+      run_hold_off();
+      check_operands();
+    end else if (start == "hold") begin
       test_mode = 1'b1;
-      test_se = !$test$plusargs("no_shift");
+      test_se = 1'b0;
       rst_tx_n = 1'bx;
       rst_trn_n = 1'bx;
       rst_fab_n = 1'bx;
-      #(30000.0);
+      run_hold();
+      check_operands();
+    end else begin
+      // Power-up in test mode with unknown resets; +no_shift starts in capture and never shifts
+      test_mode = 1'b1;
+      test_se = 1'b0;
+      rst_tx_n = 1'bx;
+      rst_trn_n = 1'bx;
+      rst_fab_n = 1'bx;
+      #(12000.0);
+      test_se = !$test$plusargs("no_shift");
+      #(10000.0);
       checking = 1'b1;
       phase = "shift";
       if (test_se) begin
@@ -376,6 +659,13 @@ module fourstate_tb;
       $fatal(1);
     end
     $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #(5000000.0);
+    $display("fourstate_tb FAIL: watchdog in %s", phase);
+    $fatal(1);
   end
 
 endmodule

@@ -41,26 +41,40 @@ occ-sim: $(OCC_DIR)/obj/occ_tb $(OCC_DIR)/occ_tb.vvp
 	done; \
 	[ $$status = 0 ] && echo "occ-sim PASS" || { echo "occ-sim FAIL"; exit 1; }
 
-# The four-state simulation takes the clocking units alone, or the whole top with FOURSTATE_TOP=1
-FOURSTATE_TOP ?=
-FOURSTATE_FILES = tb/fourstate_tb.sv $(OCC_CELLS) \
-                  $(if $(FOURSTATE_TOP),$(sort $(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv),$(OCC_RTL))
+# FOUR-STATE SIMULATION
+FOURSTATE_DIR ?= build/fourstate
+FOURSTATE_FILES = tb/fourstate_tb.sv $(OCC_CELLS) $(sort $(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv)
 
-$(OCC_DIR)/fourstate_tb.vvp: $(FOURSTATE_FILES)
-	mkdir -p $(OCC_DIR)
-	iverilog -g2012 -s fourstate_tb $(if $(FOURSTATE_TOP),-DFOURSTATE_TOP) -o $@ $(FOURSTATE_FILES)
+# A run is its start and plusargs. A run that must fail also names a message that its log must show: capture
+# without a shift leaves the pulse logic unknown, a skipped rst_tx_n leaves the clk_tx domain unknown, and weight
+# registers that load the macro read data in place of holding become unknown.
+FOURSTATE_RUNS = func test hold
+FOURSTATE_BAD = test:+no_shift:dut.u_occ_tx.enable \
+                func:+skip_reset=tx:dut.tx_up \
+                hold:+hold_off:weight.operands.x
 
-# The run with +no_shift powers up in capture without a shift, which leaves the pulse logic unknown, and must fail
-fourstate-sim: $(OCC_DIR)/fourstate_tb.vvp
+$(FOURSTATE_DIR)/fourstate_tb.vvp: $(FOURSTATE_FILES)
+	mkdir -p $(FOURSTATE_DIR)
+	iverilog -g2012 -s fourstate_tb -o $@ $(FOURSTATE_FILES) > $(FOURSTATE_DIR)/build.log 2>&1 \
+	    || { grep -v 'sorry: constant selects' $(FOURSTATE_DIR)/build.log | tail -30; exit 1; }
+
+fourstate-sim: $(FOURSTATE_DIR)/fourstate_tb.vvp
 	@status=0; \
-	for run in func test test:+no_shift; do \
-	    log=$(OCC_DIR)/fourstate_$$(echo $$run | tr ':+' '_.').log; \
-	    vvp -n $(OCC_DIR)/fourstate_tb.vvp +start=$$(echo $$run | tr ':' ' ') > $$log 2>&1; \
+	for run in $(FOURSTATE_RUNS) $(FOURSTATE_BAD); do \
+	    start=$$(echo $$run | cut -d: -f1); \
+	    args=$$(echo $$run | cut -s -d: -f2); \
+	    message=$$(echo $$run | cut -s -d: -f3); \
+	    log=$(FOURSTATE_DIR)/$$(echo $$start$$args | tr '+=' '._').log; \
+	    vvp -n $(FOURSTATE_DIR)/fourstate_tb.vvp +start=$$start $$args > $$log 2>&1; \
 	    code=$$?; \
 	    line=$$(grep -E '^fourstate_tb (PASS|FAIL):' $$log | tail -1); \
-	    case $$run in \
-	        *no_shift) case "$$code $$line" in [1-9]*" fourstate_tb FAIL: "*) echo "$$run: caught as expected, $$line";; *) status=1; echo "$$run: not caught, exit $$code $$line";; esac;; \
-	        *) case "$$code $$line" in "0 fourstate_tb PASS: "*" 0 failed") echo "$$run: $$line";; *) status=1; echo "$$run: exit $$code $$line";; esac;; \
-	    esac; \
+	    if [ -z "$$message" ]; then \
+	        case "$$code $$line" in "0 fourstate_tb PASS: "*" 0 failed") echo "$$run: $$line";; \
+	            *) status=1; echo "$$run: exit $$code $$line"; grep '^ERROR' $$log | head -20;; esac; \
+	    elif [ $$code != 0 ] && echo "$$line" | grep -q '^fourstate_tb FAIL: ' && grep -q "^ERROR .*$$message" $$log; then \
+	        echo "$$start $$args: caught as expected, $$line"; \
+	    else \
+	        status=1; echo "$$start $$args: not caught, exit $$code $$line"; \
+	    fi; \
 	done; \
 	[ $$status = 0 ] && echo "fourstate-sim PASS" || { echo "fourstate-sim FAIL"; exit 1; }
