@@ -337,6 +337,7 @@ module midge_dpd (
   trn_engine u_trn_engine (
     .clk          (trn_clock),
     .rst          (trn_rst),
+    .test_se      (test_se),
     .cmd_valid    (trn_valid),
     .cmd_op       (trn_command[78:76]),
     .cmd_addr     (trn_command[75:64]),
