@@ -142,4 +142,5 @@ Findings of the second review
      - The multipliers could not be tested at speed, because their weights came from macros with unknown
        contents after shift.
      - In test mode the weight operand registers hold their scan-loaded value.
-     - Four-state simulation with unknown macro outputs in test mode.
+     - Four-state simulation, run hold (unknown macro outputs in capture). Run hold_off, without the hold,
+       must fail.
