@@ -129,6 +129,8 @@ module midge_dpd_tb;
   logic [63:0] train_coeff_words [64 * 36];
   logic [63:0] check_stimulus_words [128];
   logic [63:0] train_check_words [64 * 128];
+  logic [63:0] image_pairs [512];
+  logic [31:0] image_obs [2][256];
   logic set_original [10];           // set content still that of coeff_image.hex
   int check_block;                   // training case block whose set is loaded as check_set
   int check_set;
@@ -184,6 +186,8 @@ module midge_dpd_tb;
   logic obs_on;
   int obs_delay;
   int obs_order;                     // 0: chain 0 first, 1: alternate by sample
+  int obs_overwrite_after;           // outputs until a frame with chain 0 twice and no chain 1
+  longint obs_overwrite_index;
   longint obs_when [$];
   logic [31:0] obs_word [$];
   logic obs_chain [$];
@@ -351,6 +355,19 @@ module midge_dpd_tb;
       value[1] = observe(word, 1);
     end
     first = (obs_order == 1) ? int'(index[0]) : 0;
+    if (obs_overwrite_after > 0) begin
+      obs_overwrite_after--;
+      if (obs_overwrite_after == 0) begin
+        obs_overwrite_index = index;
+        obs_when.push_back(index + 6 * obs_delay + 1);
+        obs_word.push_back(~value[0]);
+        obs_chain.push_back(1'b0);
+        obs_when.push_back(index + 6 * obs_delay + 4);
+        obs_word.push_back(value[0]);
+        obs_chain.push_back(1'b0);
+        return;
+      end
+    end
     obs_when.push_back(index + 6 * obs_delay + 1);
     obs_word.push_back(value[first]);
     obs_chain.push_back(first[0]);
@@ -872,6 +889,7 @@ module midge_dpd_tb;
           obs_capture[c][f] = train_obs_words[2 * (log_tag[j] % 10000) + c];
         else obs_capture[c][f] = observe(log_data[j], c);
       end
+      if (j < log_data.size() && log_index[j] == obs_overwrite_index) obs_capture[1][f] = 32'hx;
     end
   endfunction
 
@@ -918,6 +936,14 @@ module midge_dpd_tb;
     end
     check_obs_row(0, 127);
     check_obs_row(1, 127);
+  endtask
+
+  task automatic check_capture_all();
+    for (int p = 0; p < 512; p++) check_pair_word(p);
+    for (int row = 0; row < 128; row++) begin
+      check_obs_row(0, row);
+      check_obs_row(1, row);
+    end
   endtask
 
   task automatic check_weights(string what);
@@ -1166,7 +1192,21 @@ module midge_dpd_tb;
                                   : capture_image_words[768 * block + 128 * (4 + c) + f / 2][31:0];
       end
     end
-    check_capture(132);
+    check_capture_all();
+
+    // the bench's own observation timing gives the same image
+    image_pairs = pair_capture;
+    image_obs = obs_capture;
+    expected_capture(first);
+    mismatches = 0;
+    for (int n = 0; n <= 130; n++) begin
+      if (pair_capture[n] !== image_pairs[n] || obs_capture[0][n] !== image_obs[0][n]
+          || obs_capture[1][n] !== image_obs[1][n]) mismatches++;
+    end
+    if (mismatches != 0) fail($sformatf("bench observation timing differs from the case image at %0d indices",
+                                        mismatches));
+    pair_capture = image_pairs;
+    obs_capture = image_obs;
 
     // training with passes = 1 into set 9
     xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0209);
@@ -1179,10 +1219,10 @@ module midge_dpd_tb;
     expect_read(ADDR_TRAIN, 32'h0000_0209, 32'h0000_0FFF, "TRAIN read");
     wait_events(32'hC, 200000, "training done", events);
     if (events[EVENT_TRAIN_FAILED]) fail("training failed");
-    expect_status(32'h0000_0E00 | 32'h800, 32'(CAPTURE_FULL) << 9, "STATUS after training");
+    expect_status(32'h0000_0E00, 32'(CAPTURE_FULL) << 9, "STATUS after training");
     clear_events(32'h4);
     for (int i = 0; i < 244; i++) weights[i] = int'($signed(train_weight_words[244 * block + i]));
-    check_weights("after training");
+    check_weights("after training with passes = 1");
 
     // written set through the datapath
     wait_stream_done();
@@ -1192,6 +1232,25 @@ module midge_dpd_tb;
     stream_start(SOURCE_CHECK, 0, 128);
     wait_stream_done();
     if (file_checked < 125) fail($sformatf("%0d outputs of the trained set compared with the case file", file_checked));
+
+    // the same capture with passes = 2 into set 8, from the initial weights
+    $readmemh({case_dir, "train_p2_weights.hex"}, train_weight_words);
+    $readmemh({case_dir, "train_p2_coeff.hex"}, train_coeff_words);
+    $readmemh({case_dir, "train_p2_check.hex"}, train_check_words);
+    load_weights_from_file();
+    ahb_write(ADDR_TRAIN, 32'h0000_0218, 1'b0, "TRAIN with passes = 2");
+    wait_events(32'hC, 200000, "training done", events);
+    if (events[EVENT_TRAIN_FAILED]) fail("training with passes = 2 failed");
+    clear_events(32'h4);
+    for (int i = 0; i < 244; i++) weights[i] = int'($signed(train_weight_words[244 * block + i]));
+    check_weights("after training with passes = 2");
+    use_trained_block(block, 8);
+    select_set(8, 1'b0);
+    file_checked = 0;
+    stream_start(SOURCE_CHECK, 0, 128);
+    wait_stream_done();
+    if (file_checked < 125) fail($sformatf("%0d outputs of the second trained set compared with the case file",
+                                           file_checked));
     expect_no_loss("capture and training");
   endtask
 
@@ -1323,6 +1382,7 @@ module midge_dpd_tb;
     ahb_write(CAPTURE_BASE, 32'h0, 1'b1, "CAPTURE window write");
     ahb_write(ADDR_LOOP_DELAY, 32'd0, 1'b0, "LOOP_DELAY write");
     command_index = tx_index;
+    obs_overwrite_after = 40;
     xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
     xfer_add(1'b0, ADDR_STATUS, 32'h0);
     xfer_add(1'b0, CAPTURE_BASE + 16'h0404, 32'h0);
@@ -1350,6 +1410,7 @@ module midge_dpd_tb;
         check_obs_row(0, row);
         check_obs_row(1, row);
       end
+      for (int row = 0; row < 40; row++) check_obs_row(0, row);
     end
     xfer_add(1'b0, CAPTURE_BASE + 16'h17FC, 32'h0);
     xfer_add(1'b1, CAPTURE_BASE + 16'h17FC, 32'h0);
@@ -2002,6 +2063,8 @@ module midge_dpd_tb;
     obs_on = 1'b0;
     obs_delay = 0;
     obs_order = 0;
+    obs_overwrite_after = 0;
+    obs_overwrite_index = -1;
     xfer_count = 0;
     ahb_release = 0;
     tx_reset_request = 0;

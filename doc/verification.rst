@@ -1,0 +1,113 @@
+============
+Verification
+============
+
+The top-level testbench ``tb/midge_dpd_tb.sv`` drives ``midge_dpd`` through its ports only, as the
+crest-factor reduction block, the DAC interface, the observation receiver and an AHB-Lite master would. It was
+written from the specification and the interface document, not from the RTL. Every run checks each m_axis
+sample bit-exactly, and each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the first error.
+
+Testbench
+=========
+
+The bench runs the three functional clocks at their own periods (813.8, 1017.2 and 2500 ps) with start
+offsets that share no edge, holds clk_shift low and keeps test_mode, test_se and the triggers at 0. The
+clk_tx period comes from the ``+period_ns`` argument that sign-off adds.
+
+- The west stream sends one sample every six clk_tx cycles from a source chosen by the run: the model's
+  stimulus, the training stimulus, the check stimulus of a trained set, full-scale corner words or random
+  words. Between beats s_axis_tdata carries random data, and obs_tdata does too.
+- The output monitor finds, for every m_axis beat, the sample sent LATENCY cycles earlier. LATENCY is taken
+  from the first beat, must be at most 32, and must then hold for every later beat. A beat with no sample at
+  that distance, a second beat for one sample, or m_axis_tdata changing between beats is an error. Samples
+  that got no beat are counted as lost.
+- The monitor keeps its own four-tap delay line of accepted samples, cleared by rst_tx_n, and computes the
+  expected word with the specification's arithmetic. During a switch it computes the word with the old and
+  the new set. A beat must match the old set until the first beat that only the new set explains, and the new
+  set from then on, so every switch has exactly one switch point.
+- Where the delay line holds consecutive samples of a case file (or reset zeros before its first sample),
+  the beat is also compared with the model's expected word from ``tests/cases/``.
+- The observation driver answers every m_axis beat with one observation word per chain, 6 D + 1 and 6 D + 4
+  cycles after the beat, so the observation of pair index n lands in capture frame D + n. For the training
+  stimulus the words come from ``train_obs.hex``. Some runs alternate which chain comes first.
+- The AHB-Lite master overlaps the address phase of the next transfer with the data phase of the current
+  one, so that back-to-back requests meet in the order the interface document describes. It checks that
+  every ERROR response takes two cycles with ahb_hreadyout low in the first, and it stops a run after 4000
+  wait states.
+- A watchdog ends every run with ``BENCH FAIL`` once simulated time passes the run's limit.
+
+The reference arithmetic (features, hidden and output layer, output stage, training, write-back) is in
+``tb/dpd_reference_pkg.sv``. Before a run judges the block, the workload run checks it against all ten
+expected-output files of the model, and the capture and training run checks its training function against the
+model's first training block.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Run
+     - What it checks
+     - Covers
+   * - workload
+     - Set 3 loaded through the COEFF window and selected. All 4096 stimulus samples at one sample per frame,
+       each beat compared with the model. No sample lost, STATUS clean afterwards. Prints ``FIGURE msps``
+       (beats per microsecond at the clk_tx period, from the measured beat rate) and
+       ``FIGURE latency_cycles``. This run gives the activity for power.
+     - DR-7 (latency at most 32, constant)
+   * - set_switch
+     - Five sets, eleven switches at each frame cycle, in the ordinary stretch and in the random full-scale
+       stretch. STATUS pending fields read back-to-back after SET_SELECT. A second SET_SELECT while one is
+       pending, a switch to the active set, sets 10 and 15, a switch with no sample in the block.
+     - DR-4
+   * - capture_train
+     - The training case of ``tests/cases``: set 1 active, initial working weights, D = 5, capture started
+       near stimulus sample 55. Pair index 0 is located, the training window and both ends of every capture
+       memory are read back against the model's capture image. TRAIN 0x209 into set 9, STATUS during
+       training, working weights against the model, then the check stimulus through set 9 against the
+       model's outputs.
+     - R2-1 (loop delay alignment)
+   * - ahb
+     - Reset values of every register, ID, STATUS fields. ERROR (two cycles) for writes to ID and STATUS,
+       every size but word, misaligned addresses, twelve unmapped addresses, COEFF window reads and macros 6
+       and 7. Transfers with ahb_hsel low, IDLE and BUSY are ignored. WEIGHT window write and read-back of all
+       244 weights with sign extension. A COEFF low half alone changes nothing until its high half. CAPTURE
+       window rules (idle, filling, full, writes), EVENTS write-one-to-clear, TRAIN refusals.
+     - DR-8
+   * - conflicts
+     - Every pair of the interface document's table of requests that meet, back-to-back, with the outcome of
+       each and STATUS and EVENTS afterwards. Also CAPTURE then CAPTURE, COEFF writes to the active and
+       pending sets, requests during training (TRAIN, CAPTURE, COEFF, WEIGHT, CAPTURE window, SET_SELECT of
+       another set). Three trainings. The trained sets and final working weights are compared with the
+       bench's training reference.
+     - DR-3
+   * - reset_tx
+     - rst_tx_n alone in mid-traffic with a capture running and a switch pending, released with a sample in
+       its first clk_tx cycle. A second reset released together with SET_SELECT, CAPTURE and STATUS in the
+       first clk_fab cycle. A reset during training, and a three-cycle reset right after a switch. Checks
+       m_axis silent and zero, capture failed, switch done or failed, the stream resumes with the set STATUS
+       shows, a later capture, and every loaded set afterwards.
+     - DR-5, R2-3, R2-4
+   * - reset_trn
+     - All ten sets loaded. A training is timed, a second one is reset 60 ns before its measured end (in the
+       write-back), released with WEIGHT, TRAIN, COEFF, CAPTURE window and STATUS accesses in its first
+       clk_fab cycle. A WEIGHT read waiting on clk_trn when the reset comes. Training failed, capture full,
+       a later training correct, the stream unaffected, and all ten sets checked afterwards.
+     - DR-5, R2-4
+   * - reset_fab
+     - rst_fab_n alone with set 3 active, during training, during a capture and right after a switch. ID,
+       SET_SELECT, STATUS and WEIGHT in the first clk_fab cycle. Sync state until the work in flight
+       finishes, the active set and capture state read back, the datapath never changes set, later commands
+       taken, sets checked.
+     - DR-3, DR-5, R2-3
+   * - phase
+     - A tvalid at each of the five other frame cycles is dropped and sets STATUS bit 19, which EVENTS bit 19
+       clears. The upstream stream moves by two cycles later and earlier (at most two samples lost, then
+       bit-exact). Restarts after a pause in another and in the same phase lose nothing.
+     - R2-2
+   * - fullscale
+     - Sets 6 to 9 on the full-scale stretches of the stimulus and on full-scale corner words, compared with
+       the model where the delay line matches a case file and with the bench reference everywhere.
+     - DR-6
