@@ -357,44 +357,44 @@ figures below. The inputs are taken 100 ps after the clock edge.
      - Worst arrival (ps)
      - Slack (ps)
    * - issue (operand registers)
-     - 685
-     - 285
+     - 695
+     - 275
    * - partial products
-     - 759
-     - 220
+     - 755
+     - 215
    * - accumulate
      - 886
-     - 85
+     - 92
    * - resolve
-     - 620
-     - 351
+     - 611
+     - 359
    * - results (error)
-     - 888
-     - 83
+     - 883
+     - 96
    * - step shift
-     - 729
-     - 249
+     - 746
+     - 233
    * - update sum
      - 861
      - 110
-   * - weight write (aux registers, ring)
-     - 488, 380
-     - 491, 591
+   * - weight write (other weights, ring)
+     - 426, 389
+     - 552, 582
    * - features, third stage
-     - 843
-     - 127
+     - 819
+     - 151
    * - weight read register
-     - 743
-     - 223
+     - 749
+     - 219
    * - control, capture reads, write-back
-     - 585 or less
-     - 393 or more
+     - 561 or less
+     - 408 or more
 
 ABC maps the wide adders as ripple carries up to its own delay target, which does not count clock-to-output,
 setup, derate or uncertainty, so the worst paths sit close to 814 ps of logic whatever their width. With a
-target of 500 ps the same RTL gives at least 325 ps of slack on every path, with 13.5% SLVT cells instead of
-7.4%. We kept the adders of each stage to about 18 bits so that a lower target can close the domain with margin
+target of 500 ps the same RTL gives at least 330 ps of slack on every path, with 15.1% SLVT cells instead of
+8.0%. We kept the adders of each stage to about 18 bits so that a lower target can close the domain with margin
 for wires.
 
-The engine is 29,636 cells after synthesis, of which 6,803 are flops and 8 are clock gates. The working
+The engine is 29,693 cells after synthesis, of which 6,801 are flops and 8 are clock gates. The working
 weights take 3,904 flops, the eight multipliers about 6,500 cells.
