@@ -306,7 +306,8 @@ Resets
        the active set that STATUS shows.
    * - rst_trn_n
      - A running training ends with training failed, the capture state returns to full. A window access in
-       progress ends with ERROR. Accesses to trn resources end with ERROR until trn is up again.
+       progress ends with ERROR. Accesses to trn resources end with ERROR until trn is up again. The working
+       weights are undefined after a reset taken during training or a WEIGHT window access.
    * - rst_fab_n
      - Every access but ID and STATUS ends with ERROR while STATUS sync is set. Commands already in flight
        finish. The active set and capture state are then read back, so the datapath never changes set.

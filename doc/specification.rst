@@ -342,7 +342,10 @@ Working weights
 
 The plan counted 264 working weights. The network has 244 parameters, so the engine holds 244. Working weights
 are not reset. Software loads them through the working-weight window before the first training, and they keep
-their values across training runs, so a later run continues from the last fit.
+their values across training runs, so a later run continues from the last fit. The W1 banks are rings that
+turn during training and during a working-weight access. A clk_trn reset in the middle of either stops a ring
+away from its home position, so after such a reset the working weights are undefined and software must load
+them again.
 
 Per sample
 ----------
