@@ -484,7 +484,14 @@ module midge_dpd_tb;
   endfunction
 
   // CLK_TX PROCESS
+  // Idle until the main process has set every variable, since gate-level runs start them at random values
   always @(negedge clk_tx) begin
+    if (bench_ready) begin
+      tx_step();
+    end
+  end
+
+  task automatic tx_step();
     logic [63:0] word;
     logic in_reset;
     tx_index = tx_index + 1;
@@ -569,7 +576,7 @@ module midge_dpd_tb;
       obs_tuser = obs_chain.pop_front();
       void'(obs_when.pop_front());
     end
-  end
+  endtask
 
   // AHB MASTER
   // Drives at the falling edge of clk_fab and samples shortly before the rising edge, with the address phase of
