@@ -200,6 +200,7 @@ module midge_dpd_tb;
   logic [31:0] xfer_wdata [16];
   logic xfer_error [16];
   logic [31:0] xfer_rdata [16];
+  int xfer_waits [16];
   logic xfer_select [16];
   logic [1:0] xfer_trans [16];
   int ahb_release;                   // reset released with the first address phase: 1 tx, 2 trn, 3 fab
@@ -632,6 +633,7 @@ module midge_dpd_tb;
       end else begin
         xfer_error[data_item] = response;
         xfer_rdata[data_item] = ahb_hrdata;
+        xfer_waits[data_item] = wait_cycles;
         if (response && !error_first) fail($sformatf("one-cycle ERROR response at %h", xfer_addr[data_item]));
         if (!response && error_first) fail($sformatf("OKAY after an ERROR first cycle at %h", xfer_addr[data_item]));
         wait_cycles = 0;
@@ -671,6 +673,7 @@ module midge_dpd_tb;
     xfer_rdata[xfer_count] = '0;
     xfer_select[xfer_count] = 1'b1;
     xfer_trans[xfer_count] = 2'b10;
+    xfer_waits[xfer_count] = 0;
     xfer_count++;
   endfunction
 
@@ -1424,6 +1427,24 @@ module midge_dpd_tb;
     ahb_run();
     check_response(0, 1'b0, "last CAPTURE window word");
     check_response(1, 1'b1, "CAPTURE window write");
+
+    // wait states, for the record
+    xfer_add(1'b0, ADDR_STATUS, 32'h0);
+    xfer_add(1'b1, ADDR_LOOP_DELAY, 32'h0);
+    xfer_add(1'b1, ADDR_SET_SELECT, 32'd2);
+    xfer_add(1'b0, WEIGHT_BASE, 32'h0);
+    xfer_add(1'b1, WEIGHT_BASE, 32'(values[0]));
+    xfer_add(1'b0, CAPTURE_BASE, 32'h0);
+    xfer_add(1'b1, COEFF_BASE + 16'(64 * 62), 32'h0);
+    xfer_add(1'b1, COEFF_BASE + 16'(64 * 62 + 4), 32'h0);
+    xfer_add(1'b0, 16'h0100, 32'h0);
+    ahb_run();
+    for (int i = 0; i < 8; i++) check_response(i, 1'b0, "access for the wait-state record");
+    check_response(8, 1'b1, "unmapped read for the wait-state record");
+    $display("note: wait states: register read %0d, register write %0d, SET_SELECT %0d, WEIGHT read %0d, WEIGHT write %0d, CAPTURE window read %0d, COEFF low %0d, COEFF high %0d, ERROR %0d",
+             xfer_waits[0], xfer_waits[1], xfer_waits[2], xfer_waits[3], xfer_waits[4], xfer_waits[5], xfer_waits[6],
+             xfer_waits[7], xfer_waits[8]);
+    finish_switch(2, 1'b1);
 
     // TRAIN refusals with a full capture
     ahb_write(ADDR_TRAIN, 32'h0000_0202, 1'b1, "TRAIN into the active set");
