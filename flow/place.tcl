@@ -3,8 +3,11 @@ read_stage global_place
 source flow/timing.tcl
 estimate_parasitics -placement
 
-# ELECTRICAL REPAIR
+# ELECTRICAL AND SETUP REPAIR
+# Setup is repaired here on placement wires, so that the clock tree starts
+# from paths that close. The SLVT share is kept in check by the report.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -19,3 +22,18 @@ write_stage place
 write_def $build/place.def
 report_stage place
 report_design_area > $reports/place.area.txt
+
+# THRESHOLD VOLTAGES
+set counts [dict create L 0 R 0 SL 0]
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> flavour]} {
+        dict incr counts $flavour
+        incr total
+    }
+}
+set report [open $reports/place.vt.txt w]
+foreach flavour {L R SL} {
+    puts $report [format "%-4s %7d %5.1f %%" ${flavour}VT [dict get $counts $flavour] [expr {100.0 * [dict get $counts $flavour] / $total}]]
+}
+close $report

@@ -84,7 +84,19 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell BUFx4_ASAP7_75t_$tag"
 puts $constraints "set_load 3.9"
 close $constraints
-abc {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr -D $::env(ABC_DELAY_PS)
+# ABC trades delay for area down to its target, and its delays leave out
+# the wires. The clk_tx datapath is therefore mapped to 450 ps of its
+# 814 ps period and the training engine to 650 ps of its 1017 ps. The
+# rest keeps the default target.
+set delay_targets [dict create dpd_datapath 450 trn_engine 650]
+foreach module [concat $units [list $top]] {
+    set type [regsub {\$.*} $module {}]
+    set delay $::env(ABC_DELAY_PS)
+    if {[dict exists $delay_targets $type]} {
+        set delay [dict get $delay_targets $type]
+    }
+    abc {*}$liberty_args {*}$dont_use_args -constr $build/abc.constr -D $delay $module
+}
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 

@@ -15,11 +15,15 @@ read_sdc constraints/func.sdc
 proc report_stage {stage} {
     global reports
     set report [open $reports/$stage.timing.txt w]
-    foreach group [concat [lsort [lmap clock [all_clocks] {get_name $clock}]] {{path delay}}] {
+    foreach group [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 1]
         set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
         puts $report [format "worst setup slack %-12s %s" $group $slack]
         puts [format "%s: worst setup slack %-12s %s" $stage $group $slack]
+    }
+    set paths [find_timing_paths -path_delay max -path_group {path delay} -group_path_count 1]
+    if {[llength $paths]} {
+        puts $report [format "worst setup slack %-12s %.1f" "crossings" [get_property [lindex $paths 0] slack]]
     }
     puts $report [format "total negative slack %s" [sta::format_time [sta::total_negative_slack_cmd max] 1]]
     puts $report [format "worst hold slack %s" [sta::format_time [sta::worst_slack_cmd min] 1]]
