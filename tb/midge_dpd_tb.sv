@@ -525,14 +525,15 @@ module midge_dpd_tb;
       tx_epoch++;
       hold_check = 1'b0;
     end
-    if (rst_tx_n && !rst_tx_previous) begin
-      tx_release_index = tx_index;
-      if (monitor_on && m_axis_tdata !== 64'h0) fail($sformatf("m_axis_tdata %h at the end of a tx reset, expected zero",
-                                                               m_axis_tdata));
-      last_output = 64'h0;
-      hold_check = monitor_on;
-    end
+    if (rst_tx_n && !rst_tx_previous) tx_release_index = tx_index;
     rst_tx_previous = rst_tx_n;
+
+    // the synchronized reset has cleared the east register a few cycles after the port reset ends
+    if (monitor_on && tx_index == tx_release_index + 4) begin
+      if (m_axis_tdata !== 64'h0) fail($sformatf("m_axis_tdata %h after a tx reset, expected zero", m_axis_tdata));
+      last_output = 64'h0;
+      hold_check = 1'b1;
+    end
 
     // west stream
     in_reset = !rst_tx_n || tx_index <= tx_release_index + 2;
@@ -1633,6 +1634,7 @@ module midge_dpd_tb;
   endtask
 
   task automatic run_reset_tx();
+    logic [1:0] first_accepted;
     logic [31:0] events;
     logic [31:0] status;
     longint command_index;
@@ -1689,7 +1691,16 @@ module midge_dpd_tb;
     check_response(1, 1'b1, "CAPTURE in the first cycle after a tx reset");
     check_response(2, 1'b0, "STATUS in the first cycle after a tx reset");
     $display("note: STATUS in the first cycle after a tx reset: %s", status_text(xfer_rdata[2]));
+    first_accepted = ~{xfer_error[1], xfer_error[0]};
     wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
+
+    // commands taken against the rules are let finish, so that later checks stay meaningful
+    if (first_accepted[0]) begin
+      mon_next = 2;
+      finish_switch(2, 1'b1);
+    end
+    if (first_accepted[1]) wait_events(32'h3, 20000, "capture done", events);
+    clear_events(32'h3F);
     resume_check("after a tx reset");
     lost_count = 0;
 
@@ -1738,6 +1749,7 @@ module midge_dpd_tb;
 
   // RUN: TRN RESET
   task automatic run_reset_trn();
+    logic first_accepted;
     logic [31:0] events;
     logic [31:0] value;
     longint command_index;
@@ -1795,11 +1807,18 @@ module midge_dpd_tb;
     check_response(3, 1'b1, "CAPTURE window read in the first cycle after a trn reset");
     check_response(4, 1'b0, "STATUS in the first cycle after a trn reset");
     $display("note: STATUS in the first cycle after a trn reset: %s", status_text(xfer_rdata[4]));
+    first_accepted = !xfer_error[1];
     wait_status(32'h0002_0000, 32'h0002_0000, 4000, "trn up after reset");
     ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after trn reset");
     if (!events[EVENT_TRAIN_FAILED] || events[EVENT_TRAIN_DONE])
       fail($sformatf("training across a trn reset: EVENTS %h, expected training failed", events));
     clear_events(32'h3F);
+
+    // a training taken against the rules is let finish, so that later checks stay meaningful
+    if (first_accepted) begin
+      wait_events(32'hC, 200000, "training done", events);
+      clear_events(32'hC);
+    end
     expect_status(32'h0000_0E00, 32'(CAPTURE_FULL) << 9, "STATUS after trn reset (capture full, no training)");
     set_original[8] = 1'b0;
 
@@ -1813,13 +1832,15 @@ module midge_dpd_tb;
     ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after trn reset");
     if (events[5:0] != 6'h0) fail($sformatf("EVENTS %h after a trn reset with no training", events));
 
-    // training again from known weights
+    // training again from known weights, with other DC terms than the training into set 7
     load_weights_from_file();
+    for (int o = 0; o < 4; o++) ahb_write(WEIGHT_BASE + 16'(4 * (232 + o)), 32'(1000 * o - 1700), 1'b0, "WEIGHT write");
     ahb_write(ADDR_TRAIN, 32'h0000_0208, 1'b0, "TRAIN into set 8 after trn reset");
     wait_events(32'hC, 200000, "training done", events);
     if (events[EVENT_TRAIN_FAILED]) fail("training into set 8 failed");
     clear_events(32'hC);
     for (int i = 0; i < 244; i++) weights[i] = int'($signed(train_init_words[i]));
+    for (int o = 0; o < 4; o++) weights[232 + o] = 1000 * o - 1700;
     model::train(1, TRAIN_SHIFT);
     model::export_set(8);
     check_weights("after training into set 8");
