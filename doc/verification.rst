@@ -58,7 +58,7 @@ Runs
        ``FIGURE latency_cycles``. This run gives the activity for power.
      - DR-7 (latency at most 32, constant)
    * - set_switch
-     - Five sets, eleven switches at each frame cycle, in the ordinary stretch and in the random full-scale
+     - Five sets, nine switches under traffic at each frame cycle, in the ordinary stretch and in the random full-scale
        stretch. STATUS pending fields read back-to-back after SET_SELECT. A second SET_SELECT while one is
        pending, a switch to the active set, sets 10 and 15, a switch with no sample in the block.
      - DR-4
@@ -94,7 +94,8 @@ Runs
      - All ten sets loaded. A training is timed, a second one is reset 60 ns before its measured end (in the
        write-back), released with WEIGHT, TRAIN, COEFF, CAPTURE window and STATUS accesses in its first
        clk_fab cycle. A WEIGHT read waiting on clk_trn when the reset comes. Training failed, capture full,
-       a later training correct, the stream unaffected, and all ten sets checked afterwards.
+       working weights loaded again and a later training correct, the stream unaffected, and all ten sets
+       checked afterwards.
      - DR-5, R2-4
    * - reset_fab
      - rst_fab_n alone with set 3 active, during training, during a capture and right after a switch. ID,
@@ -111,3 +112,99 @@ Runs
      - Sets 6 to 9 on the full-scale stretches of the stimulus and on full-scale corner words, compared with
        the model where the delay line matches a case file and with the bench reference everywhere.
      - DR-6
+
+Where the documents leave a choice, the bench takes the customary one:
+
+- The pending-set field of STATUS (bits 7 to 4) is compared only while bit 8 shows a switch pending.
+- LOOP_DELAY is compared in bits 7 to 0 only. A read of the write-only CAPTURE register is not judged.
+- The first cycle after a reset is the first rising edge of the domain's clock after its reset pin rises. A
+  sample or an access presented at that edge must be treated as if the domain were still down.
+- A reset whose effect the documents leave open (a switch pending at rst_tx_n ends either done or failed) is
+  accepted either way, as long as STATUS, EVENTS and the stream agree.
+
+Running
+=======
+
+``make -f tb/bench.mk bench`` builds the bench with Verilator in ``build/tb`` and runs every run, printing one
+line per run. ``BENCH_RUNS`` selects runs. Sign-off runs the same ten runs from ``design.json``.
+
+Results
+=======
+
+The runs were made on the RTL of the first complete top level (latency 19 cycles). All ten runs take 7.9 s of
+CPU time together, 1.9 s for the longest (capture_train).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - Run
+     - Result
+     - CPU (s)
+     - Remarks
+   * - workload
+     - pass
+     - 0.56
+     - 4096 beats, all compared with the model. ``FIGURE msps 204.80``, ``FIGURE latency_cycles 19``.
+   * - set_switch
+     - pass
+     - 0.25
+     - 9 switches under traffic with 9 switch points, 1117 of 1120 beats compared with the case files.
+   * - capture_train
+     - pass
+     - 1.90
+     - Pair index 0 was training sample 56. Capture image, weights after one and two passes and both
+       trained sets match the model.
+   * - ahb
+     - pass
+     - 0.46
+     - Wait states seen: register write 1, SET_SELECT 4, COEFF low half 1 and high half 6, WEIGHT read 15
+       and write 17, CAPTURE window read 8.
+   * - conflicts
+     - pass
+     - 1.50
+     - Every pair of the table decided in bus order.
+   * - reset_tx
+     - fail
+     - 0.64
+     - In the first clk_fab cycle after rst_tx_n rises, CAPTURE gets OKAY and STATUS shows tx up, although
+       clk_fab cannot have restored the domain yet. A sample sent in the first clk_tx cycle after the reset
+       leaves m_axis 19 cycles later. The interface document requires ERROR while tx is down and no
+       accepted sample until the active set is restored.
+   * - reset_trn
+     - fail
+     - 1.36
+     - In the first clk_fab cycle after rst_trn_n rises, a WEIGHT read gets ERROR but a TRAIN one cycle
+       later gets OKAY, and STATUS shows trn up. The interface document requires ERROR until trn is up again.
+   * - reset_fab
+     - fail
+     - 0.85
+     - An ID read in the first clk_fab cycle after rst_fab_n rises ends with ERROR. The interface document
+       allows ID and STATUS during sync and decides an access in the first cycle by the same rules.
+   * - phase
+     - pass
+     - 0.07
+     - Moving the stream by +2 and -2 cycles lost one and two samples.
+   * - fullscale
+     - pass
+     - 0.36
+     - 2076 of 2344 beats compared with the case files, all with the bench reference.
+
+The bench was seen to fail on faulty RTL. Each fault below was put into a copy of the RTL, and the runs named
+caught it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Caught by
+   * - Output stage rounding constant halved
+     - workload, ahb, conflicts (first beat differs in the lowest bits)
+   * - COEFF write to the pending set not refused
+     - conflicts
+   * - COEFF write to the active set not refused
+     - conflicts
+
+Gate-level conditions were tried on the RTL by starting every variable at random values (two seeds) and at
+all ones. The runs gave the same results.
