@@ -55,11 +55,12 @@ Runs
      - Set 3 loaded through the COEFF window and selected. All 4096 stimulus samples at one sample per frame,
        each beat compared with the model. No sample lost, STATUS clean afterwards. Prints ``FIGURE msps``
        (beats per microsecond at the clk_tx period, from the measured beat rate) and
-       ``FIGURE latency_cycles``. This run gives the activity for power.
+       ``FIGURE latency_cycles``. This run gives the activity for power, and ``FIGURE stream_start_ns`` and
+       ``FIGURE stream_end_ns`` bound the stream for a power window.
      - DR-7 (latency at most 32, constant)
    * - set_switch
-     - Five sets, nine switches under traffic at each frame cycle, in the ordinary stretch and in the random full-scale
-       stretch. STATUS pending fields read back-to-back after SET_SELECT. A second SET_SELECT while one is
+     - Five sets, nine switches under traffic at each frame cycle, in the ordinary stretch and in the
+       random full-scale stretch. STATUS pending fields read back-to-back after SET_SELECT. A second SET_SELECT while one is
        pending, a switch to the active set, sets 10 and 15, a switch with no sample in the block.
      - DR-4
    * - capture_train

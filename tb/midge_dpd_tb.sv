@@ -1044,6 +1044,8 @@ module midge_dpd_tb;
   task automatic run_workload();
     int count;
     real msps;
+    real start_ns;
+    real end_ns;
     watchdog_ns = 60000.0;
     check_reference(4096);
     power_up();
@@ -1053,7 +1055,9 @@ module midge_dpd_tb;
     first_output_index = -1;
     rate_outputs = 0;
     stream_start(SOURCE_STIMULUS, 0, count);
+    start_ns = $realtime;
     wait_stream_done();
+    end_ns = $realtime;
     if (outputs_seen != count) fail($sformatf("%0d outputs for %0d samples", outputs_seen, count));
     if (file_checked != count) fail($sformatf("%0d of %0d outputs compared with the case file", file_checked, count));
     expect_no_loss("workload");
@@ -1061,6 +1065,8 @@ module midge_dpd_tb;
     msps = 1000.0 * (rate_outputs - 1) / (real'(last_output_index - first_output_index) * tx_period);
     $display("FIGURE msps %0.2f", msps);
     $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE stream_start_ns %0.1f", start_ns);
+    $display("FIGURE stream_end_ns %0.1f", end_ns);
   endtask
 
   // RUN: SET SWITCH
@@ -1724,6 +1730,7 @@ module midge_dpd_tb;
     wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
     wait_events(32'hC, 200000, "training done", events);
     if (events[EVENT_TRAIN_FAILED]) fail("training failed across a tx reset");
+    if (events[1:0] != 2'b00 || events[5:4] != 2'b00) fail($sformatf("EVENTS %h after a tx reset during training", events));
     clear_events(32'h3F);
     resume_check("after a tx reset during training");
     model::train(1, TRAIN_SHIFT);
@@ -1736,6 +1743,9 @@ module midge_dpd_tb;
     wait_tx(7);
     tx_reset_pulse(3);
     wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after a short reset");
+    ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after a short tx reset");
+    if (events[EVENT_SWITCH_DONE] == events[EVENT_SWITCH_FAILED] || events[3:0] != 4'h0)
+      fail($sformatf("EVENTS %h after a short tx reset with a switch pending", events));
     clear_events(32'h3F);
     resume_check("after a short tx reset");
     lost_count = 0;
