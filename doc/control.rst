@@ -103,8 +103,10 @@ is always started in the cycle it is accepted, with the data that was accepted. 
 WINDOW until clk_trn answers. The master must hold hwdata stable during these wait states, as AHB-Lite
 requires, and the window write takes its data from hwdata when the command starts.
 
-A transfer sampled while clk_fab is in reset is answered with ERROR. Without this, an access in the two
-cycles between rst_fab_n rising and the synchronized release would get OKAY with no effect.
+A transfer sampled while clk_fab is in reset is answered as in sync: reads of ID and STATUS complete, and
+everything else ends with ERROR. Without this, an access in the two cycles between rst_fab_n rising and the
+synchronized release would get OKAY with no effect. The bus state in reset depends only on the inputs and
+on the previous cycle's ERROR, so it is known after two reset cycles from any start.
 
 Ownership state
 ---------------
@@ -222,6 +224,12 @@ the capture state full. A window access ends with ERROR, as does one that is wai
 rst_fab_n with commands in flight. Every req falls at once. A destination that has not taken its command
 returns to idle without ack. One that has taken it finishes, raises ack, sees req low and drops ack again.
 The sync state waits for all of this before it reads tx back.
+
+clk_fab sees a domain down about two clk_fab cycles after the domain's reset takes effect, so a request
+decided within that time is accepted. Its command then waits, since the domain takes nothing but RESTORE,
+and is cancelled once the domain is seen down: a switch, capture or training ends as failed in EVENTS, and a
+window access ends with ERROR. When a reset lasts longer, RESTORE is already waiting in the channel when it
+ends, and the domain is up again a few of its own cycles plus two clk_fab cycles later.
 
 A reset pulse of any length is seen, because up stays low until clk_fab answers with RESTORE, and the
 synchronizers of every level have no reset, so they hold the true level across a clk_fab reset.

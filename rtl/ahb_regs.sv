@@ -433,16 +433,20 @@ module ahb_regs (
     endcase
   end
 
-  // A transfer that arrives while clk_fab is in reset gets an ERROR response, so that an access in the cycles
-  // between rst_fab_n rising and the synchronized release is refused rather than lost.
+  // While clk_fab is in reset the bus is answered as in sync, so that an access in the cycles between rst_fab_n
+  // rising and the synchronized release is decided rather than lost. The next state depends only on the inputs
+  // and on reset_error, so the bus state is known after two reset cycles from any start.
   logic reset_error;           // ERROR first cycle given in reset
+  logic reset_refused;
+
+  assign reset_refused = transfer && (hwrite || read_refused || read_window);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reset_error <= transfer;
-      bus_state <= transfer ? BUS_ERROR1 : (reset_error ? BUS_ERROR2 : BUS_IDLE);
-      hreadyout <= !transfer;
-      hresp <= transfer || reset_error;
+      reset_error <= reset_refused;
+      bus_state <= reset_refused ? BUS_ERROR1 : (reset_error ? BUS_ERROR2 : BUS_IDLE);
+      hreadyout <= !reset_refused;
+      hresp <= reset_refused || reset_error;
       window_sent <= 1'b0;
     end else begin
       reset_error <= 1'b0;
@@ -459,7 +463,7 @@ module ahb_regs (
 
   // READ DATA
   always_ff @(posedge clk) begin
-    if (bus_accept && !hwrite && (kind == KIND_REG)) begin
+    if (transfer && !hwrite && (kind == KIND_REG) && (rst || bus_accept)) begin
       hrdata <= register_value;
     end else if ((bus_state == BUS_WINDOW) && window_sent && trn_done) begin
       hrdata <= trn_reply_seen;
