@@ -1373,6 +1373,16 @@ module midge_dpd_tb;
     end
     for (int i = 0; i < 244; i++) weights[i] = values[i];
     check_weights("WEIGHT window read back");
+    xfer_add(1'b1, WEIGHT_BASE + 16'h14, 32'h0000_1234, 3'd1);
+    xfer_add(1'b0, WEIGHT_BASE + 16'h14, 32'h0, 3'd0);
+    xfer_add(1'b1, COEFF_BASE + 16'h0040, 32'h0, 3'd1);
+    xfer_add(1'b0, CAPTURE_BASE + 16'h0008, 32'h0, 3'd0);
+    xfer_add(1'b0, WEIGHT_BASE + 16'h14, 32'h0);
+    ahb_run();
+    for (int i = 0; i < 4; i++) check_response(i, 1'b1, "window access of another size");
+    check_response(4, 1'b0, "WEIGHT read after refused accesses");
+    if (xfer_rdata[4] !== 32'(values[5])) fail($sformatf("working weight 5 reads %h after a refused halfword write",
+                                                         xfer_rdata[4]));
 
     // coefficient words take effect on the high-half write
     load_set(1);
@@ -1397,7 +1407,9 @@ module midge_dpd_tb;
     // CAPTURE window
     ahb_read(CAPTURE_BASE, data, 1'b0, "CAPTURE window read with the capture idle");
     ahb_write(CAPTURE_BASE, 32'h0, 1'b1, "CAPTURE window write");
-    ahb_write(ADDR_LOOP_DELAY, 32'd0, 1'b0, "LOOP_DELAY write");
+    ahb_write(ADDR_LOOP_DELAY, 32'd255, 1'b0, "LOOP_DELAY write");
+    obs_delay = 255;
+    wait_tx(6 * 260);
     command_index = tx_index;
     obs_overwrite_after = 40;
     xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
@@ -1488,11 +1500,11 @@ module midge_dpd_tb;
     load_weights_from_file();
     obs_on = 1'b1;
     obs_order = 1;
-    obs_delay = 2;
+    obs_delay = 131;
     log_on = 1'b1;
     stream_start(SOURCE_RANDOM, 0, 1000000);
-    wait_outputs(10, "stream start");
-    ahb_write(ADDR_LOOP_DELAY, 32'd2, 1'b0, "LOOP_DELAY write");
+    wait_outputs(140, "stream start");
+    ahb_write(ADDR_LOOP_DELAY, 32'd131, 1'b0, "LOOP_DELAY write");
 
     // CAPTURE then CAPTURE
     xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
