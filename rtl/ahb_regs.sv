@@ -399,17 +399,6 @@ module ahb_regs (
   always_comb begin
     bus_next = bus_state;
     case (bus_state)
-      BUS_IDLE, BUS_ERROR2: begin
-        if (bus_accept && hwrite) begin
-          bus_next = BUS_WRITE;
-        end else if (bus_accept && read_refused) begin
-          bus_next = BUS_ERROR1;
-        end else if (bus_accept && read_window) begin
-          bus_next = BUS_WINDOW;
-        end else begin
-          bus_next = BUS_IDLE;
-        end
-      end
       BUS_WRITE: begin
         if (write_refused) begin
           bus_next = BUS_ERROR1;
@@ -427,8 +416,16 @@ module ahb_regs (
       BUS_ERROR1: begin
         bus_next = BUS_ERROR2;
       end
-      default: begin
-        bus_next = BUS_IDLE;
+      default: begin  // IDLE and ERROR2
+        if (bus_accept && hwrite) begin
+          bus_next = BUS_WRITE;
+        end else if (bus_accept && read_refused) begin
+          bus_next = BUS_ERROR1;
+        end else if (bus_accept && read_window) begin
+          bus_next = BUS_WINDOW;
+        end else begin
+          bus_next = BUS_IDLE;
+        end
       end
     endcase
   end
