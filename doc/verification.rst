@@ -87,7 +87,8 @@ Runs
    * - reset_tx
      - rst_tx_n alone in mid-traffic with a capture running and a switch pending, released with a sample in
        its first clk_tx cycle. A second reset released together with SET_SELECT, CAPTURE and STATUS in the
-       first clk_fab cycle. A reset during training, and a three-cycle reset right after a switch. Checks
+       first clk_fab cycle. A training is timed, and the next one is reset 60 ns before its measured end (in
+       the write-back). A three-cycle reset right after a switch. Checks
        m_axis silent and zero, capture failed, switch done or failed, the stream resumes with the set STATUS
        shows, a later capture, and every loaded set afterwards.
      - DR-5, R2-3, R2-4

@@ -1653,6 +1653,8 @@ module midge_dpd_tb;
 
   task automatic run_reset_tx();
     logic [1:0] first_accepted;
+    real start;
+    real duration;
     logic [31:0] events;
     logic [31:0] status;
     longint command_index;
@@ -1735,9 +1737,18 @@ module midge_dpd_tb;
     check_obs_row(0, 65);
     check_obs_row(1, 65);
 
-    // reset during training, which must finish and write only its target
-    ahb_write(ADDR_TRAIN, 32'h0000_0200 | 32'd2, 1'b0, "TRAIN into set 2");
-    wait_fab(40);
+    // a training timed, then a reset near the end of the next, in its write-back
+    start = $realtime;
+    ahb_write(ADDR_TRAIN, 32'h0000_0205, 1'b0, "TRAIN into set 5");
+    wait_events(32'hC, 200000, "training done", events);
+    duration = $realtime - start;
+    if (events[EVENT_TRAIN_FAILED]) fail("training into set 5 failed");
+    clear_events(32'hC);
+    model::train(1, TRAIN_SHIFT);
+    model::export_set(5);
+    set_original[5] = 1'b0;
+    ahb_write(ADDR_TRAIN, 32'h0000_0202, 1'b0, "TRAIN into set 2");
+    #(duration - 60.0);
     tx_reset_pulse(25);
     wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
     wait_events(32'hC, 200000, "training done", events);
