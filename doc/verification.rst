@@ -75,14 +75,15 @@ Runs
        every size but word, misaligned addresses, twelve unmapped addresses, COEFF window reads and macros 6
        and 7. Transfers with ahb_hsel low, IDLE and BUSY are ignored. WEIGHT window write and read-back of all
        244 weights with sign extension. A COEFF low half alone changes nothing until its high half. CAPTURE
-       window rules (idle, filling, full, writes), EVENTS write-one-to-clear, TRAIN refusals.
+       window rules (idle, filling, full, writes), EVENTS write-one-to-clear, TRAIN refusals. A capture with
+       D = 255 and one frame with two chain 0 observations, of which the later must be kept.
      - DR-8
    * - conflicts
      - Every pair of the interface document's table of requests that meet, back-to-back, with the outcome of
        each and STATUS and EVENTS afterwards. Also CAPTURE then CAPTURE, COEFF writes to the active and
        pending sets, requests during training (TRAIN, CAPTURE, COEFF, WEIGHT, CAPTURE window, SET_SELECT of
-       another set). Three trainings. The trained sets and final working weights are compared with the
-       bench's training reference.
+       another set). Captures with D = 131, three trainings. The trained sets and final working weights are
+       compared with the bench's training reference.
      - DR-3
    * - reset_tx
      - rst_tx_n alone in mid-traffic with a capture running and a switch pending, released with a sample in
