@@ -3,8 +3,8 @@ module dpd_accumulators #(
   parameter int SLICES = 5
 ) (
   input  logic                  clk,
-  input  logic [21*SLICES-1:0]  sums,
-  input  logic [5:0]            next_slot,     // one-hot frame cycle of the sums due next cycle
+  input  logic [21*SLICES-1:0]  sums,          // slice registers
+  input  logic [5:0]            next_slot,     // one-hot row of the sums on the slice registers
   input  logic [63:0]           bias_data,     // macro 5 read data
   input  logic [1:0]            bias_load,     // side row 0 or 1 is on bias_data
   output logic [79:0]           activations
@@ -20,6 +20,15 @@ module dpd_accumulators #(
   function automatic int job_slice(int neuron, int group);
     return (8 * group + neuron) % SLICES;
   endfunction
+
+  // EAST SUM REGISTER
+  // The slices span the array, so the sums get a cycle of their own to reach
+  // the accumulators.
+  logic [21*SLICES-1:0] arrived;
+
+  always_ff @(posedge clk) begin
+    arrived <= sums;
+  end
 
   // HIDDEN BIASES
   logic [63:0] bias_low;                       // B1[0] to B1[3]
@@ -70,9 +79,9 @@ module dpd_accumulators #(
     end
 
     assign take = |job;
-    assign partial = ({21{job[0]}} & sums[21*SLICE0 +: 21])
-                   | ({21{job[1]}} & sums[21*SLICE1 +: 21])
-                   | ({21{job[2]}} & sums[21*SLICE2 +: 21]);
+    assign partial = ({21{job[0]}} & arrived[21*SLICE0 +: 21])
+                   | ({21{job[1]}} & arrived[21*SLICE1 +: 21])
+                   | ({21{job[2]}} & arrived[21*SLICE2 +: 21]);
 
     dpd_adder #(
       .WIDTH (22)

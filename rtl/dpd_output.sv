@@ -6,7 +6,7 @@ module dpd_output (
   input  logic [63:0] sample,                // west register, {Q1, I1, Q0, I0}
   input  logic [63:0] side_data,             // macro 5 read data
   input  logic [5:0]  slot_read,             // one-hot row on side_data
-  input  logic [83:0] sums,                  // output-layer sums of slices 0 to 3
+  input  logic [83:0] sums,                  // slice registers 0 to 3
   input  logic        output_slot,
   input  logic        output_valid,
   output logic [63:0] m_axis_tdata,
@@ -26,8 +26,8 @@ module dpd_output (
   // west register still holds the sample in cycle 3 only.
   logic [63:0] current;                      // {Q1, I1, Q0, I0}
   logic [63:0] dc_terms;                     // DC[3] to DC[0]
-  logic [63:0] shortcut0;                    // S[0][1][1], S[0][1][0], S[0][0][1], S[0][0][0]
-  logic [63:0] shortcut1;
+  logic [31:0] shortcut0;                    // S[0][1][1], S[0][1][0]
+  logic [63:0] shortcut1;                    // S[1][1][1], S[1][1][0], S[1][0][1], S[1][0][0]
 
   always_ff @(posedge clk) begin
     if (slot_read[2]) begin
@@ -35,7 +35,7 @@ module dpd_output (
       dc_terms <= side_data;
     end
     if (slot_read[3]) begin
-      shortcut0 <= side_data;
+      shortcut0 <= side_data[63:32];
     end
     if (slot_read[4]) begin
       shortcut1 <= side_data;
@@ -43,29 +43,44 @@ module dpd_output (
   end
 
   // SHORTCUT OPERANDS
-  // One unit forms output o in the cycle after row 4 plus o.
-  logic [3:0]  output_index;                 // one-hot o
+  // Output o is formed from registered operands in the cycle after row 3
+  // plus o is read, output 0 taking its coefficients straight from the
+  // read data.
+  logic [3:0]  operand_index;                // one-hot o of the operands loaded now
+  logic [15:0] next_coefficient_i;
+  logic [15:0] next_coefficient_q;
+  logic [15:0] next_value_i;
+  logic [15:0] next_value_q;
+  logic [15:0] next_dc_term;
   logic [15:0] coefficient_i;
   logic [15:0] coefficient_q;
   logic [15:0] value_i;
   logic [15:0] value_q;
   logic [15:0] dc_term;
 
-  assign output_index = {slot_read[1], slot_read[0], slot_read[5], slot_read[4]};
-  assign coefficient_i = ({16{output_index[0]}} & shortcut0[15:0])
-                       | ({16{output_index[1]}} & shortcut0[47:32])
-                       | ({16{output_index[2]}} & shortcut1[15:0])
-                       | ({16{output_index[3]}} & shortcut1[47:32]);
-  assign coefficient_q = ({16{output_index[0]}} & shortcut0[31:16])
-                       | ({16{output_index[1]}} & shortcut0[63:48])
-                       | ({16{output_index[2]}} & shortcut1[31:16])
-                       | ({16{output_index[3]}} & shortcut1[63:48]);
-  assign value_i = (output_index[2] | output_index[3]) ? current[47:32] : current[15:0];
-  assign value_q = (output_index[2] | output_index[3]) ? current[63:48] : current[31:16];
-  assign dc_term = ({16{output_index[0]}} & dc_terms[15:0])
-                 | ({16{output_index[1]}} & dc_terms[31:16])
-                 | ({16{output_index[2]}} & dc_terms[47:32])
-                 | ({16{output_index[3]}} & dc_terms[63:48]);
+  assign operand_index = {slot_read[0], slot_read[5], slot_read[4], slot_read[3]};
+  assign next_coefficient_i = ({16{operand_index[0]}} & side_data[15:0])
+                            | ({16{operand_index[1]}} & shortcut0[15:0])
+                            | ({16{operand_index[2]}} & shortcut1[15:0])
+                            | ({16{operand_index[3]}} & shortcut1[47:32]);
+  assign next_coefficient_q = ({16{operand_index[0]}} & side_data[31:16])
+                            | ({16{operand_index[1]}} & shortcut0[31:16])
+                            | ({16{operand_index[2]}} & shortcut1[31:16])
+                            | ({16{operand_index[3]}} & shortcut1[63:48]);
+  assign next_value_i = (operand_index[2] | operand_index[3]) ? current[47:32] : current[15:0];
+  assign next_value_q = (operand_index[2] | operand_index[3]) ? current[63:48] : current[31:16];
+  assign next_dc_term = ({16{operand_index[0]}} & dc_terms[15:0])
+                      | ({16{operand_index[1]}} & dc_terms[31:16])
+                      | ({16{operand_index[2]}} & dc_terms[47:32])
+                      | ({16{operand_index[3]}} & dc_terms[63:48]);
+
+  always_ff @(posedge clk) begin
+    coefficient_i <= next_coefficient_i;
+    coefficient_q <= next_coefficient_q;
+    value_i <= next_value_i;
+    value_q <= next_value_q;
+    dc_term <= next_dc_term;
+  end
 
   // BOOTH ROWS
   // The sample is the Booth multiplier, the coefficient the multiplicand.
@@ -148,9 +163,8 @@ module dpd_output (
   assign shortcut = total[32:13];
 
   // SHORTCUT TERMS OF THE SAMPLE
-  // Outputs 0 to 2 wait until the previous sample has left, then all four
-  // move together with output 3.
-  logic [59:0] staged;
+  // The four terms wait until the previous sample has left, then move together.
+  logic [79:0] staged;
   logic [79:0] terms;
 
   always_ff @(posedge clk) begin
@@ -164,17 +178,24 @@ module dpd_output (
       staged[59:40] <= shortcut;
     end
     if (slot_read[2]) begin
-      terms <= {shortcut, staged};
+      staged[79:60] <= shortcut;
+    end
+    if (slot_read[3]) begin
+      terms <= staged;
     end
   end
 
   // ROUND AND SATURATE
-  // The 20-bit clamp of the output accumulator is left out: whenever it
-  // acts, the 16-bit clamp below gives the same word.
+  // The term is added while the output-layer sums travel from the slices, and
+  // the clamp follows in the next cycle. The 20-bit clamp of the output
+  // accumulator is left out: whenever it acts, the 16-bit clamp gives the
+  // same word.
+  logic [91:0] unclamped;
   logic [63:0] result;
 
   for (genvar o = 0; o < 4; o++) begin : output_word
     logic [22:0] sum;
+    logic [22:0] word;
     logic        fits;
 
     dpd_adder #(
@@ -185,8 +206,13 @@ module dpd_output (
       .sum (sum)
     );
 
-    assign fits = (sum[22:15] == 8'h00) | (sum[22:15] == 8'hFF);
-    assign result[16*o +: 16] = fits ? sum[15:0] : {sum[22], {15{~sum[22]}}};
+    always_ff @(posedge clk) begin
+      unclamped[23*o +: 23] <= sum;
+    end
+
+    assign word = unclamped[23*o +: 23];
+    assign fits = (word[22:15] == 8'h00) | (word[22:15] == 8'hFF);
+    assign result[16*o +: 16] = fits ? word[15:0] : {word[22], {15{~word[22]}}};
   end
 
   // EAST REGISTER

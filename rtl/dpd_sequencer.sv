@@ -12,8 +12,8 @@ module dpd_sequencer #(
   output logic                  coeff_ren,
   output logic [4*SLICES-1:0]   select,        // feature select per slice, with the read data
   output logic [5:0]            slot_read,     // one-hot row on the read data
-  output logic [5:0]            slot_sums,     // one-hot row of the slice sums due next cycle
-  output logic                  output_slot,   // output-layer sums on the slices
+  output logic [5:0]            slot_sums,     // one-hot row of the sums on the slice registers
+  output logic                  output_slot,   // output-layer sums on the east sum register
   output logic                  output_valid   // and they belong to an accepted sample
 );
 
@@ -93,28 +93,34 @@ module dpd_sequencer #(
 
   // SLOT PIPELINE
   logic [5:0] slot_multiply;
+  logic [5:0] slot_tree;
   logic       valid_read;
   logic       valid_multiply;
+  logic       valid_tree;
   logic       valid_sums;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_read <= 6'd0;
       slot_multiply <= 6'd0;
+      slot_tree <= 6'd0;
       slot_sums <= 6'd0;
       output_slot <= 1'b0;
       valid_read <= 1'b0;
       valid_multiply <= 1'b0;
+      valid_tree <= 1'b0;
       valid_sums <= 1'b0;
       output_valid <= 1'b0;
     end else begin
       slot_read <= slot_address;
       slot_multiply <= slot_read;
-      slot_sums <= slot_multiply;
+      slot_tree <= slot_multiply;
+      slot_sums <= slot_tree;
       output_slot <= slot_sums[5];
       valid_read <= valid_address;
       valid_multiply <= valid_read;
-      valid_sums <= valid_multiply;
+      valid_tree <= valid_multiply;
+      valid_sums <= valid_tree;
       output_valid <= valid_sums;
     end
   end
