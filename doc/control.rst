@@ -105,8 +105,8 @@ requires, and the window write takes its data from hwdata when the command start
 
 A transfer sampled while clk_fab is in reset is answered as in sync: reads of ID and STATUS complete, and
 everything else ends with ERROR. Without this, an access in the two cycles between rst_fab_n rising and the
-synchronized release would get OKAY with no effect. The bus state in reset depends only on the inputs and
-on the previous cycle's ERROR, so it is known after two reset cycles from any start.
+synchronized release would get OKAY with no effect. A data phase that the reset cuts short (a write in its
+wait state, a window access) ends with ERROR, and the bus is idle again at most two cycles later.
 
 Ownership state
 ---------------

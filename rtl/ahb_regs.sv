@@ -431,22 +431,33 @@ module ahb_regs (
   end
 
   // While clk_fab is in reset the bus is answered as in sync, so that an access in the cycles between rst_fab_n
-  // rising and the synchronized release is decided rather than lost. The next state depends only on the inputs
-  // and on reset_error, so the bus state is known after two reset cycles from any start.
-  logic reset_error;           // ERROR first cycle given in reset
+  // rising and the synchronized release is decided rather than lost. A data phase that the reset cuts short ends
+  // with ERROR.
   logic reset_refused;
 
   assign reset_refused = transfer && (hwrite || read_refused || read_window);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      reset_error <= reset_refused;
-      bus_state <= reset_refused ? BUS_ERROR1 : (reset_error ? BUS_ERROR2 : BUS_IDLE);
-      hreadyout <= !reset_refused;
-      hresp <= reset_refused || reset_error;
       window_sent <= 1'b0;
+      if (!hreadyout && !hresp) begin
+        bus_state <= BUS_ERROR1;
+        hreadyout <= 1'b0;
+        hresp <= 1'b1;
+      end else if (!hreadyout) begin
+        bus_state <= BUS_ERROR2;
+        hreadyout <= 1'b1;
+        hresp <= 1'b1;
+      end else if (reset_refused) begin
+        bus_state <= BUS_ERROR1;
+        hreadyout <= 1'b0;
+        hresp <= 1'b1;
+      end else begin
+        bus_state <= BUS_IDLE;
+        hreadyout <= 1'b1;
+        hresp <= 1'b0;
+      end
     end else begin
-      reset_error <= 1'b0;
       bus_state <= bus_next;
       hreadyout <= (bus_next == BUS_IDLE) || (bus_next == BUS_ERROR2);
       hresp <= (bus_next == BUS_ERROR1) || (bus_next == BUS_ERROR2);
