@@ -1698,31 +1698,32 @@ module midge_dpd_tb;
     resume_check("after tx reset with a pending switch");
     lost_count = 0;
 
-    // reset released together with an AHB access in its first cycle
-    @(negedge clk_tx);
-    rst_tx_n = 1'b0;
-    wait_tx(30);
-    ahb_release = 1;
-    xfer_add(1'b1, ADDR_SET_SELECT, 32'd2);
-    xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
-    xfer_add(1'b0, ADDR_STATUS, 32'h0);
-    ahb_run();
-    check_response(0, 1'b1, "SET_SELECT in the first cycle after a tx reset");
-    check_response(1, 1'b1, "CAPTURE in the first cycle after a tx reset");
-    check_response(2, 1'b0, "STATUS in the first cycle after a tx reset");
-    $display("note: STATUS in the first cycle after a tx reset: %s", status_text(xfer_rdata[2]));
-    first_accepted = ~{xfer_error[1], xfer_error[0]};
-    wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
+    // resets released together with a command in their first clk_fab cycle; only the first transfer is
+    // certain to meet the domain down, the STATUS read behind it is recorded
+    for (int k = 0; k < 2; k++) begin
+      @(negedge clk_tx);
+      rst_tx_n = 1'b0;
+      wait_tx(30);
+      ahb_release = 1;
+      if (k == 0) xfer_add(1'b1, ADDR_CAPTURE, 32'h0);
+      else xfer_add(1'b1, ADDR_SET_SELECT, 32'd2);
+      xfer_add(1'b0, ADDR_STATUS, 32'h0);
+      ahb_run();
+      check_response(0, 1'b1, $sformatf("%s in the first cycle after a tx reset", k == 0 ? "CAPTURE" : "SET_SELECT"));
+      $display("note: STATUS in the second transfer after a tx reset: %s", status_text(xfer_rdata[1]));
+      first_accepted[k] = !xfer_error[0];
+      wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
 
-    // commands taken against the rules are let finish, so that later checks stay meaningful
-    if (first_accepted[0]) begin
-      mon_next = 2;
-      finish_switch(2, 1'b1);
+      // a command taken against the rules is let finish, so that later checks stay meaningful
+      if (first_accepted[k] && k == 1) begin
+        mon_next = 2;
+        finish_switch(2, 1'b1);
+      end
+      if (first_accepted[k] && k == 0) wait_events(32'h3, 20000, "capture done", events);
+      clear_events(32'h3F);
+      resume_check("after a tx reset");
+      lost_count = 0;
     end
-    if (first_accepted[1]) wait_events(32'h3, 20000, "capture done", events);
-    clear_events(32'h3F);
-    resume_check("after a tx reset");
-    lost_count = 0;
 
     // later commands are taken
     command_index = tx_index;
@@ -1829,31 +1830,39 @@ module midge_dpd_tb;
     wait_fab(12);
     ahb_release = 2;
     xfer_add(1'b0, WEIGHT_BASE, 32'h0);
-    xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0208);
-    xfer_add(1'b1, COEFF_BASE + 16'(64 * 48), 32'h0);
-    xfer_add(1'b0, CAPTURE_BASE, 32'h0);
     xfer_add(1'b0, ADDR_STATUS, 32'h0);
     ahb_run();
     check_response(0, 1'b1, "WEIGHT read in the first cycle after a trn reset");
-    check_response(1, 1'b1, "TRAIN in the first cycle after a trn reset");
-    check_response(2, 1'b1, "COEFF write in the first cycle after a trn reset");
-    check_response(3, 1'b1, "CAPTURE window read in the first cycle after a trn reset");
-    check_response(4, 1'b0, "STATUS in the first cycle after a trn reset");
-    $display("note: STATUS in the first cycle after a trn reset: %s", status_text(xfer_rdata[4]));
-    first_accepted = !xfer_error[1];
+    $display("note: STATUS in the second transfer after a trn reset: %s", status_text(xfer_rdata[1]));
     wait_status(32'h0002_0000, 32'h0002_0000, 4000, "trn up after reset");
     ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after trn reset");
     if (!events[EVENT_TRAIN_FAILED] || events[EVENT_TRAIN_DONE])
       fail($sformatf("training across a trn reset: EVENTS %h, expected training failed", events));
     clear_events(32'h3F);
-
-    // a training taken against the rules is let finish, so that later checks stay meaningful
-    if (first_accepted) begin
-      wait_events(32'hC, 200000, "training done", events);
-      clear_events(32'hC);
-    end
     expect_status(32'h0000_0E00, 32'(CAPTURE_FULL) << 9, "STATUS after trn reset (capture full, no training)");
     set_original[8] = 1'b0;
+
+    // idle resets, each released with another access in its first cycle
+    for (int k = 0; k < 3; k++) begin
+      @(negedge clk_fab);
+      rst_trn_n = 1'b0;
+      wait_fab(12);
+      ahb_release = 2;
+      if (k == 0) xfer_add(1'b1, ADDR_TRAIN, 32'h0000_0208);
+      if (k == 1) xfer_add(1'b1, COEFF_BASE + 16'(64 * 48), 32'h0);
+      if (k == 2) xfer_add(1'b0, CAPTURE_BASE, 32'h0);
+      ahb_run();
+      check_response(0, 1'b1, $sformatf("%s in the first cycle after a trn reset",
+                                        k == 0 ? "TRAIN" : (k == 1 ? "COEFF write" : "CAPTURE window read")));
+      first_accepted = !xfer_error[0];
+      wait_status(32'h0002_0000, 32'h0002_0000, 4000, "trn up after reset");
+
+      // a training taken against the rules is let finish, so that later checks stay meaningful
+      if (first_accepted && k == 0) wait_events(32'hC, 200000, "training done", events);
+      ahb_read(ADDR_EVENTS, events, 1'b0, "EVENTS after an idle trn reset");
+      if (events[5:0] != 6'h0 && !first_accepted) fail($sformatf("EVENTS %h after an idle trn reset", events));
+      clear_events(32'h3F);
+    end
 
     // a window access waiting on clk_trn when the reset comes
     @(negedge clk_fab);
