@@ -60,7 +60,8 @@ foreach inst [$block getInsts] {
 
 # SUPPLIES
 # Every supply pin of every instance is on VDD or VSS, and both nets pass
-# the grid check.
+# the grid check. Cells are not on their rows yet at global placement, so
+# the grid is checked as at the floorplan, shapes and macro pins.
 set open_supplies 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -73,7 +74,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} message]} {
+    if {[catch {check_power_grid -net $net -floorplanning} message]} {
         lappend failures "power grid $net: $message"
     }
 }

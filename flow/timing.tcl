@@ -11,6 +11,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # are read by sign-off from their own files.
 read_sdc constraints/func.sdc
 
+# The scan enable is left free in the flow, so that repair buffers its
+# tree across every scan flop and fixes the shift paths. Sign-off's modes
+# hold it by case analysis.
+unset_case_analysis [get_ports test_se]
+
 # Writes the worst slack per clock and the worst paths of a stage.
 proc report_stage {stage} {
     global reports
@@ -21,7 +26,7 @@ proc report_stage {stage} {
         puts $report [format "worst setup slack %-12s %s" $group $slack]
         puts [format "%s: worst setup slack %-12s %s" $stage $group $slack]
     }
-    set paths [find_timing_paths -path_delay max -path_group {path delay} -group_path_count 1]
+    set paths [find_timing_paths -path_delay max -path_group [list {path delay}] -group_path_count 1]
     if {[llength $paths]} {
         puts $report [format "worst setup slack %-12s %.1f" "crossings" [get_property [lindex $paths 0] slack]]
     }
