@@ -1,11 +1,8 @@
-# Damages copies of the floorplan and placed databases in ways that the
-# floorplan check must catch: extra area at the floorplan, a coefficient
-# macro turned over and pushed onto its neighbour, and a west pin moved
-# to the north edge.
 set build $::env(BUILD_DIR)
 set out $::env(BAD_DIR)
 file mkdir $out
 
+# EXTRA AREA AT THE FLOORPLAN
 read_db $build/floorplan.odb
 set block [ord::get_db_block]
 set filler [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
