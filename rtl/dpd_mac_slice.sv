@@ -20,13 +20,31 @@ module dpd_mac_slice #(
   localparam int CORRECTION = -LANES * ((1 << 10) + (1 << 12) + (1 << 14) + (1 << 16));
 
   // WEIGHT OPERANDS
-  // In scan capture the weights keep their scan-loaded value because the
-  // macro contents are unknown after shift.
-  logic [63:0] weight;
+  // The weights are registered as radix-4 Booth digits (one, two, negate),
+  // which takes the recoding out of the multiply stage. In scan capture the
+  // digits keep their scan-loaded value because the macro contents are
+  // unknown after shift.
+  logic [95:0] recoded;
+  logic [95:0] digits;
+
+  for (genvar b = 0; b < LANES; b++) begin : recode
+    logic [8:0] weight;
+
+    assign weight = {weight_data[8*b +: 8], 1'b0};
+
+    for (genvar j = 0; j < 4; j++) begin : digit
+      logic one;
+
+      assign one = weight[2*j+1] ^ weight[2*j];
+      assign recoded[12*b+3*j] = one;
+      assign recoded[12*b+3*j+1] = (weight[2*j+2] ^ weight[2*j+1]) & ~one;
+      assign recoded[12*b+3*j+2] = weight[2*j+2];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!test_mode) begin
-      weight <= weight_data;
+      digits <= recoded;
     end
   end
 
@@ -50,11 +68,9 @@ module dpd_mac_slice #(
   logic [LANES-1:0]      negate_top;
 
   for (genvar b = 0; b < LANES; b++) begin : lane
-    logic [8:0]  multiplier;
     logic [10:0] multiplicand;
     logic [3:0]  negate;
 
-    assign multiplier = {weight[8*b +: 8], 1'b0};
     assign multiplicand = {operand[10*b+9], operand[10*b +: 10]};
 
     for (genvar j = 0; j < 4; j++) begin : digit
@@ -64,9 +80,9 @@ module dpd_mac_slice #(
       logic [10:0] partial;
       logic [WIDTH-1:0] row;
 
-      assign one = multiplier[2*j+1] ^ multiplier[2*j];
-      assign two = (multiplier[2*j+2] ^ multiplier[2*j+1]) & ~one;
-      assign negate[j] = multiplier[2*j+2];
+      assign one = digits[12*b+3*j];
+      assign two = digits[12*b+3*j+1];
+      assign negate[j] = digits[12*b+3*j+2];
       assign picked = ({11{one}} & multiplicand) | ({11{two}} & {multiplicand[9:0], 1'b0});
       assign partial = picked ^ {11{negate[j]}};
 

@@ -163,8 +163,9 @@ module dpd_output (
   assign shortcut = total[32:13];
 
   // SHORTCUT TERMS OF THE SAMPLE
-  // The four terms wait until the previous sample has left, then move together.
-  logic [79:0] staged;
+  // Outputs 0 to 2 wait until the previous sample's final add has read the
+  // terms, then all four move together with output 3.
+  logic [59:0] staged;
   logic [79:0] terms;
 
   always_ff @(posedge clk) begin
@@ -178,10 +179,7 @@ module dpd_output (
       staged[59:40] <= shortcut;
     end
     if (slot_read[2]) begin
-      staged[79:60] <= shortcut;
-    end
-    if (slot_read[3]) begin
-      terms <= staged;
+      terms <= {shortcut, staged};
     end
   end
 
