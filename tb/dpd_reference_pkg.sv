@@ -288,15 +288,20 @@ package dpd_reference_pkg;
     endfunction
 
     static function string access(logic write, logic [15:0] address);
-      return $sformatf("%s %h", write ? "write" : "read", address);
+      if (write) return $sformatf("write %h", address);
+      return $sformatf("read %h", address);
     endfunction
 
     static function void response(logic got_error, logic expect_error, logic write, logic [15:0] address,
                                   string what);
-      if (got_error !== expect_error) begin
-        fail($sformatf("%s (%s): got %s, expected %s", what, access(write, address), got_error ? "ERROR" : "OKAY",
-                       expect_error ? "ERROR" : "OKAY"));
-      end
+      string got;
+      string expected;
+      got = "OKAY";
+      expected = "OKAY";
+      if (got_error) got = "ERROR";
+      if (expect_error) expected = "ERROR";
+      if (got_error !== expect_error) fail($sformatf("%s (%s): got %s, expected %s", what, access(write, address), got,
+                                                     expected));
     endfunction
 
     static function void value(logic [31:0] data, logic [31:0] expected, logic [31:0] mask, logic [15:0] address,

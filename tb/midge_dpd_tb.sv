@@ -1652,6 +1652,7 @@ module midge_dpd_tb;
   endtask
 
   task automatic run_reset_tx();
+    string what;
     logic [1:0] first_accepted;
     real start;
     real duration;
@@ -1693,7 +1694,8 @@ module midge_dpd_tb;
     if (events[EVENT_SWITCH_FAILED] && status[3:0] != 4'd3) fail($sformatf("failed switch changed the set: %s",
                                                                            status_text(status)));
     if (events[EVENT_SWITCH_DONE] && status[3:0] != 4'd5) fail($sformatf("switch done but %s", status_text(status)));
-    $display("note: switch across the tx reset ended %s", events[EVENT_SWITCH_DONE] ? "done" : "failed");
+    what = events[EVENT_SWITCH_DONE] ? "done" : "failed";
+    $display("note: switch across the tx reset ended %s", what);
     clear_events(32'h3F);
     resume_check("after tx reset with a pending switch");
     lost_count = 0;
@@ -1709,7 +1711,8 @@ module midge_dpd_tb;
       else xfer_add(1'b1, ADDR_SET_SELECT, 32'd2);
       xfer_add(1'b0, ADDR_STATUS, 32'h0);
       ahb_run();
-      check_response(0, 1'b1, $sformatf("%s in the first cycle after a tx reset", k == 0 ? "CAPTURE" : "SET_SELECT"));
+      what = (k == 0) ? "CAPTURE" : "SET_SELECT";
+      check_response(0, 1'b1, {what, " in the first cycle after a tx reset"});
       $display("note: STATUS in the second transfer after a tx reset: %s", status_text(xfer_rdata[1]));
       first_accepted[k] = !xfer_error[0];
       wait_status(32'h0001_0000, 32'h0001_0000, 4000, "tx up after reset");
@@ -1783,6 +1786,7 @@ module midge_dpd_tb;
 
   // RUN: TRN RESET
   task automatic run_reset_trn();
+    string what;
     logic first_accepted;
     logic [31:0] events;
     logic [31:0] value;
@@ -1852,8 +1856,8 @@ module midge_dpd_tb;
       if (k == 1) xfer_add(1'b1, COEFF_BASE + 16'(64 * 48), 32'h0);
       if (k == 2) xfer_add(1'b0, CAPTURE_BASE, 32'h0);
       ahb_run();
-      check_response(0, 1'b1, $sformatf("%s in the first cycle after a trn reset",
-                                        k == 0 ? "TRAIN" : (k == 1 ? "COEFF write" : "CAPTURE window read")));
+      what = (k == 0) ? "TRAIN" : ((k == 1) ? "COEFF write" : "CAPTURE window read");
+      check_response(0, 1'b1, {what, " in the first cycle after a trn reset"});
       first_accepted = !xfer_error[0];
       wait_status(32'h0002_0000, 32'h0002_0000, 4000, "trn up after reset");
 
