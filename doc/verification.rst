@@ -134,8 +134,9 @@ line per run. ``BENCH_RUNS`` selects runs. Sign-off runs the same ten runs from 
 Results
 =======
 
-The runs were made on the RTL of the first complete top level (latency 19 cycles). All ten runs take 7.9 s of
-CPU time together, 1.9 s for the longest (capture_train).
+The runs below were made through sign-off (``signoff run signoff/midge_dpd.toml --only bench``) on the RTL with
+the 20-cycle datapath. All ten runs pass and take 11.9 s of CPU time together, 3.0 s for the longest
+(capture_train). Sign-off reports ``bench_msps`` 204.8 and ``bench_latency_cycles`` 20.
 
 .. list-table::
    :header-rows: 1
@@ -147,50 +148,46 @@ CPU time together, 1.9 s for the longest (capture_train).
      - Remarks
    * - workload
      - pass
-     - 0.56
-     - 4096 beats, all compared with the model. ``FIGURE msps 204.80``, ``FIGURE latency_cycles 19``.
+     - 0.55
+     - 4096 beats, all compared with the model. ``FIGURE msps 204.80``, ``FIGURE latency_cycles 20``.
    * - set_switch
      - pass
-     - 0.25
+     - 0.35
      - 9 switches under traffic with 9 switch points, 1117 of 1120 beats compared with the case files.
    * - capture_train
      - pass
-     - 1.90
+     - 3.05
      - Pair index 0 was training sample 56. Capture image, weights after one and two passes and both
        trained sets match the model.
    * - ahb
      - pass
-     - 0.46
-     - Wait states seen: register write 1, SET_SELECT 4, COEFF low half 1 and high half 6, WEIGHT read 15
+     - 0.93
+     - Wait states seen: register write 1, SET_SELECT 1, COEFF low half 1 and high half 6, WEIGHT read 15
        and write 17, CAPTURE window read 8.
    * - conflicts
      - pass
-     - 1.50
+     - 2.31
      - Every pair of the table decided in bus order.
    * - reset_tx
-     - fail
-     - 0.64
-     - In the first clk_fab cycle after rst_tx_n rises, CAPTURE gets OKAY and STATUS shows tx up, although
-       clk_fab cannot have restored the domain yet. A sample sent in the first clk_tx cycle after the reset
-       leaves m_axis 19 cycles later. The interface document requires ERROR while tx is down and no
-       accepted sample until the active set is restored.
+     - pass
+     - 1.30
+     - The switch pending at the reset ended failed. STATUS showed tx up again in the second transfer after
+       the reset, about 5 ns after rst_tx_n rose.
    * - reset_trn
-     - fail
-     - 1.36
-     - In the first clk_fab cycle after rst_trn_n rises, a WEIGHT read gets ERROR but a TRAIN one cycle
-       later gets OKAY, and STATUS shows trn up. The interface document requires ERROR until trn is up again.
+     - pass
+     - 1.88
+     - A training takes 10.6 us from TRAIN to done.
    * - reset_fab
-     - fail
-     - 0.85
-     - An ID read in the first clk_fab cycle after rst_fab_n rises ends with ERROR. The interface document
-       allows ID and STATUS during sync and decides an access in the first cycle by the same rules.
+     - pass
+     - 1.11
+     -
    * - phase
      - pass
-     - 0.07
+     - 0.15
      - Moving the stream by +2 and -2 cycles lost one and two samples.
    * - fullscale
      - pass
-     - 0.36
+     - 0.27
      - 2076 of 2344 beats compared with the case files, all with the bench reference.
 
 The bench was seen to fail on faulty RTL. Each fault below was put into a copy of the RTL, and the runs named
@@ -208,6 +205,8 @@ caught it:
      - conflicts
    * - COEFF write to the active set not refused
      - conflicts
+   * - CAPTURE not refused while tx is down
+     - reset_tx (CAPTURE in the first cycle after the reset)
 
 Gate-level conditions were tried on the RTL by starting every variable at random values (two seeds) and at
-all ones. The runs gave the same results.
+all ones. The runs gave the same results. Gate-level runs on netlists, coverage and mutants were not run here.
