@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all flow ci-flow synth scan floorplan pdn global_place place clean-flow check-floorplan test-check-floorplan
+.PHONY: all flow ci-flow synth scan floorplan pdn global_place place ir clean-flow check-floorplan test-check-floorplan
 
 all: flow
 
@@ -97,6 +97,10 @@ flow: place
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/stamp
+
+# IR DROP ESTIMATE
+ir: $(STAMP)/place.$(PLACE_KEY)
+	$(OPENROAD_RUN) -log $(LOG)/ir.log flow/ir_estimate.tcl
 
 # CI FLOW
 # Through global placement, then each mode's constraints, the macros and
