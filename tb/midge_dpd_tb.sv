@@ -1098,13 +1098,15 @@ module midge_dpd_tb;
     // pending state seen right after the command
     mon_next = 4;
     xfer_add(1'b1, ADDR_SET_SELECT, 32'd4);
+    xfer_add(1'b1, ADDR_EVENTS, 32'h0008_0000);
     xfer_add(1'b0, ADDR_STATUS, 32'h0);
     xfer_add(1'b1, ADDR_SET_SELECT, 32'd5);
     ahb_run();
     check_response(0, 1'b0, "SET_SELECT 4");
-    check_response(1, 1'b0, "STATUS right after SET_SELECT");
-    check_response(2, 1'b1, "second SET_SELECT while a switch is pending");
-    status = xfer_rdata[1];
+    check_response(1, 1'b1, "CLEAR_DROP while the tx set channel carries a switch");
+    check_response(2, 1'b0, "STATUS right after SET_SELECT");
+    check_response(3, 1'b1, "second SET_SELECT while a switch is pending");
+    status = xfer_rdata[2];
     if (!status[8] || status[7:4] != 4'd4 || status[3:0] != 4'd2)
       fail($sformatf("STATUS right after SET_SELECT 4 from set 2: %s", status_text(status)));
     finish_switch(4, 1'b1);
