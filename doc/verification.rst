@@ -60,8 +60,9 @@ Runs
      - DR-7 (latency at most 32, constant)
    * - set_switch
      - Five sets, nine switches under traffic at each frame cycle, in the ordinary stretch and in the
-       random full-scale stretch. STATUS pending fields read back-to-back after SET_SELECT. A second SET_SELECT while one is
-       pending, a switch to the active set, sets 10 and 15, a switch with no sample in the block.
+       random full-scale stretch. STATUS pending fields read back-to-back after SET_SELECT, and CLEAR_DROP
+       refused while the switch holds the tx set channel. A second SET_SELECT while one is pending, a switch
+       to the active set, sets 10 and 15, a switch with no sample in the block.
      - DR-4
    * - capture_train
      - The training case of ``tests/cases``: set 1 active, initial working weights, D = 5, capture started
