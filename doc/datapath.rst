@@ -378,13 +378,18 @@ delay model accepts but placement does not: the same run starts from -203 ps and
 SLVT cells. A target of about 550 ps, which leaves room for the launch flop, setup, derate and wires, is
 needed for these figures.
 
-Unit self-check
-===============
+Unit check
+==========
 
-A Verilator harness feeds ``dpd_datapath`` from a behavioral coefficient memory with ten sets (identity,
-random, full-range random and two that drive every clamp), random streams with gaps, off-phase s_axis_tvalid,
-phase changes after two frames, set switches, a reset in mid-traffic and up held low. The reference is the
-Python model of the specification, with the framing rules above. It checks every output word, the latency of
-every sample, that each beat falls on out_slot, and every drop pulse and frame start. The harness stays in the
-build folder. It was seen to fail with a latency of 18, with the output-layer row read under the current set,
-and with the 16-bit clamp removed.
+``tests/datapath/check_datapath.py`` builds ``datapath_tb.sv`` with Verilator and feeds ``dpd_datapath`` from
+a behavioral coefficient memory with ten sets: identity, random, full-range random, and two that drive the
+hidden, activation, output-layer and output clamps. The stream has gaps, off-phase s_axis_tvalid, new phases
+after two frames, set switches, a reset in mid-traffic and up held low. The reference is the Python model of
+the specification with the framing rules above. The check compares every output word and the latency of every
+sample, and checks that each beat falls on out_slot and that every drop pulse and frame start is where the
+rules put it. It fails with a latency of 21, with the output-layer row read under the current set, with the
+16-bit clamp removed and with the new-phase rule removed.
+
+.. code-block:: sh
+
+   python3 tests/datapath/check_datapath.py --seed 1
