@@ -276,17 +276,27 @@ multipliers and adder trees with known weights.
 Input framing
 -------------
 
-The frame counter runs freely from reset. The first s_axis_tvalid after reset (or after the lock is released)
-sets the phase: the cycle after it is accepted is frame cycle 0 of that sample's frame. While locked:
+The frame counter runs freely from reset. The first s_axis_tvalid after reset sets the phase: the cycle after
+it is accepted is frame cycle 0 of that sample's frame. While locked:
 
 - a tvalid in the locked phase is accepted,
 - a tvalid in any other cycle is dropped and sets the sticky tvalid-drop status,
 - a locked phase with no tvalid releases the lock.
 
 While unlocked, a tvalid in the old phase is accepted at once and locks again. A tvalid in another phase is
-taken as a new phase only once two frames have passed since the last accepted sample, so that the samples
-still in the MAC schedule finish. A tvalid in another phase before that is dropped. A new phase is therefore
-taken at the latest two frames after the stream moves (review case: an upstream restart in another phase).
+taken as a new phase only once two frames have passed since the last accepted sample (two cycle-5 slots without
+a sample), so that the samples still in the MAC schedule finish. A tvalid in another phase before that is
+dropped. A new phase is therefore taken at the latest two frames after the stream moves (review case: an
+upstream restart in another phase).
+
+A set switch applies to the sample accepted in the cycle before the frame start that latches the new set.
+Around a change of phase the output slots are not six cycles apart: two slots can fall within six cycles, and
+only one of them can carry a sample. A capture frame that starts at such a slot is then shorter than six
+cycles, and the capture counts frames by output slots.
+
+The output accumulator clamp of the datapath needs no logic of its own. The shortcut and DC term lies within
+2^18 + 2^15 in output units, so whenever the 20-bit clamp would act, the 16-bit output clamp gives the same
+word.
 
 Capture
 =======
