@@ -133,3 +133,4 @@ test-check-floorplan: $(STAMP)/place.$(PLACE_KEY)
 include model/model.mk
 include tb/occ.mk
 include tb/bench.mk
+include ci.mk
