@@ -10,8 +10,13 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
 
 # DETAILED PLACEMENT
+# Legalization stretches some nets past the slew limit, so the electrical
+# repair runs once more on legal positions and its buffers are legalized.
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement -incremental
 check_placement -verbose -report_file_name $reports/place.check.txt
 
 # New buffers and tie cells join the supply nets.
@@ -21,7 +26,9 @@ estimate_parasitics -placement
 write_stage place
 write_def $build/place.def
 report_stage place
-report_design_area > $reports/place.area.txt
+sta::redirect_file_begin $reports/place.area.txt
+report_design_area
+sta::redirect_file_end
 
 # THRESHOLD VOLTAGES
 set counts [dict create L 0 R 0 SL 0]
