@@ -131,6 +131,7 @@ module midge_dpd_tb;
   logic [63:0] train_check_words [64 * 128];
   logic [63:0] image_pairs [512];
   logic [31:0] image_obs [2][256];
+  logic [63:0] old_pairs [512];
   logic set_original [10];           // set content still that of coeff_image.hex
   int check_block;                   // training case block whose set is loaded as check_set
   int check_set;
@@ -1471,7 +1472,28 @@ module midge_dpd_tb;
     ahb_write(ADDR_TRAIN, 32'h0000_0202, 1'b1, "TRAIN into the active set");
     ahb_write(ADDR_TRAIN, 32'h0000_020A, 1'b1, "TRAIN into set 10");
     expect_read(ADDR_TRAIN, 32'h0, 32'hFFFF_FFFF, "TRAIN after refused writes");
+
+    // a capture whose stream stops early keeps the earlier words in frames without a sample
+    old_pairs = pair_capture;
+    command_index = tx_index;
+    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE with a short stream");
+    wait_outputs(30, "short stream");
     stream_stop();
+    wait_events(32'h3, 20000, "capture done", events);
+    if (events[EVENT_CAPTURE_FAILED]) fail("capture with a short stream failed");
+    clear_events(32'h3);
+    capture_alignment(first, command_index);
+    if (first >= 0) begin
+      expected_capture(first);
+      for (int p = 40; p < 512; p++) pair_capture[p] = old_pairs[p];
+      for (int p = 0; p < 4; p++) check_pair_word(p);
+      for (int p = 40; p < 512; p += 23) check_pair_word(p);
+      for (int p = 0; p < 4; p++) begin
+        check_pair_word(128 + p);
+        check_pair_word(256 + p);
+        check_pair_word(384 + p);
+      end
+    end
     wait_stream_done();
     expect_no_loss("AHB run");
   endtask
@@ -1500,6 +1522,15 @@ module midge_dpd_tb;
     load_set(4);
     select_set(1, 1'b0);
     load_weights_from_file();
+
+    // Two neurons with the lowest bias and the highest magnitude weight stay clipped, so training leaves that
+    // weight at the top of its range and the INT8 export saturates
+    for (int h = 0; h < 2; h++) begin
+      weights[24 * h + 2] = 32767;
+      weights[192 + h] = -32768;
+      ahb_write(WEIGHT_BASE + 16'(4 * (24 * h + 2)), 32'h0000_7FFF, 1'b0, "WEIGHT write");
+      ahb_write(WEIGHT_BASE + 16'(4 * (192 + h)), 32'h0000_8000, 1'b0, "WEIGHT write");
+    end
     obs_on = 1'b1;
     obs_order = 1;
     obs_delay = 131;
