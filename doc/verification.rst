@@ -77,14 +77,16 @@ Runs
        and 7. Transfers with ahb_hsel low, IDLE and BUSY are ignored. WEIGHT window write and read-back of all
        244 weights with sign extension. A COEFF low half alone changes nothing until its high half. CAPTURE
        window rules (idle, filling, full, writes), EVENTS write-one-to-clear, TRAIN refusals. A capture with
-       D = 255 and one frame with two chain 0 observations, of which the later must be kept.
+       D = 255 and one frame with two chain 0 observations, of which the later must be kept. A second capture
+       whose stream stops after 30 samples, which must leave the earlier pair words in every later frame.
      - DR-8
    * - conflicts
      - Every pair of the interface document's table of requests that meet, back-to-back, with the outcome of
        each and STATUS and EVENTS afterwards. Also CAPTURE then CAPTURE, COEFF writes to the active and
        pending sets, requests during training (TRAIN, CAPTURE, COEFF, WEIGHT, CAPTURE window, SET_SELECT of
-       another set). Captures with D = 131, three trainings. The trained sets and final working weights are
-       compared with the bench's training reference.
+       another set). Captures with D = 131, three trainings. Two neurons start with the lowest bias and the
+       highest magnitude weight, so they stay clipped and the INT8 export of that weight saturates. The
+       trained sets and final working weights are compared with the bench's training reference.
      - DR-3
    * - reset_tx
      - rst_tx_n alone in mid-traffic with a capture running and a switch pending, released with a sample in
