@@ -11,10 +11,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # are read by sign-off from their own files.
 read_sdc constraints/func.sdc
 
-# The scan enable is left free in the flow, so that repair buffers its
-# tree across every scan flop and fixes the shift paths. Sign-off's modes
-# hold it by case analysis.
-unset_case_analysis [get_ports test_se]
+# The scan enable and test mode are left free in the flow, so that repair
+# buffers their trees across the block and fixes the shift paths.
+# Sign-off's modes hold them by case analysis.
+unset_case_analysis [get_ports {test_se test_mode}]
 
 # Writes the worst slack per clock and the worst paths of a stage.
 proc report_stage {stage} {
