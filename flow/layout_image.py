@@ -31,21 +31,29 @@ view.load_layout(definition, options, True)
 view.max_hier()
 
 # LAYERS
-# Cell outlines, macros, supply straps and pins only, so that the picture
-# shows the floorplan rather than every wire.
-colors = {"OUTLINE": 0x7090c0, "M4": 0xd04040, "M5": 0x40a040, "M6": 0xc0a000, "M7": 0x8040c0}
+# Cell outlines, macros, soft blockages, supply straps and pins only, so
+# that the picture shows the floorplan rather than every wire.
+colors = {
+    "OUTLINE": 0x8ca0c8,
+    "M4.OBS": 0x803030,
+    "PLACEMENT_BLK": 0xf0a030,
+    "M5": 0x50a050,
+    "M6": 0xc8b040,
+    "M7": 0x9050c0,
+    "M4.PIN": 0xe02020,
+    "M5.PIN": 0xe02020,
+}
 layout = view.cellview(0).layout()
 iterator = view.begin_layers()
 while not iterator.at_end():
     properties = iterator.current()
-    info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
-    name = info.name if info else ""
-    properties.visible = name in colors or name.startswith("OUTLINE")
+    index = properties.layer_index()
+    name = layout.get_info(index).name if index >= 0 else ""
+    properties.visible = name in colors
     if properties.visible:
-        color = colors.get(name, colors["OUTLINE"])
-        properties.fill_color = color
-        properties.frame_color = color
-        properties.dither_pattern = 1 if name == "OUTLINE" else 5
+        properties.fill_color = colors[name]
+        properties.frame_color = colors[name]
+        properties.dither_pattern = 0 if name in ("M4.OBS", "M4.PIN", "M5.PIN") else 5
     view.set_layer_properties(iterator, properties)
     iterator.next()
 
