@@ -78,7 +78,7 @@ Runs
        244 weights with sign extension. A COEFF low half alone changes nothing until its high half. CAPTURE
        window rules (idle, filling, full, writes), EVENTS write-one-to-clear, TRAIN refusals. A capture with
        D = 255 and one frame with two chain 0 observations, of which the later must be kept. A second capture
-       whose stream stops after 30 samples, which must leave the earlier pair words in every later frame.
+       whose stream stops after 150 samples, which must leave the earlier pair words in every later frame.
      - DR-8
    * - conflicts
      - Every pair of the interface document's table of requests that meet, back-to-back, with the outcome of

@@ -1477,7 +1477,7 @@ module midge_dpd_tb;
     old_pairs = pair_capture;
     command_index = tx_index;
     ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE with a short stream");
-    wait_outputs(30, "short stream");
+    wait_outputs(150, "short stream");
     stream_stop();
     wait_events(32'h3, 20000, "capture done", events);
     if (events[EVENT_CAPTURE_FAILED]) fail("capture with a short stream failed");
@@ -1485,11 +1485,11 @@ module midge_dpd_tb;
     capture_alignment(first, command_index);
     if (first >= 0) begin
       expected_capture(first);
-      for (int p = 40; p < 512; p++) pair_capture[p] = old_pairs[p];
+      for (int p = 160; p < 512; p++) pair_capture[p] = old_pairs[p];
       for (int p = 0; p < 4; p++) check_pair_word(p);
-      for (int p = 40; p < 512; p += 23) check_pair_word(p);
+      for (int p = 128; p < 132; p++) check_pair_word(p);
+      for (int p = 160; p < 512; p += 23) check_pair_word(p);
       for (int p = 0; p < 4; p++) begin
-        check_pair_word(128 + p);
         check_pair_word(256 + p);
         check_pair_word(384 + p);
       end
