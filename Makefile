@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all flow ci-flow synth scan floorplan pdn global_place place ir clean-flow check-floorplan test-check-floorplan
+.PHONY: all flow ci-flow synth scan floorplan pdn global_place place ir clean-flow check-floorplan test-check-floorplan test-ci-flow
 
 all: flow
 
@@ -111,6 +111,25 @@ ci-flow: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
 	    if grep -E "WARNING STA-036[0-9]" $(LOG)/ci.$$mode.log; then \
 	        echo "$$mode constraints name objects that do not exist"; exit 1; fi; \
 	done
+
+# The CI checks must fail on a damaged copy: a macro out of the core, a cell
+# cut from its supply, outputs without a delay and a port that does not
+# exist.
+BAD_CI_DIR := $(BUILD_DIR)/bad_ci
+test-ci-flow: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
+	rm -rf $(BAD_CI_DIR)
+	BAD_DIR=$(BAD_CI_DIR) $(OPENROAD) -exit -no_init tests/cases/ci_checks/damage.tcl > /dev/null
+	mkdir -p $(BAD_CI_DIR)/constraints
+	sed -e '/set_output_delay.*m_axis/d' -e '$$a set_input_delay 0 -clock clk_tx [get_ports no_such_port]' \
+	    constraints/func.sdc > $(BAD_CI_DIR)/constraints/func.sdc
+	if MODE=func CI_STAGE=bad_ci/global_place CONSTRAINTS=$(BAD_CI_DIR)/constraints \
+	    $(OPENROAD_RUN) -log $(BAD_CI_DIR)/ci.log flow/ci_checks.tcl > /dev/null 2>&1; then \
+	    echo "ci_checks passed a damaged design"; exit 1; fi
+	grep -q "FAIL macro u_capture_mem.macro_4 leaves the core" $(BAD_CI_DIR)/ci.log || { echo "missed: macro"; exit 1; }
+	grep -q "FAIL unconnected supply pin" $(BAD_CI_DIR)/ci.log || { echo "missed: supply"; exit 1; }
+	grep -q "FAIL func: unconstrained output m_axis" $(BAD_CI_DIR)/ci.log || { echo "missed: outputs without delay"; exit 1; }
+	grep -q "WARNING STA-036" $(BAD_CI_DIR)/ci.log || { echo "missed: port that does not exist"; exit 1; }
+	echo "ci_checks caught every planted fault"
 
 # FLOORPLAN AND SCAN CHECK
 check-floorplan: $(STAMP)/place.$(PLACE_KEY)

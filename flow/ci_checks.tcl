@@ -1,5 +1,6 @@
 source flow/load.tcl
-read_stage global_place
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+read_stage [expr {[info exists ::env(CI_STAGE)] ? $::env(CI_STAGE) : "global_place"}]
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set failures {}
@@ -8,7 +9,7 @@ set failures {}
 # A name that matches nothing shows as an STA-036x warning in the log,
 # which the make target turns into a failure.
 set mode $::env(MODE)
-read_sdc constraints/$mode.sdc
+read_sdc $constraints/$mode.sdc
 check_setup -verbose -unconstrained_endpoints > $reports/ci.$mode.check_setup.txt
 set file [open $reports/ci.$mode.check_setup.txt]
 set lines [split [read $file] "\n"]
