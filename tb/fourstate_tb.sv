@@ -191,7 +191,7 @@ module fourstate_tb;
   `WATCH(FUNC, dut.u_ahb_regs.loop_delay)
   `WATCH(FUNC, dut.u_ahb_regs.events)
   `WATCH(FUNC, dut.u_ahb_regs.bus_state)
-  `WATCH(FUNC, dut.u_ahb_regs.reset_error)
+  `WATCH(FUNC, dut.u_ahb_regs.reset_refused)
   `WATCH(FUNC, dut.u_ahb_regs.window_sent)
 
   // tx control, ingress and sequencer
@@ -266,6 +266,25 @@ module fourstate_tb;
   `WATCH(FUNC, dut.u_trn_engine.g_lane[5].lane.weights.ring_clk)
   `WATCH(FUNC, dut.u_trn_engine.g_lane[6].lane.weights.ring_clk)
   `WATCH(FUNC, dut.u_trn_engine.g_lane[7].lane.weights.ring_clk)
+
+  // weight hold run: deposits and probes
+  // Every hierarchical name outside the watch list is defined here. A unit's registered output is used where it
+  // holds the state, since a port is renamed less often than an internal register.
+  `define TX_CLOCK dut.tx_clock
+  `define COEFF_READ_DATA(n) dut.u_coeff_mem.macro_``n.rdata_out
+  `define INGRESS_SAMPLE_VALID dut.u_datapath.u_ingress.sample_valid
+  `define FEATURES_VALID_ABSOLUTE dut.u_datapath.u_features.valid_absolute
+  `define FEATURES_VALID_ESTIMATE dut.u_datapath.u_features.valid_estimate
+  `define FEATURES_IQ_TAP(c, t) dut.u_datapath.u_features.chain[c].iq_tap[t]
+  `define FEATURES_MAGNITUDE_TAP(c, t) dut.u_datapath.u_features.chain[c].magnitude_tap[t]
+  `define SEQUENCER_SELECT dut.u_datapath.u_sequencer.select
+  `define SEQUENCER_SLOT_ADDRESS dut.u_datapath.u_sequencer.slot_address
+  `define MAC_WEIGHT_DATA dut.u_datapath.u_mac_array.weight_data
+  `define MAC_SUMS dut.u_datapath.u_mac_array.sums
+  `define SLICE_RECODED(k) dut.u_datapath.u_mac_array.slice[k].u_slice.recoded
+  `define SLICE_DIGITS(k) dut.u_datapath.u_mac_array.slice[k].u_slice.digits
+  `define SLICE_OPERAND(k) dut.u_datapath.u_mac_array.slice[k].u_slice.operand
+  `define SLICE_MIDDLE(k) dut.u_datapath.u_mac_array.slice[k].u_slice.middle
 
   // SAMPLING
   // A sampling clock unrelated to every design clock sees each level between edges
@@ -418,12 +437,49 @@ module fourstate_tb;
   // slice 0 feature group 1 and slices 1 to 4 group 2, and the one-hot row held in slot_address makes the
   // select registers load that row again, so every feature operand reloads its own value.
   localparam int SLICES = 5;
+  localparam int LANES = 8;
+  localparam int MID_ROWS = 6;
 
   logic [63:0] weights [SLICES];
+  logic [95:0] digits [SLICES];
   logic [9:0]  features [24];
   logic [3:0]  groups [SLICES];
   logic [79:0] operands [SLICES];
+  logic [20:0] sums [SLICES];
   event        load_operands;
+
+  // Booth digit j of an INT8 weight w is -2 w[2j+1] + w[2j] + w[2j-1], with w[-1] = 0. The slice registers it
+  // as (one, two, negate) with negate taken from the top bit, so the bit triple 111 is a negative zero.
+  function automatic logic [11:0] booth_lane(logic [7:0] weight);
+    logic [8:0]  extended;
+    logic [11:0] lane;
+    int          value;
+    extended = {weight, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      value = -2 * int'(extended[2*j+2]) + int'(extended[2*j+1]) + int'(extended[2*j]);
+      lane[3*j] = value == 1 || value == -1;
+      lane[3*j+1] = value == 2 || value == -2;
+      lane[3*j+2] = extended[2*j+2];
+    end
+    return lane;
+  endfunction
+
+  function automatic int booth_value(logic [11:0] lane);
+    int value;
+    value = 0;
+    for (int j = 0; j < 4; j++) begin
+      value += (lane[3*j+2] ? -1 : 1) * (int'(lane[3*j]) + 2 * int'(lane[3*j+1])) * (4 ** j);
+    end
+    return value;
+  endfunction
+
+  function automatic logic [95:0] booth_digits(logic [63:0] weight_row);
+    logic [95:0] row;
+    for (int b = 0; b < LANES; b++) begin
+      row[12*b +: 12] = booth_lane(weight_row[8*b +: 8]);
+    end
+    return row;
+  endfunction
 
   initial begin
     weights = '{64'h807F_FF01_00C0_55AA, 64'h7F80_01FF_1234_5678, 64'h8080_8080_8080_8080,
@@ -437,10 +493,13 @@ module fourstate_tb;
     features[23] = 10'h200;
     groups = '{4'b0010, 4'b0100, 4'b0100, 4'b0100, 4'b0100};
     for (int k = 0; k < SLICES; k++) begin
+      digits[k] = booth_digits(weights[k]);
       for (int b = 0; b < 8; b++) begin
         operands[k][10*b +: 10] = features[(k == 0 ? 8 : 16) + b];
       end
     end
+    // slice sums of these weights and features (79530, -56705, 15360, -15240, 116310)
+    sums = '{21'h0136AA, 21'h1F227F, 21'h003C00, 21'h1FC478, 21'h01C656};
   end
 
   function automatic logic [20:0] expected_sum(int k);
@@ -455,42 +514,44 @@ module fourstate_tb;
   for (genvar c = 0; c < 2; c++) begin : chain
     for (genvar t = 0; t < 4; t++) begin : tap
       always @(load_operands) begin
-        dut.u_datapath.u_features.chain[c].iq_tap[t] = {features[12*c+3*t+1], features[12*c+3*t]};
-        dut.u_datapath.u_features.chain[c].magnitude_tap[t] = features[12*c+3*t+2];
+        `FEATURES_IQ_TAP(c, t) = {features[12*c+3*t+1], features[12*c+3*t]};
+        `FEATURES_MAGNITUDE_TAP(c, t) = features[12*c+3*t+2];
       end
     end
   end
 
-  logic [63:0]  weight_seen [SLICES];
-  logic [79:0]  operand_seen [SLICES];
-  logic [125:0] middle_seen [SLICES];
-  logic [20:0]  sum_seen [SLICES];
+  logic [95:0]            digits_seen [SLICES];
+  logic [95:0]            recoded_seen [SLICES];
+  logic [79:0]            operand_seen [SLICES];
+  logic [MID_ROWS*21-1:0] middle_seen [SLICES];
+  logic [20:0]            sum_seen [SLICES];
 
   for (genvar k = 0; k < SLICES; k++) begin : slice
     always @(load_operands) begin
-      dut.u_datapath.u_mac_array.slice[k].u_slice.weight = weights[k];
-      dut.u_datapath.u_mac_array.slice[k].u_slice.operand = operands[k];
+      `SLICE_DIGITS(k) = digits[k];
+      `SLICE_OPERAND(k) = operands[k];
     end
 
-    assign weight_seen[k] = dut.u_datapath.u_mac_array.slice[k].u_slice.weight;
-    assign operand_seen[k] = dut.u_datapath.u_mac_array.slice[k].u_slice.operand;
-    assign middle_seen[k] = dut.u_datapath.u_mac_array.slice[k].u_slice.middle;
-    assign sum_seen[k] = dut.u_datapath.u_mac_array.slice[k].u_slice.sum;
+    assign digits_seen[k] = `SLICE_DIGITS(k);
+    assign recoded_seen[k] = `SLICE_RECODED(k);
+    assign operand_seen[k] = `SLICE_OPERAND(k);
+    assign middle_seen[k] = `SLICE_MIDDLE(k);
+    assign sum_seen[k] = `MAC_SUMS[21*k +: 21];
   end
 
   always @(load_operands) begin
-    dut.u_datapath.u_sequencer.select = {groups[4], groups[3], groups[2], groups[1], groups[0]};
-    dut.u_datapath.u_sequencer.slot_address = 6'b001000;
-    dut.u_datapath.u_ingress.sample_valid = 1'b0;
-    dut.u_datapath.u_features.valid_absolute = 1'b0;
-    dut.u_datapath.u_features.valid_estimate = 1'b0;
+    `SEQUENCER_SELECT = {groups[4], groups[3], groups[2], groups[1], groups[0]};
+    `SEQUENCER_SLOT_ADDRESS = 6'b001000;
+    `INGRESS_SAMPLE_VALID = 1'b0;
+    `FEATURES_VALID_ABSOLUTE = 1'b0;
+    `FEATURES_VALID_ESTIMATE = 1'b0;
   end
 
   // Carry-save rows between the stages, added modulo 2^21
-  function automatic logic [20:0] row_total(logic [125:0] rows);
+  function automatic logic [20:0] row_total(logic [MID_ROWS*21-1:0] rows);
     logic [20:0] total;
     total = '0;
-    for (int r = 0; r < 6; r++) begin
+    for (int r = 0; r < MID_ROWS; r++) begin
       total += rows[21*r +: 21];
     end
     return total;
@@ -498,19 +559,19 @@ module fourstate_tb;
 
   int tx_pulses = 0;
 
-  always @(posedge dut.tx_clock) begin
+  always @(posedge `TX_CLOCK) begin
     if (phase == "capture") begin
       tx_pulses++;
     end
   end
 
   task automatic force_macros();
-    force dut.u_coeff_mem.macro_0.rdata_out = 'x;
-    force dut.u_coeff_mem.macro_1.rdata_out = 'x;
-    force dut.u_coeff_mem.macro_2.rdata_out = 'x;
-    force dut.u_coeff_mem.macro_3.rdata_out = 'x;
-    force dut.u_coeff_mem.macro_4.rdata_out = 'x;
-    force dut.u_coeff_mem.macro_5.rdata_out = 'x;
+    force `COEFF_READ_DATA(0) = 'x;
+    force `COEFF_READ_DATA(1) = 'x;
+    force `COEFF_READ_DATA(2) = 'x;
+    force `COEFF_READ_DATA(3) = 'x;
+    force `COEFF_READ_DATA(4) = 'x;
+    force `COEFF_READ_DATA(5) = 'x;
   endtask
 
   task automatic run_hold();
@@ -537,32 +598,78 @@ module fourstate_tb;
     expect_true(tx_pulses == 2, $sformatf("%0d clk_tx pulses after the trigger, 2 programmed", tx_pulses));
   endtask
 
-  // With test_mode low the weight registers load the macro read data, so two clk_tx edges after the same load
-  // must leave them unknown
+  // With test_mode low the digit registers load the recoded macro read data, so two clk_tx edges after the
+  // same load must leave them unknown
   task automatic run_hold_off();
     #(20000.0);
     checking = 1'b1;
     phase = "func";
     force_macros();
-    @(negedge dut.tx_clock);
+    @(negedge `TX_CLOCK);
     -> load_operands;
-    @(posedge dut.tx_clock);
-    @(posedge dut.tx_clock);
+    @(posedge `TX_CLOCK);
+    @(posedge `TX_CLOCK);
     #(200.0);
   endtask
 
   task automatic check_operands();
+    expect_true($bits(`SLICE_MIDDLE(0)) == MID_ROWS * 21,
+                $sformatf("slice carry-save register of %0d bits, bench reads %0d", $bits(`SLICE_MIDDLE(0)),
+                          MID_ROWS * 21));
     for (int k = 0; k < SLICES; k++) begin
-      expect_true(weight_seen[k] === weights[k],
-                  $sformatf("slice %0d weight operands %h, loaded %h", k, weight_seen[k], weights[k]));
+      expect_true(expected_sum(k) === sums[k],
+                  $sformatf("slice %0d test data give sum %h, table %h", k, expected_sum(k), sums[k]));
+      expect_true(digits_seen[k] === digits[k],
+                  $sformatf("slice %0d weight operands %h, loaded %h", k, digits_seen[k], digits[k]));
       expect_true(operand_seen[k] === operands[k],
                   $sformatf("slice %0d feature operands %h, loaded %h", k, operand_seen[k], operands[k]));
-      expect_true(!$isunknown(middle_seen[k]) && row_total(middle_seen[k]) === expected_sum(k),
+      expect_true(!$isunknown(middle_seen[k]) && row_total(middle_seen[k]) === sums[k],
                   $sformatf("slice %0d products after the second pulse %h, expected sum %h", k,
-                            middle_seen[k], expected_sum(k)));
-      expect_true(sum_seen[k] === expected_sum(k),
-                  $sformatf("slice %0d sum %h, expected %h", k, sum_seen[k], expected_sum(k)));
-      $display("slice %0d: weights %h, features %h, sum %h", k, weight_seen[k], operand_seen[k], sum_seen[k]);
+                            middle_seen[k], sums[k]));
+      expect_true(sum_seen[k] === sums[k], $sformatf("slice %0d sum %h, expected %h", k, sum_seen[k], sums[k]));
+      $display("slice %0d: weights %h, digits %h, features %h, sum %h", k, weights[k], digits_seen[k],
+               operand_seen[k], sum_seen[k]);
+    end
+  endtask
+
+  // The deposited digits must be those that the slice's own recoder forms from the same weights. Every lane
+  // takes all 256 weights. The digit registers hold in test mode and clk_tx is stopped after the burst, so
+  // driving the weight inputs here disturbs no register. The forced row is static because Icarus forces no
+  // automatic variable.
+  logic [8*SLICES*LANES-1:0] recoder_weights;
+
+  task automatic check_recoder();
+    int wrong_value;
+    int wrong_digits;
+
+    wrong_value = 0;
+    wrong_digits = 0;
+    for (int value = 0; value < 256; value++) begin
+      if (booth_value(booth_lane(8'(value))) != int'($signed(8'(value)))) begin
+        wrong_value++;
+      end
+      for (int lane = 0; lane < SLICES * LANES; lane++) begin
+        recoder_weights[8*lane +: 8] = 8'(value + 37 * lane);
+      end
+      force `MAC_WEIGHT_DATA = recoder_weights;
+      #(1.0);
+      for (int k = 0; k < SLICES; k++) begin
+        if (recoded_seen[k] !== booth_digits(recoder_weights[64*k +: 64])) begin
+          if (wrong_digits == 0) begin
+            $display("slice %0d recoder gives %h for weights %h, bench %h", k, recoded_seen[k],
+                     recoder_weights[64*k +: 64], booth_digits(recoder_weights[64*k +: 64]));
+          end
+          wrong_digits++;
+        end
+      end
+    end
+    release `MAC_WEIGHT_DATA;
+    expect_true(wrong_value == 0, $sformatf("bench Booth digits decode wrongly for %0d weights", wrong_value));
+    expect_true(wrong_digits == 0, $sformatf("bench Booth digits differ from the recoder %0d times", wrong_digits));
+    for (int k = 0; k < SLICES; k++) begin
+      expect_true(digits_seen[k] === digits[k],
+                  $sformatf("slice %0d weight operands %h after the recoder check, loaded %h", k, digits_seen[k],
+                            digits[k]));
     end
   endtask
 
@@ -611,6 +718,7 @@ module fourstate_tb;
       rst_fab_n = 1'bx;
       run_hold();
       check_operands();
+      check_recoder();
     end else begin
       // Power-up in test mode with unknown resets; +no_shift starts in capture and never shifts
       test_mode = 1'b1;
