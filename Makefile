@@ -29,7 +29,7 @@ SYNTH_KEY := $(call digest,$(RTL_FILES) flow/synth.tcl,$(LIB_KEY) $(TOP) $(ABC_D
 SCAN_KEY := $(call digest,flow/load.tcl flow/scan.tcl,$(SYNTH_KEY))
 FLOORPLAN_KEY := $(call digest,flow/load.tcl flow/floorplan.tcl,$(SCAN_KEY))
 PDN_KEY := $(call digest,flow/load.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
-GLOBAL_PLACE_KEY := $(call digest,flow/load.tcl flow/global_place.tcl flow/timing.tcl constraints/func.sdc,$(PDN_KEY))
+GLOBAL_PLACE_KEY := $(call digest,flow/load.tcl flow/global_place.tcl flow/stitch.tcl flow/timing.tcl constraints/func.sdc,$(PDN_KEY))
 PLACE_KEY := $(call digest,flow/load.tcl flow/place.tcl flow/timing.tcl flow/layout_image.py constraints/func.sdc,$(GLOBAL_PLACE_KEY))
 
 STAMP := $(BUILD_DIR)/stamp

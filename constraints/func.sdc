@@ -108,9 +108,14 @@ set_max_delay -ignore_clock_latency 2500.0 -from [get_clocks {clk_tx clk_trn}] -
 # The pulse counts on clk_shift change only in shift, while the PLL
 # domains are idle, so crossings from clk_shift keep a bound of one shift period.
 set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks clk_shift] -to [get_clocks {clk_tx clk_trn clk_fab}]
+# Chain tails reach the scan outputs, which the tester samples only in
+# shift, so paths into clk_shift keep a bound of one shift period.
+set_max_delay -ignore_clock_latency 10000.0 -from [get_clocks {clk_tx clk_trn clk_fab}] -to [get_clocks clk_shift]
 # Crossings into clk_tx have no hold check, because the clocks have no fixed phase.
 set_false_path -hold -from [get_clocks {clk_trn clk_fab clk_shift}] -to [get_clocks clk_tx]
 # Crossings into clk_trn, no hold check as above
 set_false_path -hold -from [get_clocks {clk_tx clk_fab clk_shift}] -to [get_clocks clk_trn]
 # Crossings into clk_fab, no hold check as above
 set_false_path -hold -from [get_clocks {clk_tx clk_trn clk_shift}] -to [get_clocks clk_fab]
+# Crossings into clk_shift, no hold check as above
+set_false_path -hold -from [get_clocks {clk_tx clk_trn clk_fab}] -to [get_clocks clk_shift]

@@ -15,6 +15,10 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$tag/L
 # paths together.
 global_placement -timing_driven -routability_driven -density 0.65
 
+# SCAN CHAINS
+# Chains are stitched on the global placement, by location, before repair.
+source flow/stitch.tcl
+
 # New buffers and tie cells join the supply nets.
 global_connect
 

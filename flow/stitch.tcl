@@ -1,0 +1,144 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# DOMAINS
+# A scan flop belongs to the controller whose output clocks it, found by
+# walking its clock net back through clock gates and buffers. Flops on
+# clk_shift itself are the controllers' pulse-count segment.
+set controllers {u_occ_tx tx u_occ_trn trn u_occ_fab fab}
+
+proc clock_domain {net} {
+    global controllers
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq "clk_shift"} {
+                return fab
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        foreach {prefix domain} $controllers {
+            if {[string match "$prefix.u_mux.*" [$driver getName]]} {
+                return $domain
+            }
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+set flops [dict create tx {} trn {} fab {}]
+set segment {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match u_occ_config.* [$inst getName]]} {
+        lappend segment $inst
+        continue
+    }
+    set domain [clock_domain [[$inst findITerm CLK] getNet]]
+    if {$domain eq ""} {
+        error "no clock controller found for [$inst getName]"
+    }
+    dict lappend flops $domain $inst
+}
+
+# ORDER
+# Flops are taken in 10 um columns, up one column and down the next, and
+# the sequence is cut into equal chains, so that each chain covers a compact
+# part of its domain.
+proc serpentine {insts} {
+    global dbu
+    set keyed {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / (10 * $dbu)}]
+        set height [expr {$column % 2 ? -$y : $y}]
+        lappend keyed [list $column $height $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc split_chains {insts count} {
+    set chains {}
+    set total [llength $insts]
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * $total / $count}]
+        set last [expr {($index + 1) * $total / $count - 1}]
+        lappend chains [lrange $insts $first $last]
+    }
+    return $chains
+}
+
+# The pulse-count segment leads the clk_fab chain in its RTL shift order
+# (scan_in to segment[3], on to segment[0]).
+set segment [lsort -decreasing -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $segment]
+set chains [concat \
+    [split_chains [serpentine [dict get $flops tx]] 5] \
+    [split_chains [serpentine [dict get $flops trn]] 10] \
+    [list [concat $segment [serpentine [dict get $flops fab]]]]]
+
+# STITCHING
+# A chain must not end on the first stage of a synchronizer, so such a flop
+# changes places with the one before it.
+proc first_stage {inst} {
+    return [string match *stage1* [$inst getName]]
+}
+
+set report [open $reports/stitch.txt w]
+puts $report [format "%-6s %-7s %7s  %s" chain domain flops "first ... last"]
+set domains [concat [lrepeat 5 clk_tx] [lrepeat 10 clk_trn] [list clk_fab]]
+for {set index 0} {$index < 16} {incr index} {
+    set chain [lindex $chains $index]
+    if {[first_stage [lindex $chain end]]} {
+        set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    }
+    set scan_in [[$block findBTerm "test_si\[$index\]"] getNet]
+    foreach inst $chain {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $scan_in
+        set scan_in [[$inst findITerm QN] getNet]
+    }
+
+    # The RTL ties the scan outputs low until this step.
+    set port [$block findBTerm "test_so\[$index\]"]
+    $port disconnect
+    $port connect $scan_in
+
+    puts $report [format "%-6d %-7s %7d  %s ... %s" $index [lindex $domains $index] [llength $chain] \
+        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+}
+close $report
+
+# Tie cells that drove the scan outputs now drive nothing.
+foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[lindex [$inst getITerms] 0] getNet]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+        }
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
