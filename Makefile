@@ -132,16 +132,18 @@ test-ci-flow: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
 	echo "ci_checks caught every planted fault"
 
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: $(STAMP)/place.$(PLACE_KEY)
-	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/place.odb
+# Macros, pins and chains are final at global placement, so CI need not
+# wait for detailed placement.
+check-floorplan: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/global_place.odb
 
 # The check must fail on the damaged copies, and name each fault.
 BAD_DIR := $(BUILD_DIR)/bad_floorplan
-test-check-floorplan: $(STAMP)/place.$(PLACE_KEY)
+test-check-floorplan: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
 	rm -rf $(BAD_DIR)
 	BAD_DIR=$(BAD_DIR) $(OPENROAD) -exit -no_init tests/cases/check_floorplan/damage.tcl > /dev/null
 	BAD_DIR=$(BAD_DIR) $(OPENROAD) -exit -no_init tests/cases/check_floorplan/damage_placed.tcl > /dev/null
-	if $(OPENROAD) -python -exit scripts/check_floorplan.py $(BAD_DIR)/floorplan.odb $(BAD_DIR)/place.odb \
+	if $(OPENROAD) -python -exit scripts/check_floorplan.py $(BAD_DIR)/floorplan.odb $(BAD_DIR)/global_place.odb \
 	    > $(BAD_DIR)/check.txt 2>&1; then \
 	    echo "check_floorplan passed a damaged layout"; exit 1; fi
 	for item in utilization "macro legality" "macro orientation" "pin sides"; do \

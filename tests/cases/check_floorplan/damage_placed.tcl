@@ -1,7 +1,7 @@
 set build $::env(BUILD_DIR)
 set out $::env(BAD_DIR)
 
-read_db $build/place.odb
+read_db $build/global_place.odb
 set block [ord::get_db_block]
 
 # COEFFICIENT MACRO TURNED OVER ONTO ITS NEIGHBOUR
@@ -19,4 +19,4 @@ set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - 48}] [expr {[$die xMax] / 2 + 24}] [$die yMax]
 
-write_db $out/place.odb
+write_db $out/global_place.odb
