@@ -162,8 +162,11 @@ Registers
 =========
 
 Accesses are 32-bit words (ahb_hsize = 2, address aligned). Any other size or alignment, an unmapped address,
-a write to a read-only register, or a refused command ends with a two-cycle ERROR response. Commands are posted:
-an accepted command gets OKAY at once and its progress is seen in STATUS and EVENTS.
+a write to a read-only register (CAPTURE included), or a refused command ends with a two-cycle ERROR response.
+Commands are posted: an accepted command gets OKAY after one wait state and its progress is seen in STATUS and
+EVENTS. A command whose channel is still draining the previous one waits until the channel is free. Bits that a
+register does not define read as zero. STATUS[7:4] keeps the last requested set and is meaningful only while
+bit 8 is set.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +232,24 @@ an accepted command gets OKAY at once and its progress is seen in STATUS and EVE
      -
      - macro m (0 to 5), row r (0 to 127), half w: 0x4000 + 0x400 m + 8 r + 4 w
 
-Window accesses cross into clk_trn and take wait states (ahb_hreadyout low) until it answers.
+Window accesses cross into clk_trn and take wait states (ahb_hreadyout low) until it answers. The bench
+measured these counts at the design's clock ratio:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Wait states
+   * - register write, COEFF low half
+     - 1
+   * - COEFF high half
+     - 6
+   * - CAPTURE window read
+     - 8
+   * - WEIGHT read
+     - 15
+   * - WEIGHT write
+     - 17
 
 Ownership rules
 ===============

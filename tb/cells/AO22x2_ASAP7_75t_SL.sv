@@ -1,5 +1,5 @@
 // Simulation model of the kit's AND-OR cell.
-`timescale 1ps / 1ps
+`timescale 1ns / 1ps
 
 module AO22x2_ASAP7_75t_SL (
   input  wire A1,
@@ -14,8 +14,8 @@ module AO22x2_ASAP7_75t_SL (
   wire a2_late;
   wire b2_late;
 
-  assign #20 a2_late = A2;
-  assign #20 b2_late = B2;
+  assign #0.020 a2_late = A2;
+  assign #0.020 b2_late = B2;
 
   assign Y = (A1 & a2_late) | (B1 & b2_late);
 
