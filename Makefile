@@ -101,6 +101,7 @@ clean-flow:
 # IR DROP ESTIMATE
 ir: $(STAMP)/place.$(PLACE_KEY)
 	$(OPENROAD_RUN) -log $(LOG)/ir.log flow/ir_estimate.tcl
+	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(LOG)/ir.log > $(BUILD_DIR)/reports/ir.txt
 
 # CI FLOW
 # Through global placement, then each mode's constraints, the macros and

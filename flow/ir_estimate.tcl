@@ -22,7 +22,5 @@ set_pdnsim_net_voltage -net VDD -voltage 0.63
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set_pdnsim_source_settings -bump_dx 50 -bump_dy 50
 foreach net {VDD VSS} {
-    sta::redirect_file_begin $reports/ir.$net.txt
     analyze_power_grid -net $net -source_type BUMPS -voltage_file $reports/ir.$net.voltage.csv
-    sta::redirect_file_end
 }
