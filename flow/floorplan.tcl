@@ -68,7 +68,6 @@ proc snap {value pitch} {
 set core_box [$block getCoreArea]
 set core_x0 [expr {[$core_box xMin] / double($dbu)}]
 set core_y0 [expr {[$core_box yMin] / double($dbu)}]
-set core_y1 [expr {[$core_box yMax] / double($dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
