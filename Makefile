@@ -100,7 +100,7 @@ clean-flow:
 
 # IR DROP ESTIMATE
 ir: $(STAMP)/place.$(PLACE_KEY)
-	$(OPENROAD_RUN) -log $(LOG)/ir.log flow/ir_estimate.tcl
+	$(OPENROAD_RUN) flow/ir_estimate.tcl > $(LOG)/ir.log 2>&1
 	grep -E "^(Net|Total power|Worstcase IR drop|Percentage drop)" $(LOG)/ir.log > $(BUILD_DIR)/reports/ir.txt
 
 # CI FLOW
