@@ -12,8 +12,12 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_$tag/L
 
 # GLOBAL PLACEMENT
 # A density above the 54% start leaves the placer room to pull timing
-# paths together.
-global_placement -timing_driven -routability_driven -density 0.65
+# paths together. The congestion estimate at this stage routes the two
+# 3,000-sink clock nets as plain nets, which holds it near 1.02 whatever
+# the placer does, so the routability target is set just above that and
+# the placer stops inflating cells once real congestion is gone.
+global_placement -timing_driven -routability_driven -density 0.65 \
+    -routability_target_rc_metric 1.03
 
 # SCAN CHAINS
 # Chains are stitched on the global placement, by location, before repair.
