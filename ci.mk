@@ -12,4 +12,8 @@ signoff-function:
 signoff-early: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
 	signoff run signoff/midge_dpd.toml --early $(BUILD_DIR)/global_place.odb --out $(SIGNOFF_OUT)/early
 
-ci: model-test occ-sim fourstate-sim signoff-function ci-flow signoff-early check-floorplan test-check-floorplan
+CI_STEPS = model-test occ-sim fourstate-sim signoff-function ci-flow test-ci-flow signoff-early check-floorplan test-check-floorplan
+
+# Make stops at the first failing step, so reaching this line means every step passed.
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

@@ -1,0 +1,107 @@
+====
+Runs
+====
+
+Timing is worst setup slack at SS with 5% OCV and 3% setup uncertainty, with ideal clocks before clock tree
+synthesis. Hold is the worst hold slack in func at the same corner. Overflow and DRC count need routing, which
+no run has reached yet. Area is the standard-cell area with repair buffers, macros not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS clk_tx (ps)
+     - WNS clk_trn (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - 1
+     - 080c3e1
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - 57,209
+     - 8,087
+     - 01-first-synthesis
+   * - 2
+     - 080c3e1
+     - global placement, stopped (RSZ-3006)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 02-placement-ripple-adders
+   * - 3
+     - 080c3e1
+     - global placement
+     - -168.8
+     - -37.5
+     - -50,785
+     - +1.8
+     -
+     -
+     -
+     -
+     - 02-placement-ripple-adders
+   * - 4
+     - d42f11f
+     - detailed placement
+     - +6.1
+     - +13.8
+     - 0
+     - +2.2
+     -
+     -
+     - 62,793
+     - 9,082
+     - 03-placement-timing-met
+   * - 5
+     - 276e904
+     - detailed placement
+     - +5.3
+     - +8.1
+     - 0
+     - +1.7
+     -
+     -
+     - 62,274
+     -
+     - 03-placement-timing-met
+   * - 6
+     - 276e904
+     - detailed placement
+     - +6.0
+     - +20.7
+     - 0
+     - +1.8
+     -
+     -
+     - 62,211
+     - 9,259
+     - 03-placement-timing-met
+   * - 7
+     - 276e904
+     - detailed placement, scan chains stitched
+     - +6.0
+     - +15.0
+     - 0
+     - +1.8
+     -
+     -
+     - 62,236
+     - 9,263
+     - 03-placement-timing-met
