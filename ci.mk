@@ -3,9 +3,9 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: ci signoff-function signoff-early
 
 # FUNCTION
-# The bench, its mutants and the locked limits, judged by signoff on the RTL alone.
+# The bench, its coverage and mutants, and the locked limits, judged by signoff on the RTL alone.
 signoff-function:
-	signoff run signoff/midge_dpd.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/midge_dpd.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # EARLY CONSTRAINT CHECK
 # Each mode's constraints and the taps, on the database that the CI flow placed.

@@ -37,6 +37,7 @@ at 9461380.
 | Synthesized cells | about 52,000 (limit file: at most 104,000) | 57,117 with 12 macros, about 53,800 without buffers | run 5 synthesis |
 | Testbench | every run passes | 10 of 10 | signoff bench at 9461380 |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | signoff mutants at 9461380 |
+| Coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | signoff coverage at ac6fe5b |
 
 What is closed:
 
@@ -64,7 +65,7 @@ pytest. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, controller and four-state simulations, signoff's function checks with mutants, the flow through global placement with its checks, signoff's early constraint check and the floorplan check |
+| `make ci` | the test command: model tests, controller and four-state simulations, signoff's function checks with coverage and mutants, the flow through global placement with its checks, signoff's early constraint check and the floorplan check |
 | `make flow` | synthesis, scan replacement, floorplan, power grid, global placement with scan stitching, detailed placement |
 | `make bench` | all testbench runs in Verilator, outside signoff |
 | `make cases` | regenerates `tests/cases/` from the model |
