@@ -15,7 +15,8 @@ predistorter for power amplifier and I/Q modulator impairments*.
 
 This document defines the arithmetic bit-exactly. The Python model in ``model/`` implements it and is the
 reference for the testbench. Ports, registers and the outcome of colliding requests are given in
-``interface.rst``. Clocking and test modes are in ``clocking.rst``.
+``interface.rst``. Clocking and test modes are in ``clocking.rst``, the floorplan with its sizes in
+``floorplan.rst``, and the units' own notes in ``datapath.rst``, ``training.rst`` and ``control.rst``.
 
 Sizes
 =====
