@@ -7,14 +7,20 @@ set block [ord::get_db_block]
 # NON-SCAN FLOPS
 # Flops clocked straight from a clock port sit ahead of the clock
 # controllers and cannot be shifted. Reset synchronizers stay plain so that
-# scan never drives a reset.
+# scan never drives a reset. The pulse-count segment already shifts on
+# clk_shift through its own logic, and a flush of zeros must leave its
+# default counts, which an inverting scan path would not.
 set pll_ports {clk_tx clk_trn clk_fab}
 set reset_sync_pattern {u_reset_*}
+set segment_pattern {u_occ_config.*}
 
 proc scan_exempt {inst} {
-    global pll_ports reset_sync_pattern
+    global pll_ports reset_sync_pattern segment_pattern
     if {[string match $reset_sync_pattern [$inst getName]]} {
         return "reset synchronizer"
+    }
+    if {[string match $segment_pattern [$inst getName]]} {
+        return "pulse-count segment, shifted by its own logic"
     }
     set clock [[$inst findITerm CLK] getNet]
     if {$clock ne "NULL"} {

@@ -3,8 +3,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # DOMAINS
 # A scan flop belongs to the controller whose output clocks it, found by
-# walking its clock net back through clock gates and buffers. Flops on
-# clk_shift itself are the controllers' pulse-count segment.
+# walking its clock net back through clock gates and buffers. A flop on
+# clk_shift itself would belong with clk_fab.
 set controllers {u_occ_tx tx u_occ_trn trn u_occ_fab fab}
 
 proc clock_domain {net} {
@@ -42,13 +42,8 @@ proc clock_domain {net} {
 }
 
 set flops [dict create tx {} trn {} fab {}]
-set segment {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    if {[string match u_occ_config.* [$inst getName]]} {
-        lappend segment $inst
         continue
     }
     set domain [clock_domain [[$inst findITerm CLK] getNet]]
@@ -85,13 +80,18 @@ proc split_chains {insts count} {
     return $chains
 }
 
-# The pulse-count segment leads the clk_fab chain in its RTL shift order
-# (scan_in to segment[3], on to segment[0]).
-set segment [lsort -decreasing -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $segment]
 set chains [concat \
     [split_chains [serpentine [dict get $flops tx]] 5] \
     [split_chains [serpentine [dict get $flops trn]] 10] \
-    [list [concat $segment [serpentine [dict get $flops fab]]]]]
+    [list [serpentine [dict get $flops fab]]]]
+
+# The pulse-count segment leads the clk_fab chain: test_si[15] feeds it
+# through its own logic, and its last flop (segment[0]) feeds the chain.
+set segment_end [lsearch -inline -glob [lmap inst [$block getInsts] {$inst getName}] {u_occ_config.segment*0*_reg}]
+if {$segment_end eq ""} {
+    error "no pulse-count segment in the netlist"
+}
+set segment_out [[[$block findInst $segment_end] findITerm QN] getNet]
 
 # STITCHING
 # A chain must not end on the first stage of a synchronizer, so such a flop
@@ -109,6 +109,9 @@ for {set index 0} {$index < 16} {incr index} {
         set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
     }
     set scan_in [[$block findBTerm "test_si\[$index\]"] getNet]
+    if {$index == 15} {
+        set scan_in $segment_out
+    }
     foreach inst $chain {
         set si [$inst findITerm SI]
         $si disconnect

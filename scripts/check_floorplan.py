@@ -245,9 +245,15 @@ def next_scan_inputs(net):
 def check_chains(block):
     scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
     lengths = []
+    segment = [inst for inst in block.getInsts()
+               if re.fullmatch(r"u_occ_config\.segment\\?\[0\\?\]_reg", inst.getName())]
     for index in range(CHAINS):
         port = block.findBTerm(f"test_si[{index}]")
         net = port.getNet() if port else None
+        # The clk_fab chain goes on from the pulse-count segment, which
+        # test_si[15] feeds through its own logic.
+        if index == CHAINS - 1 and segment:
+            net = segment[0].findITerm("QN").getNet()
         length = 0
         seen = set()
         while net is not None:
