@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/synth/midge_dpd.v"
+synth = "build/flow/synth.v"
 odb = "build/flow/final/midge_dpd.odb"
 gds = "build/flow/final/midge_dpd.gds"
 
@@ -31,3 +31,10 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 [sim]
 models = ["tb/cells/*.sv"]
+
+# SCAN
+[[inserted]]
+hold = { test_se = 0 }
+ports = ["test_si*", "test_so*"]
+stage = "layout"
+reason = "scan flops are swapped in and the 16 chains stitched after synthesis"
