@@ -105,3 +105,27 @@ no run has reached yet. Area is the standard-cell area with repair buffers, macr
      - 62,236
      - 9,263
      - 03-placement-timing-met
+   * - 8
+     - 276e904
+     - detailed placement, routability target 1.03
+     - +5.9
+     - +17.6
+     - 0
+     - +2.3
+     -
+     -
+     - 62,340
+     - 9,272
+     - 03-placement-timing-met
+   * - 9
+     - 276e904
+     - detailed placement, scripts at f77d115
+     - +6.2
+     - +27.7
+     - 0
+     - +2.1
+     -
+     -
+     - 62,331
+     - 9,266
+     - 03-placement-timing-met

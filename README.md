@@ -9,35 +9,35 @@ shift, capture).
 
 ![Placed layout](doc/images/layout_place.png)
 
-The picture is the detailed placement of run 7 (coefficient macros along the north edge, capture macros along
+The picture is the detailed placement of run 9 (coefficient macros along the north edge, capture macros along
 the south edge, power straps over both). Routing is not done yet.
 
 ## Status
 
 The RTL, the reference model, the testbench and the flow through detailed placement are complete. Clock trees,
 routing, GDS and a full sign-off run are the next work, so **the block is not signed off**. Figures below name
-the run that gave them. Placement figures come from run 7 (`runs/03-placement-timing-met.rst`, RTL at 276e904,
-which is also the RTL of this commit). Function figures come from `signoff run --only lock,design,bench,mutants`
-at 9461380.
+the run that gave them. Placement figures come from run 9 (`runs/03-placement-timing-met.rst`, RTL at 276e904,
+which is also the RTL of this commit, and flow scripts at f77d115). Function figures come from
+`signoff run --only lock,design,bench,coverage,mutants` in the CI run at d24f2fe.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 175.5 MSPS per chain | 204.8 MSPS | bench workload run, signoff at 9461380 |
-| Latency s_axis to m_axis | at most 32 clk_tx cycles | 20 | bench workload run, signoff at 9461380 |
-| Setup at placement, SS, 5% OCV, clk_tx | within about 5% of 813.8 ps (-41 ps) | +6.0 ps | run 7, ideal clocks |
-| Setup at placement, SS, 5% OCV, clk_trn | within about 5% of 1017.2 ps (-51 ps) | +15.0 ps | run 7, ideal clocks |
-| Setup and hold in func, shift and capture at SS and FF | met | open: timed only at placement (shift hold -0.65 ps before hold repair) | run 7 |
+| Throughput | at least 175.5 MSPS per chain | 204.8 MSPS | bench workload run, CI at d24f2fe |
+| Latency s_axis to m_axis | at most 32 clk_tx cycles | 20 | bench workload run, CI at d24f2fe |
+| Setup at placement, SS, 5% OCV, clk_tx | within about 5% of 813.8 ps (-41 ps) | +6.2 ps | run 9, ideal clocks |
+| Setup at placement, SS, 5% OCV, clk_trn | within about 5% of 1017.2 ps (-51 ps) | +27.7 ps | run 9, ideal clocks |
+| Setup and hold in func, shift and capture at SS and FF | met | open: timed only at placement; capture setup +7.2 ps (clk_tx), hold -0.65 ps in shift and capture before hold repair | run 9 |
 | Insertion delay clk_tx, clk_trn | at most 350 ps | open: no clock tree yet | |
 | Skew within each domain | at most 80 ps | open: no clock tree yet | |
-| SLVT share of cells | at most 28% | 6.4% (before the clock trees) | run 7 |
-| Outline | rectangle 1.6:1 at 54% starting utilization | 1.596:1, 54.0% | run 7, check_floorplan |
+| SLVT share of cells | at most 28% | 6.4% (before the clock trees) | run 9 |
+| Outline | rectangle 1.6:1 at 54% starting utilization | 1.596:1, 54.0% | run 9, check_floorplan |
 | Signal layers | M1 to M7 | flow set to M2 to M7, not yet routed | check_floorplan |
-| Static IR drop per rail | at most 3% with 2 mW per SRAM | 1.11% estimate at placement | run 7, `make ir` |
+| Static IR drop per rail | at most 3% with 2 mW per SRAM | 1.11% estimate at placement | run 9, `make ir` |
 | Clock controller simulation | exact pulses, no short pulse | pass | `make occ-sim` |
-| Synthesized cells | about 52,000 (limit file: at most 104,000) | 57,117 with 12 macros, about 53,800 without buffers | run 5 synthesis |
-| Testbench | every run passes | 10 of 10 | signoff bench at 9461380 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | signoff mutants at 9461380 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | signoff coverage at ac6fe5b |
+| Synthesized cells | about 52,000 (limit file: at most 104,000) | 57,172 cells and 12 macros (10,184 flops), 53,513 without buffers and ties | run 9 synthesis |
+| Testbench | every run passes | 10 of 10 | signoff bench, CI at d24f2fe |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | signoff mutants, CI at d24f2fe |
+| Coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | signoff coverage, CI at d24f2fe |
 
 What is closed:
 
