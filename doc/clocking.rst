@@ -229,11 +229,14 @@ phase of clk_tx and expects the cut pulse. The AND-OR cell model delays its sele
 the clock-to-output time of the flops that drive the select, so a select that changes on a clock edge cuts the
 pulse as in silicon.
 
-``make fourstate-sim`` runs ``tb/fourstate_tb.sv`` in Icarus from an unknown power-up, once in func with
-clk_shift stopped and once in test mode with the resets unknown. After reset (in test mode, after the first
-shift) no controller clock, gate enable, mux select, reset synchronizer output or, after a shift, pulse count may
-be unknown at any time. With ``FOURSTATE_TOP=1`` it instantiates the top and adds m_axis_tvalid, ahb_hreadyout
-and ahb_hresp in func.
+``make fourstate-sim`` runs ``tb/fourstate_tb.sv`` in Icarus on the whole top from an unknown power-up, once in
+func with clk_shift stopped and once in test mode with the resets unknown, following the tester rules. After
+reset (in test mode, after the first shift) none of about 115 watched signals may be unknown: controller clocks,
+gate enables, mux selects, reset synchronizer outputs, pulse counts after a shift, m_axis_tvalid,
+ahb_hreadyout, ahb_hresp, the up flags, the channels' request, acknowledge and busy levels, the register file's
+ownership and sync state, and the state machines of framing, capture, training and write-back. The run hold
+checks that in capture the weight operand registers keep their scan-loaded value while the coefficient macros'
+outputs are unknown.
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +261,22 @@ and ahb_hresp in func.
      - fails: 3 failed (cut clk_tx and clk_trn pulses of about 220 ps, rule 2)
    * - fourstate-sim, func
      - unknown
-     - 48 passed, 0 failed
+     - 360 passed, 0 failed
    * - fourstate-sim, test
      - unknown
-     - 80 passed, 0 failed
+     - 596 passed, 0 failed
+   * - fourstate-sim, hold
+     - unknown, test mode, macro outputs forced unknown
+     - 270 passed, 0 failed
    * - fourstate-sim, +no_shift (must fail)
      - unknown, capture without a shift
      - fails: pulse logic and enables unknown
+   * - fourstate-sim, +skip_reset=tx (must fail)
+     - unknown, clk_tx never reset
+     - fails: 78 signals of clk_tx unknown
+   * - fourstate-sim, +hold_off (must fail)
+     - unknown, test mode off
+     - fails: weight operands and products unknown
 
 Not covered here: metastability (the synchronizers resolve at once in simulation), delays of the real cells,
 and the scan shift through the stitched chains, which has its own simulation.
