@@ -4,7 +4,8 @@ Runs
 
 Timing is worst setup slack at SS with 5% OCV and 3% setup uncertainty, with ideal clocks before clock tree
 synthesis. Hold is the worst hold slack in func at the same corner. Overflow and DRC count need routing, which
-no run has reached yet. Area is the standard-cell area with repair buffers, macros not included.
+no run has reached yet. Area is the standard-cell area with repair buffers, macros not included. The
+function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
 
 .. list-table::
    :header-rows: 1

@@ -36,7 +36,7 @@ which is also the RTL of this commit, and flow scripts at f77d115). Function fig
 | Clock controller simulation | exact pulses, no short pulse | pass | `make occ-sim` |
 | Synthesized cells | about 52,000 (limit file: at most 104,000) | 57,172 cells and 12 macros (10,184 flops), 53,513 without buffers and ties | run 9 synthesis |
 | Testbench | every run passes | 10 of 10 | signoff bench, CI at d24f2fe |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 15 of 20 | signoff mutants, CI at d24f2fe |
+| Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 15 of 20 (75%) | signoff mutants, CI at d24f2fe |
 | Coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | signoff coverage, CI at d24f2fe |
 
 What is closed:
@@ -51,7 +51,7 @@ What is open:
 
 - Clock trees, hold repair, routing, GDS and the full `signoff run`, with insertion delay, skew and SLVT
   scripts, and the scan shift simulation.
-- Four mutants in test-mode logic survive, because the signoff bench runs in functional mode only. The
+- Three mutants in test-mode logic survive, because the signoff bench runs in functional mode only. The
   controller and four-state simulations cover that logic instead.
 - Figures that rest on the SRAMs' typical-only Liberty are estimates.
 
