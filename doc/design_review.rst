@@ -91,7 +91,8 @@ Findings of the first review
      - medium
      - 15 chains for 16 scan ports, lengths that could not balance.
      - 5 chains on clk_tx, 10 on clk_trn, 1 on clk_fab with the controllers' segment.
-     - Floorplan and scan check in CI once chains are stitched. Scan shift simulation (later work).
+     - Floorplan and scan check in CI (16 chains, lengths 618 to 619 on clk_tx and 680 to 681 on clk_trn).
+       Scan shift simulation (later work).
 
 Findings of the second review
 =============================
