@@ -18,7 +18,8 @@ The RTL, the reference model, the testbench and the flow through detailed placem
 routing, GDS and a full sign-off run are the next work, so **the block is not signed off**. Figures below name
 the run that gave them. Placement figures come from run 9 (`runs/03-placement-timing-met.rst`, RTL at 276e904,
 which is also the RTL of this commit, and flow scripts at f77d115). Function figures come from
-`signoff run --only lock,design,bench,coverage,mutants` in the CI run at d24f2fe.
+`signoff run --only lock,design,bench,coverage,mutants` in the CI run at d24f2fe. That CI run (`.ci/run` on a clean clone
+with an empty HOME) passed every step in 28 minutes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,7 +35,7 @@ which is also the RTL of this commit, and flow scripts at f77d115). Function fig
 | Signal layers | M1 to M7 | flow set to M2 to M7, not yet routed | check_floorplan |
 | Static IR drop per rail | at most 3% with 2 mW per SRAM | 1.11% estimate at placement | run 9, `make ir` |
 | Clock controller simulation | exact pulses, no short pulse | pass | `make occ-sim` |
-| Synthesized cells | about 52,000 (limit file: at most 104,000) | 57,172 cells and 12 macros (10,184 flops), 53,513 without buffers and ties | run 9 synthesis |
+| Synthesized cells | about 52,000 (the limits file plans 104,000) | 57,172 cells and 12 macros (10,184 flops), 53,513 without buffers and ties | run 9 synthesis |
 | Testbench | every run passes | 10 of 10 | signoff bench, CI at d24f2fe |
 | Mutants | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 15 of 20 (75%) | signoff mutants, CI at d24f2fe |
 | Coverage | 90% of lines and branches | 98.1% of lines, 97.5% of branches | signoff coverage, CI at d24f2fe |
