@@ -389,28 +389,8 @@ module fourstate_tb;
     fork
       // stream in phase, then out of phase
       begin
-        repeat (120) begin
-          @(posedge clk_tx);
-          #(100.0);
-          s_axis_tvalid = 1'b1;
-          s_axis_tdata = {$urandom, $urandom};
-          @(posedge clk_tx);
-          #(100.0);
-          s_axis_tvalid = 1'b0;
-          s_axis_tdata = 'x;
-          repeat (4) @(posedge clk_tx);
-        end
-        repeat (20) begin
-          @(posedge clk_tx);
-          #(100.0);
-          s_axis_tvalid = 1'b1;
-          s_axis_tdata = {$urandom, $urandom};
-          @(posedge clk_tx);
-          #(100.0);
-          s_axis_tvalid = 1'b0;
-          s_axis_tdata = 'x;
-          repeat (5) @(posedge clk_tx);
-        end
+        send_samples(120, 4);
+        send_samples(20, 5);
       end
 
       // a switch, a refused training start, a refused coefficient read and register reads
@@ -430,6 +410,21 @@ module fourstate_tb;
       end
     join
     #(20000.0);
+  endtask
+
+  // One-cycle tvalid beats with random data, gap cycles apart; a gap of 4 keeps the six-cycle frame.
+  task automatic send_samples(int count, int gap);
+    repeat (count) begin
+      @(posedge clk_tx);
+      #(100.0);
+      s_axis_tvalid = 1'b1;
+      s_axis_tdata = {$urandom, $urandom};
+      @(posedge clk_tx);
+      #(100.0);
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = 'x;
+      repeat (gap) @(posedge clk_tx);
+    end
   endtask
 
   // R2-6 WEIGHT HOLD

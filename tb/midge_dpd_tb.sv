@@ -864,6 +864,30 @@ module midge_dpd_tb;
     check_set = set;
   endfunction
 
+  // OBSERVED STREAM AND CAPTURE
+  // Random stream with observations answered after the loop delay, which LOOP_DELAY is set to.
+  task automatic observed_stream_start(int delay);
+    obs_on = 1'b1;
+    obs_order = 1;
+    obs_delay = delay;
+    log_on = 1'b1;
+    ahb_write(ADDR_LOOP_DELAY, 32'(delay), 1'b0, "LOOP_DELAY write");
+    stream_start(SOURCE_RANDOM, 0, 1000000);
+    wait_outputs(20, "stream start");
+  endtask
+
+  // Captures, finds the output taken as pair word 0, and fills the expected capture arrays.
+  task automatic capture_and_align(output int first);
+    logic [31:0] events;
+    longint command_index;
+    command_index = tx_index;
+    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE");
+    wait_events(32'h3, 20000, "capture done", events);
+    clear_events(32'h3);
+    capture_alignment(first, command_index);
+    if (first >= 0) expected_capture(first);
+  endtask
+
   // CAPTURE ALIGNMENT
   // Finds the logged output that was captured as pair word 0.
   task automatic capture_alignment(output int first, input longint command_index);
@@ -1702,13 +1726,7 @@ module midge_dpd_tb;
     select_set(3, 1'b0);
     load_set(0);
     load_weights_from_file();
-    obs_on = 1'b1;
-    obs_order = 1;
-    obs_delay = 3;
-    log_on = 1'b1;
-    ahb_write(ADDR_LOOP_DELAY, 32'd3, 1'b0, "LOOP_DELAY write");
-    stream_start(SOURCE_RANDOM, 0, 1000000);
-    wait_outputs(20, "stream start");
+    observed_stream_start(3);
 
     // reset with a capture running and a switch pending, released with a sample in its first cycle
     ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE");
@@ -1834,19 +1852,8 @@ module midge_dpd_tb;
     select_set(2, 1'b0);
     load_set(0);
     load_weights_from_file();
-    obs_on = 1'b1;
-    obs_order = 1;
-    obs_delay = 1;
-    log_on = 1'b1;
-    ahb_write(ADDR_LOOP_DELAY, 32'd1, 1'b0, "LOOP_DELAY write");
-    stream_start(SOURCE_RANDOM, 0, 1000000);
-    wait_outputs(20, "stream start");
-    command_index = tx_index;
-    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE");
-    wait_events(32'h3, 20000, "capture done", events);
-    clear_events(32'h3);
-    capture_alignment(first, command_index);
-    if (first >= 0) expected_capture(first);
+    observed_stream_start(1);
+    capture_and_align(first);
 
     // a full training, timed
     start = $realtime;
@@ -1961,19 +1968,8 @@ module midge_dpd_tb;
     select_set(3, 1'b0);
     load_set(0);
     load_weights_from_file();
-    obs_on = 1'b1;
-    obs_order = 1;
-    obs_delay = 4;
-    log_on = 1'b1;
-    ahb_write(ADDR_LOOP_DELAY, 32'd4, 1'b0, "LOOP_DELAY write");
-    stream_start(SOURCE_RANDOM, 0, 1000000);
-    wait_outputs(20, "stream start");
-    command_index = tx_index;
-    ahb_write(ADDR_CAPTURE, 32'h0, 1'b0, "CAPTURE");
-    wait_events(32'h3, 20000, "capture done", events);
-    clear_events(32'h3);
-    capture_alignment(first, command_index);
-    if (first >= 0) expected_capture(first);
+    observed_stream_start(4);
+    capture_and_align(first);
 
     // reset with training in flight: the datapath keeps its set and the training finishes
     ahb_write(ADDR_TRAIN, 32'h0000_0204, 1'b0, "TRAIN into set 4");
