@@ -81,3 +81,10 @@ min = 175.5
 [[goal]]
 figure = "bench_latency_cycles"   # FIGURE latency_cycles, s_axis to m_axis in clk_tx cycles
 max = 32
+
+# OUTLINE
+# Fixed at RTL freeze: the die that 54% starting utilization gives on the
+# frozen netlist, 1.6:1, with a 2.16 um margin (23,618.6 um2 measured).
+[[goal]]
+figure = "die_area_um2"
+max = 23700
