@@ -627,7 +627,7 @@ module trn_engine (
   logic [7:0]  lane_ring_write;
   logic [7:0]  lane_aux_write;
   logic [2:0]  lane_aux_waddr;
-  logic [2:0]  lane_aux_raddr;
+  logic [2:0]  lane_aux_raddr [8];
   logic        lane_write_command;
   logic        lane_read_ring;
   logic [2:0]  lane_select;
@@ -674,15 +674,30 @@ module trn_engine (
   assign lane_write_command = (state == S_WALK) || (state == S_AUX);
   assign lane_aux_waddr = (state == S_AUX) ? command_local : aux_waddr[6];
 
+  // Each lane decodes its aux read address from its own copy of the
+  // command's local index, since one shared address fanned out to all eight
+  // lanes' operand registers missed setup.
+  logic [2:0]  lane_command_local [8];
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      for (int h = 0; h < 8; h++) begin
+        lane_command_local[h] <= index_local;
+      end
+    end
+  end
+
   always_comb begin
-    if (aux_write[4]) begin
-      lane_aux_raddr = aux_waddr[4];
-    end else if (writeback_active) begin
-      lane_aux_raddr = writeback_aux_raddr;
-    end else if (state == S_AUX) begin
-      lane_aux_raddr = command_local;
-    end else begin
-      lane_aux_raddr = issue_aux_raddr;
+    for (int h = 0; h < 8; h++) begin
+      if (aux_write[4]) begin
+        lane_aux_raddr[h] = aux_waddr[4];
+      end else if (writeback_active) begin
+        lane_aux_raddr[h] = writeback_aux_raddr;
+      end else if (state == S_AUX) begin
+        lane_aux_raddr[h] = lane_command_local[h];
+      end else begin
+        lane_aux_raddr[h] = issue_aux_raddr;
+      end
     end
   end
 
@@ -710,7 +725,7 @@ module trn_engine (
         .write_command  (lane_write_command),
         .command_value  (value),
         .ring_shift     (lane_ring_shift[h]),
-        .aux_raddr      (lane_aux_raddr),
+        .aux_raddr      (lane_aux_raddr[h]),
         .read_ring      (lane_read_ring),
         .read_value     (read_value[h]),
         .w2             (w2[h]),
