@@ -62,8 +62,38 @@ foreach module $units {
 # GENERIC SYNTHESIS
 # The stock full-adder map and the internal ABC pass are left out: ABC maps
 # the adders and multipliers itself, which closes timing at this clock.
-synth -top $top -flatten -noabc -run :fine
-synth -top $top -noabc -run fine:check
+# The steps of Yosys's synth script, with no FSM re-encoding, and with
+# every opt keeping apart equal registers whose start value is free (all of
+# them, with init removed above). Registers then keep the encoding, the
+# copies and the names that the RTL gives them, and pair up with it in the
+# equivalence proof.
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+
+# Registers that hold a constant are still removed.
+opt_dff
+opt_expr
+opt_clean
+hierarchy -check
+check
 chformal -remove
 delete {t:$print}
 
@@ -76,7 +106,7 @@ opt_clean -purge
 
 # FLOPS
 dfflibmap -liberty $flop_lib {*}$dont_use_args
-opt
+opt -keepdc
 
 # COMBINATIONAL MAPPING
 setundef -zero
