@@ -5,41 +5,6 @@ set ::clock_tree_built 1
 source flow/timing.tcl
 set_propagated_clock [all_clocks]
 
-# DEAD CELLS
-# Stitching moved each scan output port off the buffer that the RTL's tie
-# fed, and left that buffer and its tie cell driving a net with no load.
-# They are removed before routing.
-set block [ord::get_db_block]
-proc dead_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return 1
-        }
-        return [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
-    }
-    return 0
-}
-set removed 0
-foreach pattern {BUF* TIE*} {
-    foreach inst [$block getInsts] {
-        if {[string match $pattern [[$inst getMaster] getName]] && [dead_output $inst]} {
-            set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
-            odb::dbInst_destroy $inst
-            foreach net $nets {
-                if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-                    odb::dbNet_destroy $net
-                }
-            }
-            incr removed
-        }
-    }
-}
-puts "removed $removed dead cells"
-
 # GLOBAL ROUTING
 # Signals on M2 to M7, clocks on M5 to M7. More of M2 is held back for pin
 # access, since a first detailed route with a quarter held back on every

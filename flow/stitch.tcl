@@ -129,19 +129,35 @@ for {set index 0} {$index < 16} {incr index} {
 }
 close $report
 
-# Tie cells that drove the scan outputs now drive nothing.
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[lindex [$inst getITerms] 0] getNet]
+# DEAD CELLS
+# Each scan output leaves the buffer that the RTL's tie fed, so that buffer,
+# and then its tie cell, drive a net with no load. Both are removed.
+proc dead_output {inst} {
     foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set net [$iterm getNet]
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return 1
+        }
+        return [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
+    }
+    return 0
+}
+set removed 0
+foreach pattern {BUF* TIE*} {
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]] && [dead_output $inst]} {
+            set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
+            odb::dbInst_destroy $inst
+            foreach net $nets {
+                if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+            incr removed
         }
     }
-    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
 }
+puts "removed $removed dead cells"
