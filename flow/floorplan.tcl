@@ -5,12 +5,13 @@ set dbu [$block getDbUnitsPerMicron]
 set tag [regsub {VT$} [lindex $::env(VT_LIST) 0] {}]
 
 # CORE SIZE
-# The core holds the scan netlist's cells and the macros at the starting
-# utilization, 1.6 times as wide as it is tall. The margin to the die is
-# 2 um rounded up to whole rows and sites (2.16 um), so that the kit's
-# tracks stay in step with the rows.
-set utilization 0.54
-set aspect 1.6
+# The outline was fixed at RTL freeze: the core that 54% starting
+# utilization gave on the frozen scan netlist, 1.6 times as wide as it is
+# tall, in whole rows and sites. The margin to the die is 2 um rounded up to
+# whole rows and sites (2.16 um), so that the kit's tracks stay in step with
+# the rows. The utilization on the netlist at hand is reported below.
+set core_width 188.784
+set core_height 117.990
 set row_height 0.270
 set site_width 0.054
 set margin 2.160
@@ -26,9 +27,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -170,14 +168,20 @@ proc place_edge_pins {names edge start stop} {
     }
 }
 
-set half [expr {$die_width / 2.0}]
+# Each PLL clock pin sits at the edge point nearest its domain's registers,
+# with its reset beside it: clk_tx on the north edge above the MAC slices,
+# clk_trn on the south edge below the training engine, between the
+# observation pins and the pair-capture macros. The clock controllers stand
+# at these pins.
 place_edge_pins [port_names {s_axis_tvalid s_axis_tdata*}] west [expr {0.30 * $die_height}] [expr {0.75 * $die_height}]
 place_edge_pins [port_names {m_axis_tvalid m_axis_tdata*}] east [expr {0.30 * $die_height}] [expr {0.75 * $die_height}]
-place_edge_pins [port_names {obs_tvalid obs_tuser obs_tdata*}] south [expr {0.05 * $die_width}] [expr {0.45 * $die_width}]
+place_edge_pins [port_names {obs_tvalid obs_tuser obs_tdata*}] south [expr {0.05 * $die_width}] [expr {0.38 * $die_width}]
+place_edge_pins [port_names {clk_trn rst_trn_n}] south [expr {0.405 * $die_width}] [expr {0.435 * $die_width}]
 place_edge_pins [port_names {rst_fab_n clk_fab ahb_*}] south [expr {0.55 * $die_width}] [expr {0.95 * $die_width}]
 place_edge_pins [port_names {test_si* test_mode test_se test_tx_trigger test_trn_trigger}] north [expr {0.05 * $die_width}] [expr {0.40 * $die_width}]
-place_edge_pins [port_names {rst_tx_n clk_tx clk_shift clk_trn rst_trn_n}] north [expr {0.42 * $die_width}] [expr {0.52 * $die_width}]
-place_edge_pins [port_names {test_so*}] north [expr {0.55 * $die_width}] [expr {0.80 * $die_width}]
+place_edge_pins [port_names {rst_tx_n clk_shift}] north [expr {0.44 * $die_width}] [expr {0.50 * $die_width}]
+place_edge_pins [port_names {clk_tx}] north [expr {0.545 * $die_width}] [expr {0.565 * $die_width}]
+place_edge_pins [port_names {test_so*}] north [expr {0.60 * $die_width}] [expr {0.85 * $die_width}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -16,8 +16,8 @@ CHAIN_BALANCE = 0.10
 
 # Port edges, with the half of the south edge where one is planned.
 PORT_EDGES = [
-    ("clk_tx", "north"), ("clk_trn", "north"), ("clk_shift", "north"),
-    ("rst_tx_n", "north"), ("rst_trn_n", "north"), ("test_*", "north"),
+    ("clk_tx", "north"), ("clk_trn", "south west"), ("clk_shift", "north"),
+    ("rst_tx_n", "north"), ("rst_trn_n", "south west"), ("test_*", "north"),
     ("clk_fab", "south east"), ("rst_fab_n", "south east"), ("ahb_*", "south east"),
     ("obs_*", "south west"),
     ("s_axis_*", "west"),
