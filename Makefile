@@ -158,19 +158,6 @@ $(STAMP)/final.$(FINAL_KEY): $(STAMP)/route.$(ROUTE_KEY)
 	$(PYTHON_EXE) flow/congestion_image.py $(FINAL_DIR)/$(TOP).def $(BUILD_DIR)/reports/congestion.png
 	$(call stamp,final,$(FINAL_KEY))
 
-# HAND-OFF VIEWS
-# GDS, abstract LEF, netlist and SPEF come from the final stage, the
-# timing models from one session per corner, and the constraints are the
-# committed ones.
-views: $(STAMP)/final.$(FINAL_KEY)
-	for corner in SS FF; do \
-	    CORNER=$$corner $(OPENROAD_RUN) -log $(LOG)/views.$$corner.log flow/views.tcl || exit 1; \
-	done
-	mkdir -p $(FINAL_DIR)/constraints
-	cp constraints/func.sdc constraints/shift.sdc constraints/capture.sdc $(FINAL_DIR)/constraints/
-	ls -l $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).lef $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef \
-	    $(FINAL_DIR)/$(TOP)_ss.lib $(FINAL_DIR)/$(TOP)_ff.lib
-
 flow: final
 
 # SIGN-OFF
@@ -251,4 +238,5 @@ include tb/occ.mk
 include tb/bench.mk
 include tb/scan.mk
 include scripts/checks.mk
+include flow/views.mk
 include ci.mk
