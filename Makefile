@@ -32,7 +32,8 @@ PDN_KEY := $(call digest,flow/load.tcl flow/pdn.tcl,$(FLOORPLAN_KEY))
 GLOBAL_PLACE_KEY := $(call digest,flow/load.tcl flow/global_place.tcl flow/stitch.tcl flow/timing.tcl constraints/func.sdc,$(PDN_KEY))
 PLACE_KEY := $(call digest,flow/load.tcl flow/place.tcl flow/timing.tcl flow/layout_image.py constraints/func.sdc,$(GLOBAL_PLACE_KEY))
 CORNER_LIB_KEY := $(call digest,,$(LIB_KEY) FF TT)
-CTS_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/cts_procs.tcl flow/cts_rings.tcl flow/cts.tcl constraints/func.sdc,$(PLACE_KEY) $(CORNER_LIB_KEY))
+CTS_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/cts_procs.tcl flow/cts_rings.tcl flow/cts.tcl \
+    flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_modes.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(PLACE_KEY) $(CORNER_LIB_KEY))
 GRT_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/grt.tcl constraints/func.sdc,$(CTS_KEY))
 ROUTE_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/route.tcl,$(GRT_KEY))
 FINAL_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/final.tcl flow/layout_image.py constraints/func.sdc,$(ROUTE_KEY))
@@ -117,10 +118,18 @@ $(STAMP)/corner_lib.$(CORNER_LIB_KEY): $(STAMP)/lib.$(LIB_KEY)
 	$(call stamp,corner_lib,$(CORNER_LIB_KEY))
 
 # CLOCK TREES AND HOLD REPAIR
+# The trees are built in two sessions, since the tree builder stops when run
+# twice in one. The shift branches are balanced with the shift constraints,
+# and hold is repaired in func, then shift, then capture, each with its own
+# constraints at SS and FF.
 cts: $(STAMP)/cts.$(CTS_KEY)
 $(STAMP)/cts.$(CTS_KEY): $(STAMP)/place.$(PLACE_KEY) $(STAMP)/corner_lib.$(CORNER_LIB_KEY)
 	$(OPENROAD_RUN) -log $(LOG)/cts_rings.log flow/cts_rings.tcl
 	$(OPENROAD_RUN) -log $(LOG)/cts.log flow/cts.tcl
+	$(OPENROAD_RUN) -log $(LOG)/cts_shift.log flow/cts_shift.tcl
+	$(OPENROAD_RUN) -log $(LOG)/cts_repair.log flow/cts_repair.tcl
+	MODE=shift STAGE_IN=cts_func STAGE_OUT=cts_shift_hold $(OPENROAD_RUN) -log $(LOG)/cts_shift_hold.log flow/cts_modes.tcl
+	MODE=capture STAGE_IN=cts_shift_hold STAGE_OUT=cts $(OPENROAD_RUN) -log $(LOG)/cts_capture_hold.log flow/cts_modes.tcl
 	$(call stamp,cts,$(CTS_KEY))
 
 # GLOBAL ROUTING AND REPAIR

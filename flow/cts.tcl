@@ -56,27 +56,29 @@ foreach entry $ring_gates {
 # The port nets are left to the buffers added below.
 clock_tree_synthesis {*}$tree_args -repair_clock_nets -clk_nets "tx_clock trn_clock fab_clock"
 
-
 # PORT BUFFERS
-# A buffer at each PLL clock port drives the net to its controller, so
-# that the port sees one light load.
-foreach port {clk_tx clk_trn} {
+# A buffer at each clock port drives the net to its controller, or for
+# clk_shift to the shift branches, so that the port sees one light load.
+foreach port {clk_tx clk_trn clk_fab clk_shift} {
     set port_net [$block findNet $port]
     set root [new_clock_net ${port}_root]
     foreach iterm [$port_net getITerms] {
         $iterm disconnect
         $iterm connect $root
     }
-    set pin_box [lindex [[$block findBTerm $port] getBPins] 0]
-    set box [$pin_box getBBox]
-    add_buffer clkbuf_port_$port $port_net $root [$box xMin] [expr {[$box yMin] - round(2.0 * $dbu)}]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set y [expr {[$box yMin] < [$core yMin] ? [$core yMin] + round(1.0 * $dbu) : [$core yMax] - round(1.0 * $dbu)}]
+    add_buffer clkbuf_port_$port $port_net $root [$box xMin] $y
 }
 detailed_placement
 estimate_parasitics -placement
 
 # MACRO CLOCK PINS
 # Each register-file clock pin gets a buffer of its own beside the pin. Its
-# input hangs on the net, within 60 um where there is one, whose arrival
+# input hangs on a tree buffer above the leaves, since a long wire on a
+# leaf net slows that leaf's registers. The net is chosen, within 60 um where
+# there is one, whose arrival
 # plus the buffer and the wire to it comes closest to the mean arrival at
 # the domain's registers. The wire is first taken at 0.2 ps/um, and the
 # choice is made a second time with each pin's own error.
@@ -103,7 +105,7 @@ proc hang_macro_buffers {entries} {
         set best_error 0
         foreach radius [list [expr {60 * $dbu}] [expr {1000 * $dbu}]] {
             foreach candidate [lindex [walk_tree [$block findNet $net_name]] 0] {
-                if {[string match clkbuf_macro_* [$candidate getName]] || [distance $candidate $x $y] > $radius} {
+                if {[regexp {^clkbuf_(macro|leaf)_} [$candidate getName]] || [distance $candidate $x $y] > $radius} {
                     continue
                 }
                 set predicted [expr {[arrival [$candidate getName]/Y] + 25.0 + 0.2 * [distance $candidate $x $y] / $dbu}]
@@ -149,7 +151,6 @@ set chosen [hang_macro_buffers $macro_buffers]
 set macro_buffers {}
 foreach entry $chosen {
     lassign $entry buffer net_name mean parent predicted
-    set pin [lindex [[[$buffer findITerm Y] getNet] getITerms] end]
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
         if {![$iterm isOutputSignal]} {
             set pin $iterm
@@ -241,32 +242,5 @@ foreach entry [measure_ring_gates $ring_gates] {
 }
 close $report
 
-# PROPAGATED CLOCKS
-# The constraints are read again with the tree built, so that the port
-# budgets count from the registers' mean clock arrival.
-set ::clock_tree_built 1
-source flow/timing.tcl
-set_routing_layers -clock M5-M7
-set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
 detailed_placement
-estimate_parasitics -placement
 write_stage cts_tree
-
-# TIMING REPAIR
-# Setup first, then hold at both corners. The register files' inputs need
-# about 50 ps of hold, so their buffers sit in the channel left in front
-# of each pin edge.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20 -max_utilization 70
-detailed_placement
-optimize_mirroring
-check_placement -verbose -report_file_name $reports/cts.check.txt
-global_connect
-
-estimate_parasitics -placement
-write_stage cts
-report_stage cts
-report_corners cts
-report_clock_skew -digits 1 > $reports/cts.skew.txt

@@ -15,23 +15,14 @@ set_wire_rc -clock -layer M5
 source flow/cts_procs.tcl
 
 # CONTROLLERS
-# Each PLL clock's controller moves to the centroid of the registers it
-# clocks, so that its tree starts in the middle of the domain.
-foreach {prefix clock_net} {u_occ_tx tx_clock u_occ_trn trn_clock} {
-    set x 0.0
-    set y 0.0
-    set count 0
-    foreach iterm [[$block findNet $clock_net] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
-            continue
-        }
-        lassign [$inst getLocation] ix iy
-        set x [expr {$x + $ix}]
-        set y [expr {$y + $iy}]
-        incr count
-    }
-    move_controller $prefix [expr {round($x / $count)}] [expr {round($y / $count)}]
+# Each controller stands at its clock pin, a few rows inside the edge, so
+# that no unbuffered port wire comes before it and its tree starts there.
+foreach {prefix port} {u_occ_tx clk_tx u_occ_trn clk_trn u_occ_fab clk_fab} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [$box xMin]
+    set y [expr {[$box yMin] < [$core yMin] ? [$core yMin] + round(3.0 * $dbu) : [$core yMax] - round(3.0 * $dbu)}]
+    move_controller $prefix $x $y
 }
 detailed_placement
 
@@ -54,7 +45,7 @@ detailed_placement
 # The controllers and ring gates are fixed where they stand, since the
 # tree builder would otherwise move each tree's driver to the tree's root.
 foreach inst [$block getInsts] {
-    if {[string match u_occ_t* [$inst getName]] || [string match *ring_gate* [$inst getName]]} {
+    if {[regexp {^u_occ_(tx|trn|fab)\.} [$inst getName]] || [string match *ring_gate* [$inst getName]]} {
         $inst setPlacementStatus FIRM
     }
 }

@@ -1,0 +1,134 @@
+source flow/load.tcl
+read_stage cts_tree
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+source flow/cts_procs.tcl
+
+# SHIFT MODE
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+
+# SHIFT BRANCHES
+# In shift every domain runs on clk_shift through its own controller's mux
+# and tree, and the paths between domains are timed for hold. Each mux's
+# shift input gets a branch of its own, a buffer beside the mux and a chain
+# of delay buffers that brings the domain's shift insertion to that of the
+# slowest domain. The pulse-count segment hangs on the clk_fab branch, since
+# it heads the fab chain. A domain's shift insertion is the mean clock
+# arrival at its registers in this mode, at SS.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set shift_root [$block findNet clk_shift_root]
+set segment_clocks {}
+foreach iterm [$shift_root getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        lappend segment_clocks $iterm
+    }
+}
+
+proc shift_insertion {domain} {
+    global block
+    set total 0.0
+    set count 0
+    foreach iterm [lindex [walk_tree [$block findNet ${domain}_clock]] 1] {
+        if {[[[$iterm getInst] getMaster] isSequential]} {
+            set total [expr {$total + [arrival [pin_name $iterm]]}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+proc build_shift_branch {domain count} {
+    global block delay_master shift_root segment_clocks
+    set mux [$block findInst u_occ_$domain.u_mux.u_mux]
+    set sinks [list [$mux findITerm B1]]
+    if {$domain eq "fab"} {
+        lappend sinks {*}$segment_clocks
+    }
+    foreach iterm $sinks {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clkdly_shift_${domain}_* [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    lassign [$mux getLocation] x y
+    set net [$block findNet clk_shift_$domain]
+    if {$net eq "NULL"} {
+        set net [new_clock_net clk_shift_$domain]
+        add_buffer clkbuf_shift_$domain $shift_root $net $x $y
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        set next [new_clock_net clk_shift_${domain}_$index]
+        set buffer [odb::dbInst_create $block $delay_master clkdly_shift_${domain}_$index]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $next
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $next
+    }
+    foreach iterm $sinks {
+        $iterm connect $net
+    }
+}
+
+proc shift_insertions {domains} {
+    set insertions {}
+    foreach domain $domains {
+        dict set insertions $domain [shift_insertion $domain]
+    }
+    return $insertions
+}
+
+# The chains are sized first at an estimate of 22 ps a buffer, and then
+# again with each chain's measured delay per buffer.
+set domains {tx trn fab}
+set counts {}
+foreach domain $domains {
+    build_shift_branch $domain 0
+    dict set counts $domain 0
+}
+detailed_placement
+estimate_parasitics -placement
+set report [open $reports/cts.shift.txt w]
+set bare [shift_insertions $domains]
+set slowest [tcl::mathfunc::max {*}[dict values $bare]]
+foreach domain $domains {
+    puts $report [format "%-4s shift insertion without delay buffers %6.1f ps" $domain [dict get $bare $domain]]
+    dict set counts $domain [expr {round(($slowest - [dict get $bare $domain]) / 22.0)}]
+    build_shift_branch $domain [dict get $counts $domain]
+}
+detailed_placement
+estimate_parasitics -placement
+set first [shift_insertions $domains]
+set slowest [tcl::mathfunc::max {*}[dict values $first]]
+foreach domain $domains {
+    set count [dict get $counts $domain]
+    if {$count > 0} {
+        set unit [expr {([dict get $first $domain] - [dict get $bare $domain]) / $count}]
+        set count [expr {max(0, $count + round(($slowest - [dict get $first $domain]) / $unit))}]
+        dict set counts $domain $count
+        build_shift_branch $domain $count
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+foreach domain $domains {
+    puts $report [format "%-4s %3d delay buffers, shift insertion %6.1f ps" $domain [dict get $counts $domain] \
+        [shift_insertion $domain]]
+}
+close $report
+
+write_stage cts_shift
