@@ -217,23 +217,38 @@ Notes for the flow and constraints:
 Clock trees
 ===========
 
-Each PLL clock enters at its port on the north edge, passes one BUFx12 next to the port, and runs to its
-controller, which stands at the centroid of the registers it clocks. The trees start at the controller's mux
-and are built of SLVT BUFx12 only, on M5 to M7 with double spacing, in clusters of at most 24 registers within
-40 um. clk_tx has no clock gate behind its controller. clk_trn has one level of gates, the eight weight-ring
-gates, which stand beside the trn controller at the root of the tree, so that each ring's own tree starts where
-the register tree does. The flow is in flow/cts_rings.tcl and flow/cts.tcl.
+Each PLL clock enters at the edge point nearest the registers it clocks: clk_tx on the north edge above the MAC
+slices (about 107 um from the west edge), clk_trn on the south edge below the training engine (about 80 um). Each
+port drives one BUFx12, and the controller stands next to it, so no unbuffered port wire precedes the controller.
+The trees start at the controller's mux and are built of SLVT BUFx12 only, on M5 to M7 with double spacing, in
+clusters of at most 24 registers within 40 um. The tree builder runs the trunk from the controller at the edge to
+the middle of the domain. clk_tx has no clock gate behind its controller. clk_trn has one level of gates, the eight
+weight-ring gates, which stand beside the trn controller at the root of the tree. clk_fab's controller stands at the
+clk_fab port on the south edge and clk_shift enters on the north edge, each behind a BUFx12 as well. The flow is
+in flow/cts_rings.tcl, flow/cts.tcl, flow/cts_shift.tcl, flow/cts_repair.tcl and flow/cts_modes.tcl.
 
 - The ring gates' trees are built first. The register trees are then built without the ring gates and the
   register-file clock pins, which the tree builder would otherwise give trees of their own.
-- Each ring gate hangs on the controller's mux or the root buffer, whichever brings its registers closest to
-  the mean arrival of the trn registers. The choice is made twice, the second time with the delay measured at
-  the gate's real input slew.
+- Each ring gate hangs on the controller's mux or a trunk buffer within 40 um, whichever brings its registers
+  closest to the mean arrival of the trn registers. The choice is made twice, the second time with the delay
+  measured at the gate's real input slew.
 - Each of the 24 register-file clock pins gets a BUFx12 of its own in the channel before the macro's pin edge.
-  Its input hangs, by the same rule, on the tree node within 60 um that brings the pin closest to its
-  domain's mean.
+  Its input hangs, by the same rule, on a tree buffer above the leaves, within 60 um where one fits, that brings
+  the pin closest to its domain's mean. A leaf net is never used, since a long wire on it slows the leaf's
+  registers (252 ps of clock slew in run 11).
 - The controllers and ring gates are fixed in place before the trees are built, since the tree builder moves
   a tree's driver to the tree's root.
+
+In shift every domain runs on clk_shift through its own controller's mux and tree, and the paths between domains
+(the handshake synchronizers' first stages, the chain heads) are timed for hold against the difference of the
+domains' shift insertion. Each mux's shift input therefore has a branch of its own: a BUFx12 beside the mux and
+a chain of BUFx2 delay cells that brings the domain's mean shift insertion, measured with the shift constraints
+at SS, to that of the slowest domain. The chains are sized twice, the second time with each chain's measured delay
+per cell. The pulse-count segment hangs on the clk_fab branch, since it heads the fab chain. The branches carry
+clk_shift only, so they change nothing in func. In capture the clk_fab domain runs on the same branch as in shift.
+
+Hold is repaired after the trees, first with the functional constraints, then with the shift constraints and last
+with the capture constraints, each at SS and FF, and each session reports its mode before and after.
 
 The insertion delay and skew are measured by ``make clock-checks`` (scripts/clock_tree.tcl) from the clock
 port, with the port's driving cell, to every register and register-file clock pin, in func and capture at SS.

@@ -11,7 +11,9 @@ capture row and the accumulators. ``flow/floorplan.tcl`` and ``flow/pdn.tcl`` bu
 Sizes
 =====
 
-The core is sized on the netlist after scan replacement, at the starting utilization of 54%.
+The outline was fixed at RTL freeze, at the starting utilization of 54% on the netlist of that time. The
+synthesis that keeps the RTL's registers apart (equal copies are no longer merged) added 1.8% of cell area, and the
+core then grew by ten sites to keep the start inside 53 to 55%.
 
 .. list-table::
    :header-rows: 1
@@ -20,67 +22,20 @@ The core is sized on the netlist after scan replacement, at the starting utiliza
      - Value
      - Derivation
    * - Standard cells after scan replacement
-     - 8,961 um2
-     - synthesis of the RTL at 276e904
+     - 9,163 um2
+     - synthesis of the RTL at 5d2f4dd with the script of cf53b59
    * - Macros
      - 3,090 um2
      - six 8.36 x 28.0 um and six 8.36 x 33.6 um register files
-   * - Core area
-     - 22,319 um2
-     - (8,961 + 3,090) / 0.54, rounded up to whole rows and sites
    * - Core
-     - 188.73 x 118.26 um
-     - 438 rows of 0.27 um, 3,495 sites of 0.054 um, aspect 1.596
+     - 189.324 x 117.990 um
+     - 437 rows of 0.27 um, 3,506 sites of 0.054 um, aspect 1.605
+   * - Starting utilization
+     - 54.9%
+     - (9,163 + 3,090) / 22,338
    * - Die
-     - 193.05 x 122.58 um
-     - core plus a margin of 2.16 um (eight rows) on each side
-   * - Utilization after placement
-     - 55%
-     - repair buffers and taps add about 3% of cell area
-
-The plan estimated 0.12 um2 a cell and a core of about 18,300 um2. The synthesized cells average 0.155 um2,
-because the scan flops and the carry-save and Booth logic of the multipliers are larger than the average cell,
-so the core came out 22% larger. The clock trees, hold buffers at the macro inputs and scan hold buffers will
-add a few points of utilization after placement.
-
-Macros
-======
-
-Positions are fractions of the core width, chosen from the data flow.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance
-     - Edge
-     - x (fraction of core width)
-     - Orientation
-     - Neighbour
-   * - u_coeff_mem.macro_0 to macro_4
-     - north
-     - 0.09, 0.23, 0.37, 0.51, 0.65
-     - R0
-     - MAC slices 0 to 4 below
-   * - u_coeff_mem.macro_5
-     - north
-     - 0.84
-     - R0
-     - side coefficients, output stage
-   * - u_capture_mem.macro_4, macro_5
-     - south
-     - 0.04, 0.17
-     - MX
-     - observation pins
-   * - u_capture_mem.macro_0 to macro_3
-     - south
-     - 0.50, 0.625, 0.75, 0.875
-     - MX
-     - output stage, training engine
-
-The register files have all their signal pins on M4 along the west edge. The capture macros are mirrored top to
-bottom, so their read data faces the training engine above them while their pins stay on the west edge. Every
-macro has a halo of 1.08 um (four rows) in which no row is made, and a soft placement blockage 2.7 um wide in
-front of its pin edge, so that its 208 pins can escape on M4 and their hold buffers find room beside them.
+     - 193.644 x 122.310 um (23,685 um2)
+     - core plus a margin of 2.16 um (eight rows) on each side, within the outline goal of 23,700 um2
 
 Pins
 ====
@@ -102,7 +57,11 @@ Pins
      - M4
    * - south, west half
      - obs_tvalid, obs_tuser, obs_tdata
-     - 0.05 to 0.45
+     - 0.05 to 0.38
+     - M5
+   * - south, west half
+     - clk_trn, rst_trn_n
+     - 0.405 to 0.435
      - M5
    * - south, east half
      - rst_fab_n, clk_fab, ahb_*
@@ -113,15 +72,23 @@ Pins
      - 0.05 to 0.40
      - M5
    * - north
-     - rst_tx_n, clk_tx, clk_shift, clk_trn, rst_trn_n
-     - 0.42 to 0.52
+     - rst_tx_n, clk_shift
+     - 0.44 to 0.50
+     - M5
+   * - north
+     - clk_tx
+     - 0.545 to 0.565
      - M5
    * - north
      - test_so
-     - 0.55 to 0.80
+     - 0.60 to 0.85
      - M5
 
-Every pin sits on a track of its layer, and buses keep their bit order.
+Every pin sits on a track of its layer, and buses keep their bit order. Each PLL clock pin sits at the edge point
+nearest the centre of its domain's registers (run 11's placement: clk_tx registers centred 107 um from the west
+edge and 38 um below the north edge, clk_trn registers 82 um from the west edge and 41 um above the south edge),
+with its reset beside it, and its controller stands at the pin. The requirements fix only the scan, test-mode and
+trigger pins to the north edge.
 
 Power grid
 ==========
