@@ -151,7 +151,7 @@ Tester rules
 The tester follows these rules. The controller simulation checks rules 1 to 3 and fails when one is broken.
 The four-state simulation shows what breaking rule 4 leaves unknown.
 
-1. clk_shift is low whenever test_mode or test_se changes.
+1. clk_shift is low from 2 ns before to 2 ns after every change of test_mode or test_se.
 2. After test_mode rises, test_se and clk_shift stay low for at least one clk_shift period (10 ns), and
    clk_tx, clk_trn and clk_fab run during that time.
 3. test_se rises no earlier than two clk_shift periods (20 ns) after a trigger that rose in capture.
@@ -165,6 +165,11 @@ after test_se falls, gives no burst until its next rising edge.
 
 The reasons:
 
+- Rule 1 keeps each mux's shift input low while its select moves. clk_shift reaches the three muxes through
+  the port buffer and each domain's shift branch, whose delay cells equalize the domains' shift insertion, and
+  the select comes from the pins through the AND gate and the wire across the block. The two arrivals differ by
+  up to the longest branch delay plus the select's wire, a few hundred picoseconds, so a change at the
+  clk_shift edge itself would give a runt pulse on entering shift and cut the last shift pulse on leaving it.
 - Rule 2 closes the hole of entering shift straight from func. The mux select changes at once, but the PLL
   gate closes only two to three PLL cycles after test_mode rises, so a pulse in progress is cut. The clk_fab
   mux switches three clk_fab cycles (7.5 ns) after test_mode rises, and clk_shift must still be low then.
@@ -249,6 +254,33 @@ clk_shift only, so they change nothing in func. In capture the clk_fab domain ru
 
 Hold is repaired after the trees, first with the functional constraints, then with the shift constraints and last
 with the capture constraints, each at SS and FF, and each session reports its mode before and after.
+
+The 350 ps insertion cap is shared as follows at SS with derate, from the clock edge at the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_tx (ps)
+     - clk_trn (ps)
+   * - port wire and BUFx12 at the port
+     - 40
+     - 40
+   * - controller gate and mux
+     - 65
+     - 65
+   * - ring gate
+     - none
+     - 35
+   * - trunk and tree
+     - 225
+     - 190
+   * - margin
+     - 20
+     - 20
+
+The port buffer stays although the controller stands at the pin, because every clock port that switches is
+driven into a buffer first.
 
 The insertion delay and skew are measured by ``make clock-checks`` (scripts/clock_tree.tcl) from the clock
 port, with the port's driving cell, to every register and register-file clock pin, in func and capture at SS.

@@ -37,6 +37,10 @@ core then grew by ten sites to keep the start inside 53 to 55%.
      - 193.644 x 122.310 um (23,685 um2)
      - core plus a margin of 2.16 um (eight rows) on each side, within the outline goal of 23,700 um2
 
+The 1.6:1 aspect is taken on the core, as at RTL freeze, and the margin makes the die 1.583:1. A die of exactly
+1.6:1 within 23,700 um2 would leave at most 434 rows and a starting utilization of 54.98%, at the edge of the
+range, so we keep the core's aspect.
+
 Pins
 ====
 
@@ -121,7 +125,7 @@ The macros' VDD and VSS are M4 stripes across their width, joined by vias from t
 The vias between M6 and M7 use a cut pitch of 0.078 um, because the default array puts cuts 34 nm apart against
 the rule deck's 45 nm. Taps are placed every 25 um, under the kit's 30 um rule.
 
-Signals are routed on M2 to M7 and clocks on M4 to M7, within the specification's M1 to M7.
+Signals are routed on M2 to M7 and the clock trees on M5 to M7, within the specification's M1 to M7.
 
 The IR estimate on the placed database of run 7, at an activity of 0.2 with 2 mW for each register file and
 supply bumps 50 um apart on M7, gave 48.5 mW and a worst static drop of 6.98 mV (1.11%) against the 3% limit.
