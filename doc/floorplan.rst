@@ -12,8 +12,7 @@ Sizes
 =====
 
 The outline was fixed at RTL freeze, at the starting utilization of 54% on the netlist of that time. The
-synthesis that keeps the RTL's registers apart (equal copies are no longer merged) added 1.8% of cell area, and the
-core then grew by ten sites to keep the start inside 53 to 55%.
+synthesis that keeps the RTL's registers apart added 1.5% of cell area on the same outline.
 
 .. list-table::
    :header-rows: 1
@@ -21,25 +20,22 @@ core then grew by ten sites to keep the start inside 53 to 55%.
    * - Quantity
      - Value
      - Derivation
-   * - Standard cells after scan replacement
-     - 9,163 um2
-     - synthesis of the RTL at 5d2f4dd with the script of cf53b59
    * - Macros
      - 3,090 um2
      - six 8.36 x 28.0 um and six 8.36 x 33.6 um register files
    * - Core
-     - 189.324 x 117.990 um
-     - 437 rows of 0.27 um, 3,506 sites of 0.054 um, aspect 1.605
-   * - Starting utilization
-     - 54.9%
-     - (9,163 + 3,090) / 22,338
+     - 188.784 x 117.990 um
+     - 437 rows of 0.27 um, 3,496 sites of 0.054 um, aspect 1.600
    * - Die
-     - 193.644 x 122.310 um (23,685 um2)
+     - 193.104 x 122.310 um (23,619 um2)
      - core plus a margin of 2.16 um (eight rows) on each side, within the outline goal of 23,700 um2
+   * - Starting utilization
+     - see runs/
+     - scan netlist's cell area plus the macros, over the core
 
-The 1.6:1 aspect is taken on the core, as at RTL freeze, and the margin makes the die 1.583:1. A die of exactly
-1.6:1 within 23,700 um2 would leave at most 434 rows and a starting utilization of 54.98%, at the edge of the
-range, so we keep the core's aspect.
+The 1.6:1 aspect is taken on the core, as at RTL freeze, and the margin makes the die 1.579:1. A die of exactly
+1.6:1 within 23,700 um2 would leave at most 434 rows and a starting utilization near 55%, at the edge of the
+53 to 55% that the floorplan check allows, so we keep the core's aspect.
 
 Pins
 ====

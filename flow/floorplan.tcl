@@ -5,14 +5,12 @@ set dbu [$block getDbUnitsPerMicron]
 set tag [regsub {VT$} [lindex $::env(VT_LIST) 0] {}]
 
 # CORE SIZE
-# The outline is fixed, 1.6 times as wide as it is tall, in whole rows and
-# sites. It is the core that 54% starting utilization gave on the netlist at
-# RTL freeze, ten sites wider, since synthesis now keeps the registers that
-# the RTL keeps apart (1.8% more cell area), within the outline goal of
-# 23,700 um2. The margin to the die is 2 um rounded up to whole rows and
-# sites (2.16 um), so that the kit's tracks stay in step with the rows. The
-# utilization on the netlist at hand is reported below.
-set core_width 189.324
+# The outline was fixed at RTL freeze: the core that 54% starting
+# utilization gave on the scan netlist of that time, 1.6 times as wide as it
+# is tall, in whole rows and sites. The margin to the die is 2 um rounded up
+# to whole rows and sites (2.16 um), so that the kit's tracks stay in step
+# with the rows. The utilization on the netlist at hand is reported below.
+set core_width 188.784
 set core_height 117.990
 set row_height 0.270
 set site_width 0.054

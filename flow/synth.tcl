@@ -80,7 +80,19 @@ opt_clean
 alumacc
 share
 opt -keepdc
-memory -nomap
+
+# ARRAYS
+# The memory script without opt_mem, memory_dff and opt_mem_widen. An array
+# stays one register per word, under its own index and with its own bit
+# numbers, and a register that addresses an array is not folded into the
+# read port, where it would lose its name.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+opt_clean
+memory_share -nowiden
+opt_clean
+memory_collect
 opt_clean
 opt -fast -full -keepdc
 memory_map
@@ -88,10 +100,18 @@ opt -full -keepdc
 techmap
 opt -fast -keepdc
 
-# Registers that hold a constant are still removed.
-opt_dff
-opt_expr
-opt_clean
+# CONSTANT REGISTERS
+# opt_dff without -keepdc removes registers that load a constant. It is run
+# until the count stops falling, because each removal can make the next
+# register of a shift chain constant, and a chain cut short leaves registers
+# that the proof compares with a constant.
+set registers -1
+while {$registers != [llength [tee -q -s result.string select -list {t:$_*DFF*}]]} {
+    set registers [llength [tee -q -s result.string select -list {t:$_*DFF*}]]
+    opt_dff
+    opt_expr
+    opt_clean
+}
 hierarchy -check
 check
 chformal -remove
