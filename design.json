@@ -6,7 +6,7 @@
     {"port": "clk_tx", "period_ns": 0.8138, "target_ns": 0.8138},
     {"port": "clk_trn", "period_ns": 1.0172, "target_ns": 1.0172},
     {"port": "clk_fab", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "clk_shift", "period_ns": null, "target_ns": 10.0}
+    {"port": "clk_shift", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_tx_n", "active": "low", "sync": false},
   "more_resets": [
@@ -20,7 +20,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=set_switch", "+test=capture_train", "+test=ahb", "+test=conflicts",
-                 "+test=reset_tx", "+test=reset_trn", "+test=reset_fab", "+test=phase", "+test=fullscale"]
+                 "+test=reset_tx", "+test=reset_trn", "+test=reset_fab", "+test=phase", "+test=fullscale",
+                 "+test=test_mode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd.py",

@@ -156,7 +156,8 @@ After rst_fab_n the register file is in sync and refuses everything but reads of
    first reply without it sets the active set and the capture state, and ends sync.
 3. If tx is down (or goes down during a QUERY), sync ends with set 0 active and the capture state idle, and
    tx gets RESTORE with set 0 as in normal operation.
-4. trn gets RESTORE as soon as it is seen down and its channel is ready, in sync or not.
+4. trn gets RESTORE as soon as it is seen down and its channel is ready. In sync that is no earlier than the
+   end of step 1, when all three channels are ready.
 
 Sync does not wait for the RESTORE commands to finish. Accesses that need a domain still down are refused by
 the ordinary rules.

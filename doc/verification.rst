@@ -5,14 +5,17 @@ Verification
 The top-level testbench ``tb/midge_dpd_tb.sv`` drives ``midge_dpd`` through its ports only, as the
 crest-factor reduction block, the DAC interface, the observation receiver and an AHB-Lite master would. It was
 written from the specification and the interface document, not from the RTL. Every run checks each m_axis
-sample bit-exactly, and each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the first error.
+sample of functional mode bit-exactly, and each run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the
+first error.
 
 Testbench
 =========
 
 The bench runs the three functional clocks at their own periods (813.8, 1017.2 and 2500 ps) with start
-offsets that share no edge, holds clk_shift low and keeps test_mode, test_se and the triggers at 0. The
-clk_tx period comes from the ``+period_ns`` argument that sign-off adds.
+offsets that share no edge. Every run but test_mode holds clk_shift low and keeps test_mode, test_se and the
+triggers at 0. test_mode runs clk_shift at its 10 ns period whenever it shifts or reads the register file in
+capture, and stops it in the low phase, as the tester rules require. The clk_tx period comes from the
+``+period_ns`` argument that sign-off adds.
 
 - The west stream sends one sample every six clk_tx cycles from a source chosen by the run: the model's
   stimulus, the training stimulus, the check stimulus of a trained set, full-scale corner words or random
@@ -108,7 +111,9 @@ Runs
      - rst_fab_n alone with set 3 active, during training, during a capture and right after a switch. ID,
        SET_SELECT, STATUS and WEIGHT in the first clk_fab cycle. Sync state until the work in flight
        finishes, the active set and capture state read back, the datapath never changes set, later commands
-       taken, sets checked.
+       taken, sets checked. While sync waits for the capture, rst_trn_n is pulsed. trn must stay down
+       (STATUS bit 17) until the capture has passed its last frame, because sync sends no command before
+       every channel is idle, and must be up again when sync ends.
      - DR-3, DR-5, R2-3
    * - phase
      - A tvalid at each of the five other frame cycles is dropped and sets STATUS bit 19, which EVENTS bit 19
@@ -119,6 +124,17 @@ Runs
      - Sets 6 to 9 on the full-scale stretches of the stimulus and on full-scale corner words, compared with
        the model where the delay line matches a case file and with the bench reference everywhere.
      - DR-6
+   * - test_mode
+     - Pulse counts of 3 (occ_tx) and 4 (occ_trn) are shifted in through test_si[15] after power-up, with
+       every reset asserted. In func, set 5 and a checked stream. s_axis_tvalid is then held high, so that
+       every frame takes a sample, and capture is entered straight from func. All three resets are asserted
+       in capture and must not act. AHB reads of LOOP_DELAY, ID and STATUS clocked by clk_shift must end
+       OKAY with their values. Twelve clk_tx triggers must give exactly six m_axis beats (36 pulses), once
+       after three and once after four clk_shift cycles in capture, so that a count bit that changes on a
+       capture pulse is seen either way. After three clk_trn triggers STATUS still shows tx and trn up.
+       test_mode falls with the resets asserted, and a checked stream follows. m_axis_tdata is not judged
+       in capture, since the weight operand registers then hold their scan value.
+     - tester rules and pulse-count segment of the clocking notes
 
 Where the documents leave a choice, the bench takes the customary one:
 
@@ -132,15 +148,17 @@ Where the documents leave a choice, the bench takes the customary one:
 Running
 =======
 
-``make -f tb/bench.mk bench`` builds the bench with Verilator in ``build/tb`` and runs every run, printing one
-line per run. ``BENCH_RUNS`` selects runs. Sign-off runs the same ten runs from ``design.json``.
+``make -f tb/bench.mk bench`` builds the bench with Verilator in ``build/tb`` and runs the runs that
+``BENCH_RUNS`` names, printing one line per run. Its default list lacks test_mode, which is run with
+``BENCH_RUNS=test_mode``. Sign-off runs all eleven runs from ``design.json``.
 
 Results
 =======
 
-The runs below were made through sign-off (``signoff run signoff/midge_dpd.toml --only bench``) on the RTL with
-the 20-cycle datapath. All ten runs pass and take 9 to 12 s of CPU time together, 3.0 s for the longest
-(capture_train). Sign-off reports ``bench_msps`` 204.8 and ``bench_latency_cycles`` 20.
+The runs below were made through sign-off (``signoff run signoff/midge_dpd.toml --only
+design,bench,coverage,mutants``) on the RTL of 8043626 with the 20-cycle datapath. All eleven runs pass and
+take 10.5 s of CPU time together, 2.5 s for the longest (capture_train). Sign-off reports ``bench_msps`` 204.8
+and ``bench_latency_cycles`` 20, and coverage of 99.1% of lines and 99.0% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -152,48 +170,52 @@ the 20-cycle datapath. All ten runs pass and take 9 to 12 s of CPU time together
      - Remarks
    * - workload
      - pass
-     - 0.55
+     - 0.70
      - 4096 beats, all compared with the model. ``FIGURE msps 204.80``, ``FIGURE latency_cycles 20``.
    * - set_switch
      - pass
-     - 0.35
+     - 0.27
      - 9 switches under traffic with 9 switch points, 1117 of 1120 beats compared with the case files.
    * - capture_train
      - pass
-     - 3.05
+     - 2.46
      - Pair index 0 was training sample 56. Capture image, weights after one and two passes and both
        trained sets match the model.
    * - ahb
      - pass
-     - 0.93
+     - 0.82
      - Wait states seen: register write 1, SET_SELECT 1, COEFF low half 1 and high half 6, WEIGHT read 15
        and write 17, CAPTURE window read 8.
    * - conflicts
      - pass
-     - 2.31
+     - 1.53
      - Every pair of the table decided in bus order.
    * - reset_tx
      - pass
-     - 1.30
+     - 1.46
      - The switch pending at the reset ended failed. STATUS showed tx up again in the second transfer after
        the reset, about 5 ns after rst_tx_n rose.
    * - reset_trn
      - pass
-     - 1.88
+     - 1.68
      - A training takes 10.6 us from TRAIN to done. In the reset sweep 8 CAPTURE and 10 WEIGHT offsets ended
        ERROR and the rest OKAY with the right word.
    * - reset_fab
      - pass
-     - 1.11
-     -
+     - 1.08
+     - trn came up again 34 clk_tx cycles after the capture's last frame.
    * - phase
      - pass
-     - 0.15
+     - 0.12
      - Moving the stream by +2 and -2 cycles lost one and two samples.
    * - fullscale
      - pass
-     - 0.27
+     - 0.32
      - 2076 of 2344 beats compared with the case files, all with the bench reference.
+   * - test_mode
+     - pass
+     - 0.11
+     - Six m_axis beats in each series of twelve clk_tx triggers.
 
 The bench was seen to fail on faulty RTL. Each fault below was put into a copy of the RTL, and the runs named
 caught it:
@@ -218,11 +240,41 @@ caught it:
      - ahb (short-stream capture)
    * - Training engine's command reply cleared by rst_trn_n (the RTL before the reply lost its reset)
      - reset_trn (9 reads ended OKAY with zero, at offsets from 1.5 cycles before to 2.5 after the acknowledge)
+   * - clk_tx reset synchronizer without its test-mode override
+     - test_mode (no m_axis beat in the capture bursts, STATUS shows tx down)
+   * - clk_trn reset synchronizer without its test-mode override
+     - test_mode (STATUS on clk_shift shows trn down after the clk_trn bursts)
+   * - clk_fab reset synchronizer without its test-mode override
+     - test_mode (LOOP_DELAY read on clk_shift ends with ERROR)
 
-Sign-off's mutant check catches 26 of 30 mutants over all modules and 15 of 20 in control logic, and its
-coverage check passes. The four survivors over all modules sit in test-mode logic (the reset synchronizer's
-test-mode override, a clock gate's test enable, the clk_fab test mux and the pulse-count segment), which no
-run reaches because every run holds test_mode and test_se at 0. The controller simulation reaches them.
+Sign-off's mutant check in the same run catches 30 of 30 mutants over all modules and 18 of 20 in control
+logic. Of the survivors of run 11's draw, test_mode catches the clk_tx reset synchronizer's test-mode
+override (23), the clk_fab mux select (26), a pulse-count bit (27) and the segment's shift enable (91), and
+reset_fab catches the trn RESTORE let out before the channels are idle (107). Each was seen to fail on its
+mutant alone. The capture channel's cancel condition (93) is not counted any more. One run proved it
+equivalent and the next set it aside, and no simulation can show it: its acknowledge and the tx up level fall
+on the same clk_tx edge and pass synchronizers of equal length, so clk_fab never sees the one without the other.
+
+Two control mutants survive. Neither shows at a port, so no better test exists for them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+   * - 95
+     - trn_writeback ends the write-back in the first cycle of its last slot ('item == last_item' stuck at 1)
+     - The word not written is row 6T + 5 of macro 5, which holds zeros. The datapath never loads it and the
+       COEFF window cannot be read. Training also reports done two clk_trn cycles early, which clk_fab sees
+       only through two synchronizers, so a bound on the training time tight enough to catch it would test
+       their phase and not a documented rule.
+   * - 106
+     - trn_engine selects the backpropagation operands also in the idle steps 24 to 27 and 38 to 41
+       ('count >= 7'd42' stuck at 1)
+     - The products of those steps reach the accumulator and are dropped, because steps 28 and 42 restart
+       it and no result is loaded or written in between.
 
 Gate-level conditions were tried on the RTL by starting every variable at random values (two seeds) and at
 all ones. The runs gave the same results.
@@ -230,7 +282,11 @@ all ones. The runs gave the same results.
 Signoff's gatesim ran every run on the synthesized and the final netlist of run 11, from three random starts
 and from all ones. All pass but reset_trn, which fails on both netlists from the random starts seed1 and seed2
 (``switch to set 8 not seen on m_axis``, after the reset sweep) and passes from seed3 and from all ones. The
-cause is not found yet, and the miss stands in signoff/pending.
+cause is not found yet, and the miss stands in signoff/pending. The test_mode run and the extended reset_fab
+run came later than that gatesim. They were run on the final netlist of run 11 with gatesim's own build and
+starts (seed1 to seed3 and all ones), outside sign-off, and passed. The synthesized netlist was not tried. On
+the netlist the shift at the start of test_mode moves every chain, and the resets that follow it clear the
+state that the rest of the run depends on.
 
 The scan shift simulation (``make scan-sim``, tb/scan_shift_tb.sv) traces the 16 chains from the final netlist,
 holds them to the stitch report, shifts a pseudo-random load through every chain and unloads it after each of

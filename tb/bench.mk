@@ -1,5 +1,5 @@
 BENCH_DIR ?= build/tb
-BENCH_RUNS ?= workload set_switch capture_train ahb conflicts reset_tx reset_trn reset_fab phase fullscale
+BENCH_RUNS ?= workload set_switch capture_train ahb conflicts reset_tx reset_trn reset_fab phase fullscale test_mode
 BENCH_FILES = $(sort $(wildcard rtl/*.sv)) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) \
               tb/dpd_reference_pkg.sv tb/midge_dpd_tb.sv
 BENCH_FLAGS = --binary --timing -j 2 --output-groups 4 --output-split-cfuncs 1000 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -20,6 +20,10 @@ module midge_dpd_tb;
   localparam int TRN_SWEEP_STEPS = 24;  // trn reset offsets per window read sweep, after the first
   localparam int TRN_SWEEP_LEAD = 20;   // first offset, in clk_trn cycles before the end of an undisturbed read
   localparam int TRN_SWEEP_WEIGHT = 37;  // a W1 weight, so its read walks the ring
+  localparam int TEST_TX_PULSES = 3;    // clk_tx pulses per trigger loaded by the test_mode run
+  localparam int TEST_TRN_PULSES = 4;
+  localparam int TEST_TRIGGERS = 12;    // 36 clk_tx pulses, six whole frames
+  localparam real SHIFT_PERIOD = 10.0;
 
   localparam int EVENT_CAPTURE_DONE = 0;
   localparam int EVENT_CAPTURE_FAILED = 1;
@@ -149,6 +153,7 @@ module midge_dpd_tb;
   longint glitch_at;
   logic [63:0] scale_words [64];
   int stream_random_state;
+  logic valid_hold;                  // s_axis_tvalid high in every cycle
 
   // SENT SAMPLES
   longint sent_index [$];
@@ -179,6 +184,8 @@ module midge_dpd_tb;
   longint first_output_index;
   longint last_output_index;
   int rate_outputs;
+  int beat_count;                    // m_axis_tvalid rising edges while valid_hold is set
+  logic beat_last;
 
   // OUTPUT LOG (for captures)
   longint log_index [$];
@@ -265,6 +272,17 @@ module midge_dpd_tb;
     #0.853;
     forever #(fab_period / 2.0) clk_fab = ~clk_fab;
   end
+
+  // clk_shift runs at its own period while shift_clock_on is set, which changes only in the low phase
+  logic shift_phase;
+  logic shift_clock_on;
+
+  initial begin
+    shift_phase = 1'b0;
+    forever #(SHIFT_PERIOD / 2) shift_phase = ~shift_phase;
+  end
+
+  assign clk_shift = shift_phase & shift_clock_on;
 
   // WATCHDOG
   initial begin
@@ -502,6 +520,10 @@ module midge_dpd_tb;
     tx_index = tx_index + 1;
 
     // east stream
+    if (valid_hold) begin
+      if (m_axis_tvalid === 1'b1 && beat_last !== 1'b1) beat_count++;
+      beat_last = m_axis_tvalid;
+    end
     if (monitor_on) begin
       if (m_axis_tvalid === 1'b1) begin
         take_output(tx_index, m_axis_tdata);
@@ -541,7 +563,7 @@ module midge_dpd_tb;
 
     // west stream
     in_reset = !rst_tx_n || tx_index <= tx_release_index + 2;
-    s_axis_tvalid = 1'b0;
+    s_axis_tvalid = valid_hold;
     s_axis_tdata = random_word(32768);
     if (stream_on && tx_index == next_send) begin
       word = source_word(stream_source, stream_position);
@@ -2069,6 +2091,8 @@ module midge_dpd_tb;
     logic [31:0] events;
     logic [31:0] status;
     longint command_index;
+    longint trn_back_index;
+    real start;
     int first;
     watchdog_ns = 400000.0;
     power_up();
@@ -2111,10 +2135,35 @@ module midge_dpd_tb;
     rst_fab_n = 1'b0;
     wait_fab(8);
     fab_reset_first_access("a fab reset during a capture");
-    wait_status(32'h0007_0000, 32'h0003_0000, 20000, "sync end after fab reset");
+
+    // trn reset while sync waits for the capture: its RESTORE must wait until the channels are idle
+    wait_status(32'h0006_0000, 32'h0006_0000, 400, "sync with trn up before the trn reset");
+    @(negedge clk_trn);
+    rst_trn_n = 1'b0;
+    repeat (8) @(negedge clk_trn);
+    rst_trn_n = 1'b1;
+    wait_status(32'h0006_0000, 32'h0004_0000, 400, "trn seen down in sync");
+    trn_back_index = -1;
+    start = $realtime;
+    forever begin
+      read_status(status);
+      if (status[17] && trn_back_index < 0) trn_back_index = tx_index;
+      if ((status & 32'h0007_0000) == 32'h0003_0000) break;
+      if ($realtime - start > 20000) begin
+        fail($sformatf("sync end after fab and trn resets: STATUS %s", status_text(status)));
+        break;
+      end
+    end
     expect_status(32'h0000_0F0F, 32'h0000_0404, "STATUS after fab reset during a capture (capture full)");
     capture_alignment(first, command_index);
-    if (first >= 0) expected_capture(first);
+    if (first >= 0) begin
+      expected_capture(first);
+      $display("note: trn up again %0d clk_tx cycles after the capture's last frame",
+               trn_back_index - (log_index[first] + 6 * 511));
+      if (trn_back_index < log_index[first] + 6 * 511)
+        fail($sformatf("trn up again at cycle %0d, before the capture's last frame at cycle %0d ended the sync wait",
+                       trn_back_index, log_index[first] + 6 * 511));
+    end
     check_capture(2);
 
     // reset right after a switch: the stream and STATUS must agree
@@ -2230,6 +2279,162 @@ module midge_dpd_tb;
     if (file_checked < 1900) fail($sformatf("only %0d outputs compared with case files", file_checked));
   endtask
 
+  // RUN: TEST MODE
+  // Count fields of the segment, each the pulse count minus one exclusive-ORed with 01.
+  function automatic logic [3:0] pulse_segment(int tx_pulses, int trn_pulses);
+    return {2'(tx_pulses - 1) ^ 2'b01, 2'(trn_pulses - 1) ^ 2'b01};
+  endfunction
+
+  // Waits for the next low phase of clk_shift, 1 ns after its falling edge.
+  task automatic shift_low();
+    @(negedge shift_phase);
+    #1;
+  endtask
+
+  // Shifts the segment in through test_si[15], bit 0 first, with four clk_shift cycles.
+  task automatic shift_segment(logic [3:0] segment);
+    shift_low();
+    shift_clock_on = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      test_si[15] = segment[k];
+      shift_low();
+    end
+    shift_clock_on = 1'b0;
+    test_si[15] = 1'b0;
+  endtask
+
+  // AHB read in capture, where clk_shift clocks the clk_fab flops. Called in the low phase with clk_shift
+  // running, it returns in a later low phase after one clk_shift cycle per bus cycle.
+  task automatic shift_read(logic [15:0] address, output logic [31:0] data, output logic error);
+    int waits;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    shift_low();
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    for (waits = 0; waits < 20 && ahb_hreadyout !== 1'b1; waits++) shift_low();
+    if (waits == 20) fail($sformatf("read %h on clk_shift: no response after 20 cycles", address));
+    data = ahb_hrdata;
+    error = ahb_hresp;
+  endtask
+
+  task automatic shift_expect(logic [15:0] address, logic [31:0] value, logic [31:0] mask, string what);
+    logic [31:0] data;
+    logic error;
+    shift_read(address, data, error);
+    bench_log::response(error, 1'b0, 1'b0, address, what);
+    bench_log::value(data, value, mask, address, what);
+  endtask
+
+  task automatic pulse_trigger(logic trn, int count);
+    repeat (count) begin
+      if (trn) test_trn_trigger = 1'b1;
+      else test_tx_trigger = 1'b1;
+      #(2 * SHIFT_PERIOD);
+      test_trn_trigger = 1'b0;
+      test_tx_trigger = 1'b0;
+      #(2 * SHIFT_PERIOD);
+    end
+  endtask
+
+  // Counts the samples that reach m_axis over a series of clk_tx bursts.
+  task automatic count_bursts(string what);
+    @(negedge clk_tx);
+    beat_count = 0;
+    beat_last = m_axis_tvalid;
+    pulse_trigger(1'b0, TEST_TRIGGERS);
+    wait_tx(8);
+    $display("note: %0d m_axis beats in %0d triggers %s", beat_count, TEST_TRIGGERS, what);
+    if (beat_count != TEST_TRIGGERS * TEST_TX_PULSES / 6)
+      fail($sformatf("%0d m_axis beats in %0d clk_tx triggers %s, expected %0d for %0d pulses each", beat_count,
+                     TEST_TRIGGERS, what, TEST_TRIGGERS * TEST_TX_PULSES / 6, TEST_TX_PULSES));
+  endtask
+
+  task automatic run_test_mode();
+    watchdog_ns = 40000.0;
+
+    // shift after power-up with every reset asserted, loading the pulse counts
+    test_mode = 1'b1;
+    #(2 * SHIFT_PERIOD);
+    test_se = 1'b1;
+    #(SHIFT_PERIOD);
+    shift_segment(pulse_segment(TEST_TX_PULSES, TEST_TRN_PULSES));
+    #(SHIFT_PERIOD);
+    test_se = 1'b0;
+    #(2 * SHIFT_PERIOD);
+    test_mode = 1'b0;
+    power_up();
+
+    // func with a checked stream, then tvalid held high so that every frame carries a sample
+    load_set(5);
+    select_set(5, 1'b0);
+    ahb_write(ADDR_LOOP_DELAY, 32'h5A, 1'b0, "LOOP_DELAY write");
+    stream_start(SOURCE_RANDOM, 0, 1000000);
+    wait_outputs(24, "stream before test mode");
+    stream_stop();
+    wait_stream_done();
+    expect_no_loss("stream before test mode");
+    monitor_on = 1'b0;
+    @(negedge clk_tx);
+    valid_hold = 1'b1;
+    wait_tx(60);
+    expect_status(32'h0007_0000, 32'h0003_0000, "STATUS before test mode");
+
+    // capture entered from func keeps the counts of the last shift
+    @(negedge clk_fab);
+    test_mode = 1'b1;
+    #(2 * SHIFT_PERIOD);
+
+    // resets asserted in capture must not act
+    rst_tx_n = 1'b0;
+    rst_trn_n = 1'b0;
+    rst_fab_n = 1'b0;
+    #(2 * SHIFT_PERIOD);
+
+    // clk_fab flops on clk_shift, with test_se low so the segment holds
+    shift_low();
+    shift_clock_on = 1'b1;
+    shift_expect(ADDR_LOOP_DELAY, 32'h5A, 32'hFFFF_FFFF, "LOOP_DELAY read on clk_shift in capture");
+    shift_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read on clk_shift in capture");
+    shift_expect(ADDR_STATUS, 32'h0003_0000, 32'h0007_0000, "STATUS read on clk_shift in capture");
+    shift_clock_on = 1'b0;
+
+    // Bursts of the loaded length, after an odd and after an even number of clk_shift cycles in capture, so that a
+    // count bit that moves on each capture pulse is seen either way.
+    count_bursts("after three clk_shift cycles");
+    shift_low();
+    shift_clock_on = 1'b1;
+    shift_expect(ADDR_LOOP_DELAY, 32'h5A, 32'hFFFF_FFFF, "LOOP_DELAY read on clk_shift between bursts");
+    shift_clock_on = 1'b0;
+    count_bursts("after four clk_shift cycles");
+    pulse_trigger(1'b1, 3);
+
+    // both PLL domains still up, read once the clk_fab synchronizers have had two cycles
+    shift_low();
+    shift_clock_on = 1'b1;
+    shift_expect(ADDR_LOOP_DELAY, 32'h5A, 32'hFFFF_FFFF, "LOOP_DELAY read on clk_shift after the bursts");
+    shift_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID read on clk_shift after the bursts");
+    shift_expect(ADDR_STATUS, 32'h0003_0000, 32'h0007_0000, "STATUS read on clk_shift after the bursts");
+    shift_clock_on = 1'b0;
+
+    // back to func through the resets, then a checked stream
+    #(SHIFT_PERIOD);
+    test_mode = 1'b0;
+    valid_hold = 1'b0;
+    last_output = 64'h0;
+    mon_set = 0;
+    power_up();
+    select_set(5, 1'b0);
+    stream_start(SOURCE_RANDOM, 0, 1000000);
+    wait_outputs(24, "stream after test mode");
+    stream_stop();
+    wait_stream_done();
+    expect_no_loss("stream after test mode");
+  endtask
+
   // MAIN
   initial begin
     bench_ready = 1'b0;
@@ -2244,7 +2449,7 @@ module midge_dpd_tb;
     $timeformat(-9, 1, " ns", 0);
 
     // inputs
-    clk_shift = 1'b0;
+    shift_clock_on = 1'b0;
     test_mode = 1'b0;
     test_se = 1'b0;
     test_si = 16'h0;
@@ -2273,6 +2478,9 @@ module midge_dpd_tb;
     stream_end = 0;
     next_send = -1;
     glitch_at = -1;
+    valid_hold = 1'b0;
+    beat_count = 0;
+    beat_last = 1'b0;
     for (int i = 0; i < 64; i++) scale_words[i] = 64'h0;
     monitor_on = 1'b0;
     latency = -1;
@@ -2315,7 +2523,7 @@ module midge_dpd_tb;
     ahb_start = 1'b0;
     bench_ready = 1'b1;
     if (!(test_name inside {"workload", "set_switch", "capture_train", "ahb", "conflicts", "reset_tx", "reset_trn",
-                             "reset_fab", "phase", "fullscale"})) fatal($sformatf("unknown run %s", test_name));
+                             "reset_fab", "phase", "fullscale", "test_mode"})) fatal($sformatf("unknown run %s", test_name));
   end
 
   // One process per run keeps each generated process small
@@ -2395,6 +2603,14 @@ module midge_dpd_tb;
     #1 wait (bench_ready);
     if (test_name == "fullscale") begin
       run_fullscale();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #1 wait (bench_ready);
+    if (test_name == "test_mode") begin
+      run_test_mode();
       finish_bench();
     end
   end
