@@ -301,6 +301,23 @@ phase of clk_tx and expects the cut pulse. The AND-OR cell model delays its sele
 the clock-to-output time of the flops that drive the select, so a select that changes on a clock edge cuts the
 pulse as in silicon.
 
+clk_shift reaches each mux through a transport delay that stands for its shift branch, while the selects come
+from the pins with only the cell's 20 ps. The defaults are 300 ps for occ_tx and occ_trn and 400 ps for occ_fab,
+round figures above the branch delays that the clock-tree stage gives at SS. They can be changed with
+``+shift_delay_tx``, ``+shift_delay_trn`` and ``+shift_delay_fab`` (ps). The pulse-count segment is clocked from
+the clk_fab branch, as in the layout. The rule check holds rule 1 at the pins. A change of test_mode or test_se
+less than 2 ns after a clk_shift fall, or a clk_shift edge less than 2 ns after such a change, breaks it, while
+a distance of exactly 2 ns passes. The random steps therefore wait at least 2 ns after the last clk_shift fall
+before a change.
+
+``+change_after_fall=N`` adds a directed sequence after the first entry into test mode. It goes from capture to
+shift, from shift to capture and from capture to func, each change N ps after the last clk_shift fall at the
+pin, with the next clk_shift rise 2 ns after the change. The edge run (N = 2000) must pass. The inside run
+(N = 50) must fail, and its log must show the runt on both PLL controllers. At 50 ps the delayed clk_shift is
+still high at the occ_tx and occ_trn muxes when their select moves to it, which gives a high phase of 230 ps.
+With the branch delays set to 0 the same run shows no runt and fails on the rule check alone, so the runt comes
+from the branch delay.
+
 ``make fourstate-sim`` runs ``tb/fourstate_tb.sv`` in Icarus on the whole top from an unknown power-up, once in
 func with clk_shift stopped and once in test mode with the resets unknown, following the tester rules. After
 reset (in test mode, after the first shift) none of about 115 watched signals may be unknown: controller clocks,
@@ -329,8 +346,15 @@ outputs are unknown.
      - unknown, func
      - 2978 passed, 0 failed
    * - occ-sim, +break_rule (must fail)
-     - all ones, shift entered from func
+     - zeros, shift entered from func
      - fails: 3 failed (cut clk_tx and clk_trn pulses of about 220 ps, rule 2)
+   * - occ-sim, edge, +change_after_fall=2000
+     - zeros, func
+     - 2945 passed, 0 failed
+   * - occ-sim, inside, +change_after_fall=50 (must fail)
+     - zeros, func
+     - fails: 7 failed (high phases of 230 ps on clk_tx and clk_trn entering shift, one extra shift pulse on
+       each, rule 1 broken at three changes)
    * - fourstate-sim, func
      - unknown
      - 360 passed, 0 failed
@@ -350,5 +374,6 @@ outputs are unknown.
      - unknown, test mode off
      - fails: weight operands and products unknown
 
-Not covered here: metastability (the synchronizers resolve at once in simulation), delays of the real cells,
-and the scan shift through the stitched chains, which has its own simulation.
+Every occ-sim row above comes from the simulation with the default branch delays. Not covered here:
+metastability (the synchronizers resolve at once in simulation), delays of the real cells other than the fixed
+branch and select figures, and the scan shift through the stitched chains, which has its own simulation.

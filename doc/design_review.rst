@@ -149,3 +149,57 @@ Findings of the second review
      - In test mode the weight operand registers hold their scan-loaded value.
      - Four-state simulation, run hold (unknown macro outputs in capture). Run hold_off, without the hold,
        must fail.
+
+Findings of the review of the clock structure
+=============================================
+
+The clock pins moved to their domains, the controllers to their pins, every clock port got a buffer, the
+register-file clock buffers moved above the leaves, and each controller's shift input got a branch with delay
+cells. That change was reviewed from the requirements and the plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-13
+     - high
+     - From capture to shift, test_se rises 50 ps after the last clk_shift pulse falls at the pin, as the old
+       rule 1 allowed. A domain whose shift branch has delay cells still sees clk_shift high at its mux when the
+       select moves, and gets a runt pulse. Leaving shift cuts the last shift pulse the same way.
+     - Tester rule 1 now keeps clk_shift low from 2 ns before to 2 ns after every change of test_mode or test_se,
+       against branch delays of a few hundred picoseconds.
+     - Controller simulation with each shift branch as a transport delay (300 ps to occ_tx and occ_trn, 400 ps
+       to occ_fab) and rule 1 checked at the pins (``make occ-sim``). Every run keeps the window and passes, the
+       edge run (changes exactly 2 ns after a clk_shift fall) passes, and the inside run (test_se 50 ps after
+       the fall) must fail on 230 ps runt pulses from occ_tx and occ_trn. The bench's test_mode run keeps the
+       2 ns window.
+   * - DR-14
+     - medium
+     - The insertion budget had no line for the BUFx12 between each PLL port and its controller, so a clk_trn
+       tree at its allocated 250 ps ends over the 350 ps cap.
+     - The budget in the clocking notes has a line for the port buffer and a 20 ps margin. The buffer stays,
+       since every clock port that switches must drive a buffer first.
+     - ``make clock-checks`` (insertion from the port, controller output listed) on the routed layout.
+   * - DR-15
+     - low
+     - Skew measured to every register would include the controllers' PLL-clock flops, one buffer after the
+       port, and read about 280 ps.
+     - The clock check already lists those ten flops per controller apart ("controller flops, not in domain")
+       and keeps them out of insertion and skew.
+     - ``make clock-checks`` output.
+   * - DR-16
+     - low
+     - The clocking notes built the trees on M5 to M7 while the floorplan notes routed clocks on M4 to M7.
+     - Both notes give M5 to M7 for the clock trees, as the flow sets it.
+     - Routed layout (clock nets' layers).
+   * - DR-17
+     - low
+     - The die is 1.579:1, not 1.6:1, because the margin is added to a 1.6:1 core.
+     - The aspect is taken on the core, as at RTL freeze. A die of exactly 1.6:1 within the outline goal would
+       start at about 55%, the edge of the allowed range. The floorplan notes say so.
+     - The floorplan check (core aspect 1.57 to 1.63).

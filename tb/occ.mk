@@ -21,21 +21,28 @@ $(OCC_DIR)/occ_tb.vvp: $(OCC_FILES)
 	iverilog -g2012 -s occ_tb -o $@ $(OCC_FILES)
 
 # A run passes when it exits cleanly and its last summary says PASS. The run with +break_rule enters shift straight
-# from func and must fail on the cut pulse.
+# from func and must fail on the cut pulse. The edge run changes test_se and test_mode exactly 2 ns after a clk_shift
+# fall and must pass. The inside run changes them 50 ps after the fall, and must fail with a runt pulse on both PLL
+# controllers, not only on the rule check.
 occ-sim: $(OCC_DIR)/obj/occ_tb $(OCC_DIR)/occ_tb.vvp
 	@status=0; \
 	verdict() { grep -E '^occ_tb (PASS|FAIL):' $$1 | tail -1; }; \
-	for run in $(OCC_RUNS) icarus:+seed=4 break:+seed=5:+break_rule; do \
+	for run in $(OCC_RUNS) icarus:+seed=4 break:+seed=5:+break_rule edge:+seed=6:+change_after_fall=2000 \
+	        inside:+seed=7:+change_after_fall=50; do \
 	    args=$$(echo $$run | tr ':' ' '); \
 	    case $$run in \
 	        icarus:*) log=$(OCC_DIR)/icarus.log; vvp -n $(OCC_DIR)/occ_tb.vvp $${args#icarus} > $$log 2>&1;; \
-	        break:*) log=$(OCC_DIR)/break.log; $(OCC_DIR)/obj/occ_tb $${args#break} > $$log 2>&1;; \
+	        break:*|edge:*|inside:*) name=$${run%%:*}; log=$(OCC_DIR)/$$name.log; $(OCC_DIR)/obj/occ_tb $${args#$$name} > $$log 2>&1;; \
 	        *) log=$(OCC_DIR)/$$(echo $$run | tr ':+' '_.' ).log; $(OCC_DIR)/obj/occ_tb $$args > $$log 2>&1;; \
 	    esac; \
 	    code=$$?; \
 	    line=$$(verdict $$log); \
 	    case $$run in \
 	        break:*) case "$$code $$line" in [1-9]*" occ_tb FAIL: "*) echo "$$run: caught as expected, $$line";; *) status=1; echo "$$run: not caught, exit $$code $$line";; esac;; \
+	        inside:*) if [ $$code != 0 ] && echo "$$line" | grep -q '^occ_tb FAIL: ' \
+	                     && grep -q '^ERROR .*u_monitor_tx high phase' $$log && grep -q '^ERROR .*u_monitor_trn high phase' $$log; then \
+	                      echo "$$run: caught as expected, $$line"; \
+	                  else status=1; echo "$$run: runt not caught, exit $$code $$line"; fi;; \
 	        *) case "$$code $$line" in "0 occ_tb PASS: "*" 0 failed") echo "$$run: $$line";; *) status=1; echo "$$run: exit $$code $$line";; esac;; \
 	    esac; \
 	done; \

@@ -31,6 +31,33 @@ module occ_tb;
     forever #(FAB_HALF) clk_fab = ~clk_fab;
   end
 
+  // SHIFT BRANCHES
+  // clk_shift reaches each mux through a branch of delay cells, while the selects come from the pins. Each edge is
+  // delayed on its own (transport delay), so no pulse is filtered.
+  int shift_delay_tx = 300;    // ps, round figures above the layout's branches
+  int shift_delay_trn = 300;
+  int shift_delay_fab = 400;   // also clocks the pulse-count segment
+
+  logic clk_shift_tx = 1'b0;
+  logic clk_shift_trn = 1'b0;
+  logic clk_shift_fab = 1'b0;
+
+  always @(posedge clk_shift) begin
+    fork
+      #(shift_delay_tx) clk_shift_tx = 1'b1;
+      #(shift_delay_trn) clk_shift_trn = 1'b1;
+      #(shift_delay_fab) clk_shift_fab = 1'b1;
+    join_none
+  end
+
+  always @(negedge clk_shift) begin
+    fork
+      #(shift_delay_tx) clk_shift_tx = 1'b0;
+      #(shift_delay_trn) clk_shift_trn = 1'b0;
+      #(shift_delay_fab) clk_shift_fab = 1'b0;
+    join_none
+  end
+
   // RANDOM NUMBERS
   int unsigned seed = 1;
 
@@ -60,7 +87,7 @@ module occ_tb;
   logic       fab_out;
 
   occ_config u_occ_config (
-    .clk       (clk_shift),
+    .clk       (clk_shift_fab),
     .test_se   (test_se),
     .scan_in   (scan_in),
     .scan_out  (scan_out),
@@ -70,7 +97,7 @@ module occ_tb;
 
   occ u_occ_tx (
     .clk      (clk_tx),
-    .clk_shift(clk_shift),
+    .clk_shift(clk_shift_tx),
     .test_mode(test_mode),
     .test_se  (test_se),
     .trigger  (test_tx_trigger),
@@ -80,7 +107,7 @@ module occ_tb;
 
   occ u_occ_trn (
     .clk      (clk_trn),
-    .clk_shift(clk_shift),
+    .clk_shift(clk_shift_trn),
     .test_mode(test_mode),
     .test_se  (test_se),
     .trigger  (test_trn_trigger),
@@ -90,7 +117,7 @@ module occ_tb;
 
   occ_fab u_occ_fab (
     .clk      (clk_fab),
-    .clk_shift(clk_shift),
+    .clk_shift(clk_shift_fab),
     .test_mode(test_mode),
     .clk_out  (fab_out)
   );
@@ -112,11 +139,16 @@ module occ_tb;
   );
 
   // TESTER RULES
-  // 1. clk_shift is low whenever test_mode or test_se changes.
+  // 1. clk_shift is low from 2 ns before to 2 ns after every change of test_mode or test_se.
   // 2. test_se and clk_shift stay low for one clk_shift period after test_mode rises.
   // 3. test_se rises no earlier than two clk_shift periods after a trigger that rose in capture.
+  localparam real RULE_WINDOW = 2000.0;
+  localparam real WINDOW_TOLERANCE = 0.0005;   // half the time precision, so a change exactly at the edge passes
+
   int  rule_breaks = 0;
   bit  rule_break_expected = 1'b0;
+  real select_change_time = -1.0e9;
+  real shift_fall_time = -1.0e9;
   real mode_rise_time = -1.0e9;
   real trigger_rise_time = -1.0e9;
 
@@ -130,6 +162,21 @@ module occ_tb;
   always @(test_mode or test_se) begin
     if ($realtime > 0.0 && clk_shift !== 1'b0) begin
       rule_broken("clk_shift high at a change of test_mode or test_se");
+    end else if ($realtime > 0.0 && $realtime - shift_fall_time < RULE_WINDOW - WINDOW_TOLERANCE) begin
+      rule_broken($sformatf("test_mode or test_se changed %0.3f ps after clk_shift fell",
+                            $realtime - shift_fall_time));
+    end
+    select_change_time = $realtime;
+  end
+
+  // Checked at both edges, so that a change in the same time step as a fall is caught as well
+  always @(clk_shift) begin
+    if ($realtime > 0.0 && $realtime - select_change_time < RULE_WINDOW - WINDOW_TOLERANCE) begin
+      rule_broken($sformatf("clk_shift edge %0.3f ps after a change of test_mode or test_se",
+                            $realtime - select_change_time));
+    end
+    if (clk_shift === 1'b0) begin
+      shift_fall_time = $realtime;
     end
   end
 
@@ -269,7 +316,7 @@ module occ_tb;
   endtask
 
   task automatic leave_test();
-    wait_random(0, 3000);
+    wait_random(int'(RULE_WINDOW), 3000);
     close_window(mode == SHIFT ? "shift" : "capture");
     test_mode = 1'b0;
     open_window(1'b0);
@@ -296,7 +343,7 @@ module occ_tb;
     bits = extra_bits + 4;
     data = 12'(random_below(4096));
     data[bits-1-:4] = segment;
-    wait_random(0, 3000);
+    wait_random(int'(RULE_WINDOW), 3000);
     close_window(mode == SHIFT ? "shift" : "capture");
     test_se = 1'b1;
     mode = SHIFT;
@@ -336,7 +383,7 @@ module occ_tb;
   endtask
 
   task automatic end_shift();
-    wait_random(0, 3000);
+    wait_random(int'(RULE_WINDOW), 3000);
     close_window("shift");
     test_se = 1'b0;
     open_window(1'b1);
@@ -426,9 +473,64 @@ module occ_tb;
     wait_random(int'(SHIFT_PERIOD), 3000);
   endtask
 
+  // CHANGES AT A SET DISTANCE FROM CLK_SHIFT
+  // Capture to shift, shift to capture and capture to func, each change placed a given time after the last clk_shift
+  // fall at the pin, with the next clk_shift rise 2 ns after the change. Inside rule 1's window the branch of occ_tx
+  // and occ_trn is still high when their select moves to it, and each output gives a runt pulse.
+  task automatic change_after_fall(int delay);
+    logic [3:0] segment;
+
+    segment = 4'(random_below(16));
+
+    // Capture pulse, then shift
+    window_expected[2]++;
+    clk_shift = 1'b1;
+    #(SHIFT_HALF);
+    clk_shift = 1'b0;
+    #(delay);
+    close_window("capture");
+    test_se = 1'b1;
+    mode = SHIFT;
+    open_window(1'b1);
+
+    // Load the counts
+    for (int i = 0; i < 4; i++) begin
+      scan_in = segment[i];
+      #(i == 0 ? RULE_WINDOW : SHIFT_HALF);
+      clk_shift = 1'b1;
+      segment_model = {segment[i], segment_model[3:1]};
+      segment_known++;
+      window_expected[0]++;
+      window_expected[1]++;
+      window_expected[2]++;
+      #(SHIFT_HALF);
+      clk_shift = 1'b0;
+      check(segment_known < 4 || scan_out === segment_model[0], "shift: segment scan_out");
+    end
+
+    // Capture pulse, then func
+    #(delay);
+    close_window("shift");
+    test_se = 1'b0;
+    mode = READY;
+    open_window(1'b1);
+    #(RULE_WINDOW);
+    window_expected[2]++;
+    clk_shift = 1'b1;
+    #(SHIFT_HALF);
+    clk_shift = 1'b0;
+    #(delay);
+    close_window("capture");
+    test_mode = 1'b0;
+    open_window(1'b0);
+    mode = FUNC;
+    run_func(100 + random_below(200));
+  endtask
+
   // SEQUENCE
   int unsigned iterations = 200;
   bit          break_rule = 1'b0;
+  int          change_delay = -1;   // ps from a clk_shift fall to a mode change, none if negative
   string       start = "func";
 
   initial begin
@@ -437,6 +539,12 @@ module occ_tb;
     void'($value$plusargs("iterations=%d", iterations));
     void'($value$plusargs("start=%s", start));
     break_rule = $test$plusargs("break_rule");
+    void'($value$plusargs("change_after_fall=%d", change_delay));
+    void'($value$plusargs("shift_delay_tx=%d", shift_delay_tx));
+    void'($value$plusargs("shift_delay_trn=%d", shift_delay_trn));
+    void'($value$plusargs("shift_delay_fab=%d", shift_delay_fab));
+    $display("shift branch delays: occ_tx %0d ps, occ_trn %0d ps, occ_fab %0d ps", shift_delay_tx, shift_delay_trn,
+             shift_delay_fab);
     if (seed == 0) begin
       seed = 1;
     end
@@ -459,6 +567,15 @@ module occ_tb;
       end else begin
         enter_test();
       end
+    end
+
+    // Mode changes near the rule 1 window
+    if (change_delay >= 0) begin
+      if (mode == SHIFT) begin
+        end_shift();
+      end
+      change_after_fall(change_delay);
+      enter_test();
     end
 
     // Every count on both controllers
