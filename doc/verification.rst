@@ -33,6 +33,9 @@ capture, and stops it in the low phase, as the tester rules require. The clk_tx 
 - The observation driver answers every m_axis beat with one observation word per chain, 6 D + 1 and 6 D + 4
   cycles after the beat, so the observation of pair index n lands in capture frame D + n. For the training
   stimulus the words come from ``train_obs.hex``. Some runs alternate which chain comes first.
+- Every run reads the case files at its start, including the initial working weights
+  (``train_init_weights.hex``). A run that trains loads those weights through the WEIGHT window before its
+  first training.
 - The AHB-Lite master overlaps the address phase of the next transfer with the data phase of the current
   one, so that back-to-back requests meet in the order the interface document describes. It checks that
   every ERROR response takes two cycles with ahb_hreadyout low in the first, and it stops a run after 4000
@@ -88,8 +91,8 @@ Runs
        each and STATUS and EVENTS afterwards. Also CAPTURE then CAPTURE, COEFF writes to the active and
        pending sets, requests during training (TRAIN, CAPTURE, COEFF, WEIGHT, CAPTURE window, SET_SELECT of
        another set). Captures with D = 131, three trainings. Two neurons start with the lowest bias and the
-       highest magnitude weight, so they stay clipped and the INT8 export of that weight saturates. The
-       trained sets and final working weights are compared with the bench's training reference.
+       highest magnitude weight, so training moves that weight only a little and its INT8 export saturates.
+       The trained sets and final working weights are compared with the bench's training reference.
      - DR-3
    * - reset_tx
      - rst_tx_n alone in mid-traffic with a capture running and a switch pending, released with a sample in
@@ -106,6 +109,9 @@ Runs
        read each with rst_trn_n swept over 25 clk_trn offsets across the acknowledge, every read ending ERROR
        or OKAY with exactly its word, both outcomes seen. Training failed, capture full, working weights
        loaded again and a later training correct, the stream unaffected, and all ten sets checked afterwards.
+       The later training goes into set 8 from the same weights and capture as set 7 but with other DC terms.
+       Sets 7 and 8 must differ by more than 16 in some output field in at least 1400 of stimulus samples
+       3 to 1535, so that the switch from 7 to 8 can be seen.
      - DR-5, R2-4
    * - reset_fab
      - rst_fab_n alone with set 3 active, during training, during a capture and right after a switch. ID,
@@ -155,10 +161,11 @@ Running
 Results
 =======
 
-The runs below were made through sign-off (``signoff run signoff/midge_dpd.toml --only
-design,bench,coverage,mutants``) on the RTL of 8043626 with the 20-cycle datapath. All eleven runs pass and
-take 10.5 s of CPU time together, 2.5 s for the longest (capture_train). Sign-off reports ``bench_msps`` 204.8
-and ``bench_latency_cycles`` 20, and coverage of 99.1% of lines and 99.0% of branches.
+The runs below were made through sign-off (``signoff run signoff/midge_dpd.toml -j 3 --only
+bench,coverage,mutants``) on the RTL of dbd982a, which is unchanged since 8043626, with the bench that reads
+the initial working weights in every run. All eleven runs pass and take 10.7 s of CPU time together, 2.7 s for
+the longest (reset_trn). Sign-off reports ``bench_msps`` 204.8 and ``bench_latency_cycles`` 20, and coverage
+of 99.1% of lines and 99.0% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -170,51 +177,52 @@ and ``bench_latency_cycles`` 20, and coverage of 99.1% of lines and 99.0% of bra
      - Remarks
    * - workload
      - pass
-     - 0.70
+     - 0.37
      - 4096 beats, all compared with the model. ``FIGURE msps 204.80``, ``FIGURE latency_cycles 20``.
    * - set_switch
      - pass
-     - 0.27
+     - 0.28
      - 9 switches under traffic with 9 switch points, 1117 of 1120 beats compared with the case files.
    * - capture_train
      - pass
-     - 2.46
+     - 2.04
      - Pair index 0 was training sample 56. Capture image, weights after one and two passes and both
        trained sets match the model.
    * - ahb
      - pass
-     - 0.82
+     - 1.11
      - Wait states seen: register write 1, SET_SELECT 1, COEFF low half 1 and high half 6, WEIGHT read 15
        and write 17, CAPTURE window read 8.
    * - conflicts
      - pass
-     - 1.53
+     - 1.44
      - Every pair of the table decided in bus order.
    * - reset_tx
      - pass
-     - 1.46
+     - 1.42
      - The switch pending at the reset ended failed. STATUS showed tx up again in the second transfer after
        the reset, about 5 ns after rst_tx_n rose.
    * - reset_trn
      - pass
-     - 1.68
+     - 2.68
      - A training takes 10.6 us from TRAIN to done. In the reset sweep 8 CAPTURE and 10 WEIGHT offsets ended
-       ERROR and the rest OKAY with the right word.
+       ERROR and the rest OKAY with the right word. Sets 7 and 8 differ by more than 16 in 1533 of 1533
+       stimulus samples.
    * - reset_fab
      - pass
-     - 1.08
+     - 0.83
      - trn came up again 34 clk_tx cycles after the capture's last frame.
    * - phase
      - pass
-     - 0.12
+     - 0.09
      - Moving the stream by +2 and -2 cycles lost one and two samples.
    * - fullscale
      - pass
-     - 0.32
+     - 0.28
      - 2076 of 2344 beats compared with the case files, all with the bench reference.
    * - test_mode
      - pass
-     - 0.11
+     - 0.13
      - Six m_axis beats in each series of twelve clk_tx triggers.
 
 The bench was seen to fail on faulty RTL. Each fault below was put into a copy of the RTL, and the runs named
@@ -247,15 +255,14 @@ caught it:
    * - clk_fab reset synchronizer without its test-mode override
      - test_mode (LOOP_DELAY read on clk_shift ends with ERROR)
 
-Sign-off's mutant check in the same run catches 30 of 30 mutants over all modules and 18 of 20 in control
+Sign-off's mutant check in the same run catches 30 of 30 mutants over all modules and 17 of 20 in control
 logic. Of the survivors of run 11's draw, test_mode catches the clk_tx reset synchronizer's test-mode
 override (23), the clk_fab mux select (26), a pulse-count bit (27) and the segment's shift enable (91), and
 reset_fab catches the trn RESTORE let out before the channels are idle (107). Each was seen to fail on its
-mutant alone. The capture channel's cancel condition (93) is not counted any more. One run proved it
-equivalent and the next set it aside, and no simulation can show it: its acknowledge and the tx up level fall
-on the same clk_tx edge and pass synchronizers of equal length, so clk_fab never sees the one without the other.
+mutant alone. The capture channel's cancel condition (93) has been proved equivalent in one earlier run and
+set aside in another. In this run its proofs ran out of time undecided, so it counts as a survivor.
 
-Two control mutants survive. Neither shows at a port, so no better test exists for them:
+Three control mutants survive. None shows at a port, so no better test exists for them:
 
 .. list-table::
    :header-rows: 1
@@ -264,6 +271,11 @@ Two control mutants survive. Neither shows at a port, so no better test exists f
    * - Mutant
      - Change
      - Why no port shows it
+   * - 93
+     - The capture channel's source reports a cancel also when its acknowledge is already seen
+       ('!ack_seen' stuck at 1)
+     - Its acknowledge and the tx up level fall on the same clk_tx edge and pass synchronizers of equal
+       length, so clk_fab never sees the one without the other.
    * - 95
      - trn_writeback ends the write-back in the first cycle of its last slot ('item == last_item' stuck at 1)
      - The word not written is row 6T + 5 of macro 5, which holds zeros. The datapath never loads it and the
@@ -276,17 +288,28 @@ Two control mutants survive. Neither shows at a port, so no better test exists f
      - The products of those steps reach the accumulator and are dropped, because steps 28 and 42 restart
        it and no result is loaded or written in between.
 
-Gate-level conditions were tried on the RTL by starting every variable at random values (two seeds) and at
-all ones. The runs gave the same results.
+Signoff's gatesim ran every run on the synthesized and the final netlist of run 11, from three random starts and
+from all ones. All passed but reset_trn, which failed on both netlists from the random starts seed1 and seed2
+(``switch to set 8 not seen on m_axis``, after the reset sweep) and passed from seed3 and from all ones. The
+bench failed in the same way on the RTL under gatesim's options, so the fault was in the bench. Only
+capture_train read ``train_init_weights.hex``. The runs conflicts, reset_tx, reset_trn and reset_fab loaded the
+unread array as working weights and as the reference's start, which is all zeros in a plain run and random values
+in a gate-level start. From seed1 and seed2 both trainings of reset_trn gave sets with the same outputs, so the
+switch from set 7 to set 8 could not show. From zeros the two sets differed by at most 16 in every stimulus
+sample, which passed the switch check but proved little.
 
-Signoff's gatesim ran every run on the synthesized and the final netlist of run 11, from three random starts
-and from all ones. All pass but reset_trn, which fails on both netlists from the random starts seed1 and seed2
-(``switch to set 8 not seen on m_axis``, after the reset sweep) and passes from seed3 and from all ones. The
-cause is not found yet, and the miss stands in signoff/pending. The test_mode run and the extended reset_fab
-run came later than that gatesim. They were run on the final netlist of run 11 with gatesim's own build and
-starts (seed1 to seed3 and all ones), outside sign-off, and passed. The synthesized netlist was not tried. On
-the netlist the shift at the start of test_mode moves every chain, and the resets that follow it clear the
-state that the rest of the run depends on.
+Every run now reads the file at its start, and reset_trn checks that sets 7 and 8 are far enough apart. With
+the read taken out again, that check failed from zeros, from all ones and from seed1 and seed2 (``sets 7 and 8
+differ by more than 16 in only 0 of 1533 stimulus samples``). With the read in place, capture_train,
+conflicts, reset_tx, reset_trn and reset_fab passed on the RTL from seed1 to seed3 and from all ones, with
+gatesim's plusargs on the bench's own Verilator build, and sets 7 and 8 differed by more than 16 in 1526 to
+1533 of 1533 samples. Gatesim has not been run on the netlists with this bench yet, so its miss stays in
+signoff/pending.
+
+The test_mode run and the extended reset_fab run came later than that gatesim. They were run on the final netlist
+of run 11 with gatesim's own build and starts (seed1 to seed3 and all ones), outside sign-off, and passed. The
+synthesized netlist was not tried. On the netlist the shift at the start of test_mode moves every chain, and the
+resets that follow it clear the state that the rest of the run depends on.
 
 The scan shift simulation (``make scan-sim``, tb/scan_shift_tb.sv) traces the 16 chains from the final netlist,
 holds them to the stitch report, shifts a pseudo-random load through every chain and unloads it after each of

@@ -1061,13 +1061,13 @@ module midge_dpd_tb;
       $readmemh({case_dir, $sformatf("expect_set%0d.hex", s)}, file_words);
       for (int n = 0; n < 4096; n++) expect_words[4096 * s + n] = file_words[n];
     end
+    $readmemh({case_dir, "train_init_weights.hex"}, train_init_words);
   endtask
 
   task automatic read_cases_training();
     $readmemh({case_dir, "train_stimulus.hex"}, train_stimulus_words);
     $readmemh({case_dir, "train_expect.hex"}, train_expect_words);
     $readmemh({case_dir, "train_obs.hex"}, train_obs_words);
-    $readmemh({case_dir, "train_init_weights.hex"}, train_init_words);
     $readmemh({case_dir, "capture_image.hex"}, capture_image_words);
     $readmemh({case_dir, "train_p1_weights.hex"}, train_weight_words);
     $readmemh({case_dir, "train_p1_coeff.hex"}, train_coeff_words);
@@ -1572,8 +1572,8 @@ module midge_dpd_tb;
     select_set(1, 1'b0);
     load_weights_from_file();
 
-    // Two neurons with the lowest bias and the highest magnitude weight stay clipped, so training leaves that
-    // weight at the top of its range and the INT8 export saturates
+    // Two neurons start with the lowest bias and the highest magnitude weight, so training moves that weight only
+    // a little and its INT8 export saturates
     for (int h = 0; h < 2; h++) begin
       weights[24 * h + 2] = 32767;
       weights[192 + h] = -32768;
@@ -1964,6 +1964,25 @@ module midge_dpd_tb;
                      okay_count, error_count));
   endtask
 
+  // Largest I or Q difference between two sets' outputs for one stimulus sample.
+  function automatic int set_distance(int first_set, int second_set, int n);
+    logic [63:0] first_word;
+    logic [63:0] second_word;
+    int difference;
+    int distance;
+    first_word = model::infer(first_set, stimulus_words[n], stimulus_words[n - 1], stimulus_words[n - 2],
+                              stimulus_words[n - 3]);
+    second_word = model::infer(second_set, stimulus_words[n], stimulus_words[n - 1], stimulus_words[n - 2],
+                               stimulus_words[n - 3]);
+    distance = 0;
+    for (int f = 0; f < 4; f++) begin
+      difference = model::field16(first_word, f) - model::field16(second_word, f);
+      if (difference < 0) difference = -difference;
+      if (difference > distance) distance = difference;
+    end
+    return distance;
+  endfunction
+
   task automatic run_reset_trn();
     string what;
     logic first_accepted;
@@ -1974,6 +1993,7 @@ module midge_dpd_tb;
     real start;
     real duration;
     int first;
+    int distinct;
     watchdog_ns = 400000.0;
     power_up();
     for (int s = 1; s < 10; s++) load_set(s);
@@ -2062,6 +2082,14 @@ module midge_dpd_tb;
     model::train(1, TRAIN_SHIFT);
     model::export_set(8);
     check_weights("after training into set 8");
+
+    // Sets 7 and 8 are trained on one capture. The switch from 7 to 8 below shows something only if their outputs
+    // differ by more than rounding in most samples, which the DC terms set before the second training ensure.
+    distinct = 0;
+    for (int n = 3; n < 1536; n++) if (set_distance(7, 8, n) > 16) distinct++;
+    $display("note: sets 7 and 8 differ by more than 16 in %0d of 1533 stimulus samples", distinct);
+    if (distinct < 1400) fail($sformatf("sets 7 and 8 differ by more than 16 in only %0d of 1533 stimulus samples",
+                                        distinct));
 
     // the stream never stopped and only the targets changed
     if (lost_count != 0) fail($sformatf("%0d samples lost across trn resets", lost_count));
