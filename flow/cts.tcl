@@ -2,6 +2,10 @@ source flow/load.tcl
 source flow/corners.tcl
 read_corner_stage cts_rings
 source flow/timing.tcl
+# Clock arrivals are measured with test mode off. With test_mode free, as the
+# flow's repair view leaves it, clk_shift also passes the controllers' muxes
+# and its later arrival through the shift branch would be taken.
+set_case_analysis 0 [get_ports test_mode]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
@@ -14,22 +18,12 @@ set_wire_rc -clock -layer M5
 
 source flow/cts_procs.tcl
 
-# RING GATE DELAYS
-# Delay from each ring gate's clock pin to its registers, at SS.
-set ring_nets [net_names u_trn_engine.*ring_clk]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# GATES AND CLOCKS
 set ring_gates {}
-foreach net_name $ring_nets {
-    set gate [[[$block findNet $net_name] getFirstOutput] getInst]
-    set total 0.0
-    set sinks [lindex [walk_tree [$block findNet $net_name]] 1]
-    foreach iterm $sinks {
-        set total [expr {$total + [arrival [pin_name $iterm]]}]
-    }
-    set depth [expr {$total / [llength $sinks] - [arrival [$gate getName]/CLK]}]
-    lappend ring_gates [list $gate [[[$gate findITerm CLK] getNet] getName] $depth]
+foreach net_name [net_names u_trn_engine.*ring_clk] {
+    lappend ring_gates [[[$block findNet $net_name] getFirstOutput] getInst]
 }
+set_propagated_clock [all_clocks]
 
 # DETACHED CLOCK PINS
 # The tree builder would give the register files and the ring gates a tree
@@ -47,8 +41,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach entry $ring_gates {
-    [[lindex $entry 0] findITerm CLK] disconnect
+foreach gate $ring_gates {
+    [$gate findITerm CLK] disconnect
 }
 
 # REGISTER TREES
@@ -73,21 +67,25 @@ foreach port {clk_tx clk_trn clk_fab clk_shift} {
 }
 detailed_placement
 estimate_parasitics -placement
+report_worst_slack -max
 
 # MACRO CLOCK PINS
-# Each register-file clock pin gets a buffer of its own beside the pin. Its
-# input hangs on a tree buffer above the leaves, since a long wire on a
-# leaf net slows that leaf's registers. The net is chosen, within 60 um where
-# there is one, whose arrival
-# plus the buffer and the wire to it comes closest to the mean arrival at
-# the domain's registers. The wire is first taken at 0.2 ps/um, and the
-# choice is made a second time with each pin's own error.
+# Each register-file clock pin gets a BUFx12 of its own beside the pin. Its
+# input hangs on a tree buffer above the leaves, since a long wire on a leaf
+# net slows that leaf's registers. Of the buffers within 60 um (any, where
+# none is that close) the one is taken whose arrival, plus the buffer and
+# 0.2 ps/um of wire, comes closest to 10 ps before the domain's mean without
+# passing it. Delay cells in front of the pin's buffer then bring the pin to
+# the mean. They are sized twice, the second time with the chain's measured
+# delay per cell.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
 proc register_mean {net_name} {
     global block
     set total 0.0
     set count 0
     foreach iterm [lindex [walk_tree [$block findNet $net_name]] 1] {
-        if {[[[$iterm getInst] getMaster] isSequential]} {
+        if {[[[$iterm getInst] getMaster] isSequential] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
             set total [expr {$total + [arrival [pin_name $iterm]]}]
             incr count
         }
@@ -95,40 +93,35 @@ proc register_mean {net_name} {
     return [expr {$total / $count}]
 }
 
-proc hang_macro_buffers {entries} {
+proc choose_parent {buffer net_name mean} {
     global block dbu
-    set chosen {}
-    foreach entry $entries {
-        lassign $entry buffer net_name mean correction
-        lassign [$buffer getLocation] x y
-        set best ""
-        set best_error 0
-        foreach radius [list [expr {60 * $dbu}] [expr {1000 * $dbu}]] {
-            foreach candidate [lindex [walk_tree [$block findNet $net_name]] 0] {
-                if {[regexp {^clkbuf_(macro|leaf)_} [$candidate getName]] || [distance $candidate $x $y] > $radius} {
-                    continue
-                }
-                set predicted [expr {[arrival [$candidate getName]/Y] + 25.0 + 0.2 * [distance $candidate $x $y] / $dbu}]
-                set error [expr {$predicted + $correction - $mean}]
-                if {$best eq "" || abs($error) < abs($best_error)} {
-                    set best $candidate
-                    set best_error $error
-                    set best_predicted $predicted
-                }
+    lassign [$buffer getLocation] x y
+    set best ""
+    foreach radius [list [expr {60 * $dbu}] [expr {1000 * $dbu}]] {
+        foreach candidate [lindex [walk_tree [$block findNet $net_name]] 0] {
+            if {[regexp {^(clkbuf_(macro|leaf)_|clkdly_)} [$candidate getName]] || [distance $candidate $x $y] > $radius} {
+                continue
             }
-            if {$best ne ""} {
-                break
+            set error [expr {[arrival [$candidate getName]/Y] + 25.0 + 0.2 * [distance $candidate $x $y] / $dbu - $mean}]
+            set score [expr {$error > 0 ? 1000 + $error : abs($error + 10.0)}]
+            if {$best eq "" || $score < $best_score} {
+                set best $candidate
+                set best_score $score
             }
         }
-        set input [$buffer findITerm A]
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
+        if {$best ne ""} {
+            break
         }
-        $input connect [[$best findITerm Y] getNet]
-        lappend chosen [list $buffer $net_name $mean $best $best_predicted]
     }
-    estimate_parasitics -placement
-    return $chosen
+    return $best
+}
+
+proc macro_pin {buffer} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
 }
 
 set macro_buffers {}
@@ -144,101 +137,126 @@ foreach entry $macro_pins {
     if {![dict exists $means $net_name]} {
         dict set means $net_name [register_mean $net_name]
     }
-    lappend macro_buffers [list $buffer $net_name [dict get $means $net_name] 0.0]
+    set parent [choose_parent $buffer $net_name [dict get $means $net_name]]
+    [$buffer findITerm A] connect [[$parent findITerm Y] getNet]
+    lappend macro_buffers [list $buffer $net_name $parent]
     incr index
 }
-set chosen [hang_macro_buffers $macro_buffers]
-set macro_buffers {}
-foreach entry $chosen {
-    lassign $entry buffer net_name mean parent predicted
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} {
-            set pin $iterm
-        }
-    }
-    lappend macro_buffers [list $buffer $net_name $mean [expr {[arrival [pin_name $pin]] - $predicted}]]
+detailed_placement
+estimate_parasitics -placement
+
+set pads {}
+foreach entry $macro_buffers {
+    lassign $entry buffer net_name parent
+    set offset [expr {[arrival [pin_name [macro_pin $buffer]]] - [dict get $means $net_name]}]
+    set count [expr {max(0, round(-$offset / 18.0))}]
+    build_pad clkdly_[$buffer getName] [[$parent findITerm Y] getNet] [$buffer findITerm A] $count
+    lappend pads [list $buffer $net_name $parent $offset $count]
 }
-set chosen [hang_macro_buffers $macro_buffers]
+detailed_placement
+estimate_parasitics -placement
+
 set report [open $reports/cts.hung.txt w]
-foreach entry $chosen {
-    lassign $entry buffer net_name mean parent
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-        if {![$iterm isOutputSignal]} {
-            set pin $iterm
+set second {}
+foreach entry $pads {
+    lassign $entry buffer net_name parent bare count
+    set offset [expr {[arrival [pin_name [macro_pin $buffer]]] - [dict get $means $net_name]}]
+    if {$count > 0} {
+        set unit [expr {($offset - $bare) / $count}]
+        if {$unit > 5.0} {
+            set count [expr {max(0, $count + round(-$offset / $unit))}]
+            build_pad clkdly_[$buffer getName] [[$parent findITerm Y] getNet] [$buffer findITerm A] $count
         }
     }
-    puts $report [format "%-32s on %-34s %+6.1f ps from the %s mean" [pin_name $pin] [$parent getName] \
-        [expr {[arrival [pin_name $pin]] - $mean}] $net_name]
+    lappend second [list $buffer $net_name $parent $count]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach entry $second {
+    lassign $entry buffer net_name parent count
+    puts $report [format "%-32s on %-34s %2d delay cells, %+6.1f ps from the %s mean" [pin_name [macro_pin $buffer]] \
+        [$parent getName] $count [expr {[arrival [pin_name [macro_pin $buffer]]] - [dict get $means $net_name]}] $net_name]
 }
 
 # RING GATES
-# Each ring gate hangs on the trn register tree, on the controller's mux or
-# a buffer within 40 um, where its arrival plus the gate's own tree delay
-# comes closest to the mean arrival at the trn registers. The delay is
-# measured again once the gate sees a real clock slew, and the choice made
-# a second time.
-proc hang_ring_gates {ring_gates} {
-    global block dbu trn_buffers trn_mean
-    set arrivals {}
-    foreach buffer $trn_buffers {
-        dict set arrivals $buffer [arrival [$buffer getName]/Y]
-    }
-    foreach entry $ring_gates {
-        lassign $entry gate net_name depth
-        lassign [$gate getLocation] x y
-        set best ""
-        set best_error 0
-        foreach buffer $trn_buffers {
-            if {[distance $buffer $x $y] > 40 * $dbu} {
-                continue
-            }
-            set error [expr {[dict get $arrivals $buffer] + $depth - $trn_mean}]
-            if {$best eq "" || abs($error) < abs($best_error)} {
-                set best $buffer
-                set best_error $error
-            }
-        }
-        set clock_pin [$gate findITerm CLK]
-        if {[$clock_pin getNet] ne "NULL"} {
-            $clock_pin disconnect
-        }
-        $clock_pin connect [[$best findITerm Y] getNet]
-    }
-    estimate_parasitics -placement
-}
+# The eight ring gates hang on a BUFx12 of their own beside the trn
+# controller's mux, so that the mux drives two buffers only. A gate whose
+# registers then come more than 15 ps after the trn registers' mean moves to
+# the mux itself. Delay cells in front of a gate bring registers that come
+# early to the mean, sized twice as the shift branches are.
 
 proc measure_ring_gates {ring_gates} {
-    global trn_sinks trn_mean
+    global trn_sinks
     set total 0.0
     foreach iterm $trn_sinks {
         set total [expr {$total + [arrival [pin_name $iterm]]}]
     }
     set trn_mean [expr {$total / [llength $trn_sinks]}]
-    set measured {}
-    foreach entry $ring_gates {
-        lassign $entry gate net_name
+    set offsets {}
+    foreach gate $ring_gates {
         set sinks [lindex [walk_tree [[$gate findITerm GCLK] getNet]] 1]
         set total 0.0
         foreach iterm $sinks {
             set total [expr {$total + [arrival [pin_name $iterm]]}]
         }
-        set ring_mean [expr {$total / [llength $sinks]}]
-        lappend measured [list $gate $net_name [expr {$ring_mean - [arrival [$gate getName]/CLK]}] \
-            [expr {$ring_mean - $trn_mean}]]
+        lappend offsets [expr {$total / [llength $sinks] - $trn_mean}]
     }
-    return $measured
+    return $offsets
 }
 
-lassign [walk_tree [$block findNet trn_clock]] trn_buffers trn_sinks
-lappend trn_buffers [$block findInst u_occ_trn.u_mux.u_mux]
-measure_ring_gates {}
-hang_ring_gates $ring_gates
-set ring_gates [measure_ring_gates $ring_gates]
-hang_ring_gates $ring_gates
-foreach entry [measure_ring_gates $ring_gates] {
-    lassign $entry gate net_name depth offset
-    puts $report [format "%-44s on %-34s tree %5.1f ps, %+6.1f ps from the trn mean" [$gate getName] \
-        [[[[[$gate findITerm CLK] getNet] getFirstOutput] getInst] getName] $depth $offset]
+set trn_sinks {}
+foreach iterm [lindex [walk_tree [$block findNet trn_clock]] 1] {
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend trn_sinks $iterm
+    }
+}
+set mux [$block findInst u_occ_trn.u_mux.u_mux]
+lassign [$mux getLocation] mux_x mux_y
+set ring_root [new_clock_net trn_ring_root]
+add_buffer clkbuf_rings [[$mux findITerm Y] getNet] $ring_root $mux_x $mux_y
+set gates $ring_gates
+foreach gate $gates {
+    [$gate findITerm CLK] connect $ring_root
+}
+detailed_placement
+estimate_parasitics -placement
+
+set roots {}
+foreach gate $gates offset [measure_ring_gates $gates] {
+    set root $ring_root
+    if {$offset > 15.0} {
+        set root [[$mux findITerm Y] getNet]
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $root
+    }
+    lappend roots $root
+}
+estimate_parasitics -placement
+
+set bare [measure_ring_gates $gates]
+set counts {}
+foreach gate $gates offset $bare root $roots {
+    set count [expr {max(0, round(-$offset / 18.0))}]
+    build_pad clkdly_ring_[llength $counts] $root [$gate findITerm CLK] $count
+    lappend counts $count
+}
+detailed_placement
+estimate_parasitics -placement
+set first [measure_ring_gates $gates]
+set index 0
+foreach gate $gates offset $first before $bare count $counts root $roots {
+    if {$count > 0 && ($offset - $before) / $count > 5.0} {
+        set count [expr {max(0, $count + round(-$offset / (($offset - $before) / $count)))}]
+        build_pad clkdly_ring_$index $root [$gate findITerm CLK] $count
+        lset counts $index $count
+    }
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+foreach gate $gates offset [measure_ring_gates $gates] count $counts root $roots {
+    puts $report [format "%-44s on %-14s %2d delay cells, %+6.1f ps from the trn mean" [$gate getName] \
+        [expr {$root eq $ring_root ? "clkbuf_rings" : "the mux"}] $count $offset]
 }
 close $report
 

@@ -83,3 +83,31 @@ proc move_controller {prefix x y} {
         }
     }
 }
+
+# A chain of count delay cells from input_net to the sink pin, replacing any
+# chain of the same prefix. The cells stand at the sink's instance.
+proc build_pad {prefix input_net sink count} {
+    global block delay_master
+    if {[$sink getNet] ne "NULL"} {
+        $sink disconnect
+    }
+    foreach inst [$block getInsts] {
+        if {[string match ${prefix}_* [$inst getName]]} {
+            set net [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+    }
+    lassign [[$sink getInst] getLocation] x y
+    set net $input_net
+    for {set index 0} {$index < $count} {incr index} {
+        set next [new_clock_net ${prefix}_net_$index]
+        set cell [odb::dbInst_create $block $delay_master ${prefix}_$index]
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $next
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set net $next
+    }
+    $sink connect $net
+}

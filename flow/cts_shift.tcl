@@ -5,6 +5,14 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 source flow/cts_procs.tcl
 
+# The controllers and ring gates were fixed for the tree builder only. They
+# may move in legalization again, since a resized neighbour can overlap them.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # SHIFT MODE
 set ::clock_tree_built 1
 source $platform/setRC.tcl
