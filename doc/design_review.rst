@@ -203,3 +203,39 @@ cells. That change was reviewed from the requirements and the plan alone.
      - The aspect is taken on the core, as at RTL freeze. A die of exactly 1.6:1 within the outline goal would
        start at about 55%, the edge of the allowed range. The floorplan notes say so.
      - The floorplan check (core aspect 1.57 to 1.63).
+
+Changes after the first sign-off
+================================
+
+Each sign-off miss of run 11 that changed the design is listed with the report that gave the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 30 24
+
+   * - Class
+     - Failing case (run 11)
+     - Change
+     - Covered by
+   * - Setup
+     - u_trn_engine.command_local[0] to the eight lanes' operand_a registers, -32.5 ps at SS in func and capture
+       (33 endpoints): one aux read address buffered to a fanout of 59.
+     - Each lane decodes its aux read address from its own copy of the command's local index, loaded in the
+       same cycle (5d2f4dd). Synthesis keeps the 24 copies apart.
+     - Bench (11 runs) on the RTL; signoff slack on the routed block of run 13.
+   * - Clock trees
+     - clk_trn insertion 438.6 ps with the controller 60 um from its port; a register-file buffer on a leaf net
+       (252 ps clock slew); clk_fab and clk_shift without a port buffer.
+     - Clock pins at their domains, controllers at the pins, a buffer at every clock port, register-file
+       buffers above the leaves, ring gates behind a buffer of their own (review DR-13 to DR-17 above).
+     - ``make clock-checks`` and signoff clocks on run 13.
+   * - Shift hold
+     - Handshake synchronizers' first stages, -65.2 ps at SS in shift: the domains' shift insertions differed.
+     - A shift branch per controller mux with delay cells that equalize the domains' shift insertion; hold
+       repaired per mode.
+     - Signoff slack in shift on run 13; controller simulation with the branch delays (DR-13).
+   * - Synthesis
+     - rtl check: 2,618 of 8,648 registers differ, 2,226 unpaired (re-encoded, merged and packed registers).
+     - No FSM pass, equal registers kept apart, arrays kept word by word, constant registers removed until
+       none is left (1fed219).
+     - signoff rtl on run 13.
