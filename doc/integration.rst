@@ -2,20 +2,80 @@
 Integration notes
 =================
 
-These notes are for the owner of the SoC top level that places eight Midge-DPD blocks, one for each pair of
-transmit chains.
+Midge-DPD is a hard block for the SoC top level, which places eight of them, one for each pair of transmit
+chains. Each block is a rectangle with its signal pins on the die edge, its supplies on M7 straps and every
+routing layer up to M7 obstructed. It runs on four clocks (clk_tx, clk_trn, clk_fab and the tester's clk_shift)
+in three modes (func, shift and capture). These notes give what the top level must match and what the hand-off
+views contain.
 
 Clocks and resets
 =================
 
-- clk_tx comes from the radio PLL, clk_trn from its second output, clk_fab from the fabric. The three are
+- clk_tx comes from the radio PLL, clk_trn from its second output and clk_fab from the fabric. The three are
   asynchronous to each other inside the block, and every crossing has a synchronizer or a held data bus.
-- clk_shift is the tester's shift clock. It may be stopped in functional mode.
-- rst_tx_n, rst_trn_n and rst_fab_n are asynchronous inputs, each synchronized in the block. A reset acts only
-  while its clock runs, so hold each reset for at least four cycles of its running clock.
-- The crest-factor reduction and DAC interface blocks share clk_tx. Port budgets count from the mean clock
-  arrival at the block's port registers, so the neighbours must be built to the same clk_tx insertion delay.
-  The measured insertion delay of each domain is below, under hand-off views.
+- clk_shift is the tester's shift clock. It may be stopped in func.
+- Each clock port drives one BUFx12 next to the pin. The controllers of clk_tx and clk_trn stand beside their
+  pins, so the clock the top delivers to the pin is the clock at the root of the block's tree.
+- rst_tx_n, rst_trn_n and rst_fab_n are asynchronous and are synchronized in the block. A reset takes effect
+  only while its clock runs. What each reset does alone at the ports is given in *Midge-DPD interface*, section
+  Resets.
+- The tester must follow *Clocking and test modes*, section Tester rules, for every change of test_mode and
+  test_se, for the triggers and for the resets around a test session.
+- The scan chains run on clk_shift in shift: chains 0 to 4 hold the clk_tx domain, 5 to 14 the clk_trn domain
+  and 15 the clk_fab domain behind the pulse-count segment.
+
+Every input is timed as driven by a BUFx4_ASAP7_75t_R, and every output with a load of 5 fF. The top must drive
+the block's inputs at least as strongly and load its outputs no more.
+
+Matching clk_tx with the neighbours
+===================================
+
+The crest-factor reduction block (west stream in) and the DAC interface block (east stream out) share clk_tx
+with Midge-DPD. The port budgets (370 ps for s_axis, 410 ps for m_axis, 330 ps for obs) count from the mean
+clock arrival at the block's registers. The neighbours' own budgets count the same way, so the stream timing
+closes only when:
+
+- the top delivers clk_tx to the clock pins of Midge-DPD and of both neighbours with the same latency, and
+- each neighbour's port registers see clk_tx at the same arrival after its pin as Midge-DPD's registers do,
+  which is the mean in the arrival table below, at SS and at FF.
+
+The table also gives the earliest and latest arrival at the block's port registers. A neighbour built to the
+mean keeps the full budget only where its own port registers lie as close to their mean. clk_fab is matched the
+same way by the owner of the AHB-Lite master, against the clk_fab mean.
+
+Pins, supplies and keep-outs
+============================
+
+The signal pins stand on the die edge as *Floorplan*, section Pins, places them: the west stream on the west
+edge and the east stream on the east edge, both on M4, the observation stream, clk_trn, rst_trn_n, clk_fab,
+rst_fab_n and AHB-Lite on the south edge, and the test pins, clk_tx, clk_shift and rst_tx_n on the north edge,
+all on M5. Each pin is 24 nm wide and 48 nm deep on a track of its layer, and buses keep their bit order. The
+top routes to each pin from outside the block, on the pin's own layer.
+
+The block obstructs M1 to M7 over its whole area. The top can route over it only on M8 and M9, and must place
+nothing inside the die. The die holds a margin of 2.16 um around the core, in which the block places no cell.
+
+VDD and VSS are the M7 straps of the block's grid (0.544 um wide, one pair every 10.8 um, running north to
+south). The top joins them from M8 straps that cross them, with vias at every crossing. The grid below M7 is the
+block's own (*Floorplan*, section Power grid).
+
+The specification's limit for static drop is 3% per rail over the whole supply path. Signoff measures the drop
+inside the block from its M7 straps, so the top's grid down to those straps may take only the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop per rail
+     - Share of the 3% limit
+     - Source
+   * - inside the block, from the M7 straps, at the workload with 2 mW for each register file
+     - filled from the signed-off run
+     - signoff ir
+   * - left for the top level, down to the block's M7 straps
+     - 3% less the block's share
+     -
+
+Inside the block, signals are routed on M2 to M7 (M1 for pin access only) and the clock trees on M5 to M7.
 
 Bring-up
 ========
@@ -41,44 +101,143 @@ Adaptation loop
 A refused command ends with an AHB ERROR response, so the driver must handle ERROR on every command write and
 retry after reading STATUS.
 
-Test
-====
-
-The tester protocol (mode changes, triggers, pulse counts) is in ``clocking.rst``. Scan chains 0 to 4 run on
-clk_tx, 5 to 14 on clk_trn, 15 on clk_fab, and all shift on clk_shift.
-
 Hand-off views
 ==============
 
-``make views`` writes, from the routed database, the GDS, abstract LEF, gate-level netlist, SPEF, a Liberty
-timing model at SS and at FF (each from a session with that corner alone, in func), and copies the SDC of each
-mode. The timing models include the BUFx4 driving cell that the constraints assume at every input, so each
-input arc carries that cell's delay. Figures that rest on the SRAMs' typical-only Liberty are estimates, because
-the macros have no slow or fast view.
-
-Measured clock arrival of run 11 (runs/07-first-signoff.rst, from signoff and ``make clock-checks``), from the
-clock port with the assumed BUFx4 driver, in func and capture alike:
+``make views`` writes the views into ``views/`` of the build folder, from the final database of the run.
 
 .. list-table::
    :header-rows: 1
 
-   * - Domain
-     - Mean at the registers, SS (ps)
-     - Mean at the registers, FF (ps)
-     - Latest sink, SS (ps)
-   * - clk_tx
-     - 261.0
-     - 168.7
-     - 346.9
-   * - clk_trn
-     - 310.0
-     - 202.2
-     - 438.6
-   * - clk_fab
-     - 220.0
-     - 132.5
+   * - File
+     - Content
+   * - midge_dpd.gds
+     - layout of the block, with the kit's standard cells and the register files as empty cells
+   * - midge_dpd.lef
+     - abstract: size, signal pins, VDD and VSS on M7, obstructions on M1 to M7
+   * - midge_dpd.v
+     - final netlist with the 16 scan chains, without fill, taps or supply pins
+   * - midge_dpd.spef
+     - parasitics of every routed signal and clock net, for SS and FF alike
+   * - midge_dpd_func_ss.lib, midge_dpd_func_ff.lib, midge_dpd_capture_ss.lib, midge_dpd_capture_ff.lib
+     - timing models in func and capture at SS and FF
+   * - midge_dpd_MODE_CORNER.sdc
+     - constraints of func, shift and capture at SS and FF, standing alone
+   * - integration_tables.rst
+     - the arrival and budget tables of this document, for the run
+
+Notes on the views:
+
+- The register files are the kit's fakeregfile_64x64 and fakeregfile_128x64, for which the kit provides an
+  abstract and a typical Liberty view but no layout. They stay empty cells of those names in the GDS, and the
+  top must put the memory layout in their place before it streams the chip.
+- The kit has one set of extraction rules, so one SPEF serves both corners. It covers the nets of the routed
+  block up to the macro pins, with nothing inside the register files.
+- Each timing model is written from the final database with its SPEF, with the clocks propagated, in a session
+  that loads that corner alone, so that the fast model does not take the slow corner's clock-to-output times.
+  Its constraints are the hand-off constraints without their driving cells, because the model would otherwise
+  count the BUFx4 at the clock port into every arc. The top supplies its own drivers.
+- A model gives setup and hold at each input and clock-to-output at each output against the clock pin, with the
+  clock's insertion delay inside (min and max clock tree path). The arcs that start or end at a register file
+  rest on its typical-only view under a 10% derate, so they are estimates. VDD and VSS appear as pins without
+  arcs. Shift has no model, because its only clock is clk_shift and the tester times it from the shift
+  constraints.
+- The committed constraints count the port budgets from a register chosen at run time near the mean clock
+  arrival. The hand-off constraints have that arrival written out, measured on the final database with its
+  SPEF, with a comment that names the run. A -max budget counts from the mean of the late arrivals and a -min
+  budget from the mean of the early ones, as the timer treats a reference pin. An output that is timed only under
+  a crossing bound (set_max_delay -ignore_clock_latency) keeps the bare budget, because the timer drops the
+  reference pin's arrival there. The arrival differs between corners, so the constraints are written per corner.
+
+``make views`` fails when a view is missing or empty or when its tool can't read it back:
+
+- OpenSTA links the netlist, reads the SPEF with every driver annotated (an unread input has no wire), and
+  reads each mode's constraints at each corner with check_setup clean. A register whose clock case analysis
+  holds constant (the controllers' own flops in shift) may have no clock, and an output bounded by
+  set_max_delay alone needs no output delay.
+- Every port has the slack that the committed constraints give on the final database, within the offset of the
+  register that those count from and 0.05 ps of rounding.
+- OpenSTA reads each timing model, whose pins are the netlist's ports, with a clock tree path for every clock and
+  an arc at every port that the mode times to or from a register.
+- The LEF has the die's size, one pin for each netlist port with its direction, each pin on the edge, layer and
+  place that the floorplan gives it, VDD and VSS, and obstructions on M1 to M7 and none above.
+- KLayout reads the GDS, whose one top cell is midge_dpd at the LEF's size.
+
+The checks do not compare the LEF's obstructions with the routed metal beyond their layers, nor the GDS beyond
+its top cell and outline (signoff's drc and lvs judge the GDS), nor the models' arcs with flat timing.
+
+``make test-views`` damages a copy of the views (no SPEF, an empty func model at SS, constraints without the
+m_axis output delays, a LEF with one pin dropped and another moved to the west edge, a GDS 1 um too wide) and
+fails unless the checks fail and name each fault.
+
+Measured figures
+================
+
+The tables are written by ``make integration-doc`` from the views of the signed-off run, and name it. Arrivals
+are in ps from the clock edge at the port, with the BUFx4 driving cell, at the sinks' active edge. The minimum is
+the earliest early arrival, the maximum the latest late arrival, and the mean counts each sink midway between
+its early and late arrival, as the port budgets do. Port registers are the registers that a budgeted port
+reaches or is reached from. The register-file rows rest on their typical-only view and are estimates.
+
+.. Tables below are written by scripts/integration_tables.py.
+
+.. list-table:: Clock arrival at the sinks, signed-off run
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Domain
+     - Sinks
+     - Count
+     - SS min (ps)
+     - SS mean (ps)
+     - SS max (ps)
+     - FF min (ps)
+     - FF mean (ps)
+     - FF max (ps)
+   * - written from the signed-off run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
      -
 
-The port budgets in the constraints count from the mean clock arrival at the registers, so the neighbours on clk_tx must
-be built to 261 ps at SS. The latest sinks are the register files' clocks and one overloaded clk_trn leaf net,
-both listed as open in the README.
+.. list-table:: Port budgets as built, signed-off run
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - Direction
+     - Budget max (ps)
+     - Budget min (ps)
+     - Mean arrival SS (ps)
+     - Mean arrival FF (ps)
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+   * - written from the signed-off run
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+.. End of the written tables.
+
+What was run
+============
+
+``make views`` and ``make test-views`` were developed and run on the final database of run 11, not on a
+signed-off layout, and none of the figures of that run are given here. The views of the signed-off run have not
+been written yet, so the tables above and the share of the static drop are still to be filled from it. Flat
+timing of the top with the block's netlist and SPEF, and the top's own drop down to the M7 straps, are the top
+level's to run.

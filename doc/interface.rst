@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      -
-     - north
+     - south
      - 983.04 MHz training clock
    * - clk_shift
      - in
@@ -35,12 +35,18 @@ Ports
      -
      - north
      - 100 MHz scan shift clock
-   * - rst_tx_n, rst_trn_n
+   * - rst_tx_n
      - in
      - 1
      - asynchronous
      - north
-     - domain resets, active low
+     - clk_tx domain reset, active low
+   * - rst_trn_n
+     - in
+     - 1
+     - asynchronous
+     - south
+     - clk_trn domain reset, active low
    * - clk_fab
      - in
      - 1

@@ -1,6 +1,9 @@
 source flow/load.tcl
-set final $build/final
+set mode $::env(MODE)
 set corner $::env(CORNER)
+set tag [string tolower $corner]
+set views $::env(VIEWS_DIR)
+set work $::env(VIEWS_WORK)
 
 # LIBRARIES
 # One corner a session, since with two corners loaded the fast view takes
@@ -12,14 +15,26 @@ foreach vt $::env(VT_LIST) {
 }
 read_liberty $build/lib/fakeregfile_64x64.lib
 read_liberty $build/lib/fakeregfile_128x64.lib
-read_db $final/midge_dpd.odb
-read_spef $final/midge_dpd.spef
+read_db $build/final/midge_dpd.odb
+read_spef $build/final/midge_dpd.spef
+
+# CONSTRAINTS
+# The hand-off constraints of the mode without their driving cells, because
+# write_timing_model counts the clock port's driver into every arc. The top
+# level puts its own drivers in front of the model. The parasitics are read
+# again after them, so that the constraints' loads reach every net.
+set source [open $views/midge_dpd_${mode}_${tag}.sdc]
+set text [read $source]
+close $source
+set undriven [open $work/${mode}_${tag}.undriven.sdc w]
+foreach line [split $text "\n"] {
+    if {![regexp {^\s*set_driving_cell\s} $line]} {
+        puts $undriven $line
+    }
+}
+close $undriven
+read_sdc $work/${mode}_${tag}.undriven.sdc
+read_spef $build/final/midge_dpd.spef
 
 # TIMING MODEL
-# The functional mode with the tree's real latency. The ports' driving
-# cells come from the constraints, so every arc includes the BUFx4 at the
-# input that the constraints assume of the neighbour.
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-write_timing_model -library_name midge_dpd_[string tolower $corner] $final/midge_dpd_[string tolower $corner].lib
+write_timing_model -library_name midge_dpd_${mode}_${tag} -cell_name midge_dpd $views/midge_dpd_${mode}_${tag}.lib
