@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all flow ci-flow synth scan floorplan pdn global_place place cts grt route final views ir signoff clean-flow check-floorplan test-check-floorplan test-ci-flow
+.PHONY: all flow ci-flow synth scan floorplan pdn global_place place cts grt route eco final views ir signoff clean-flow check-floorplan test-check-floorplan test-ci-flow
 
 all: flow
 
@@ -36,7 +36,10 @@ CTS_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/cts
     flow/cts_shift.tcl flow/cts_repair.tcl flow/cts_modes.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(PLACE_KEY) $(CORNER_LIB_KEY))
 GRT_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/grt.tcl constraints/func.sdc,$(CTS_KEY))
 ROUTE_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/route.tcl,$(GRT_KEY))
-FINAL_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/final.tcl flow/layout_image.py constraints/func.sdc,$(ROUTE_KEY))
+ECO_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl flow/eco.tcl \
+    constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ROUTE_KEY))
+FINAL_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl \
+    flow/final.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ECO_KEY))
 
 STAMP := $(BUILD_DIR)/stamp
 LOG := $(BUILD_DIR)/logs
@@ -146,6 +149,16 @@ $(STAMP)/route.$(ROUTE_KEY): $(STAMP)/grt.$(GRT_KEY)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) -log $(LOG)/route.log flow/route.tcl
 	$(call stamp,route,$(ROUTE_KEY))
 
+# ECO ON THE ROUTED BLOCK
+# Slew, setup and hold in every mode are repaired on the routed database,
+# timed as sign-off times it, and the changed nets are routed again. The
+# router's first pass visits the whole block, so the stage takes the
+# router's threads and memory.
+eco: $(STAMP)/eco.$(ECO_KEY)
+$(STAMP)/eco.$(ECO_KEY): $(STAMP)/route.$(ROUTE_KEY)
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS) -log $(LOG)/eco.log flow/eco.tcl
+	$(call stamp,eco,$(ECO_KEY))
+
 # FILL, VIEWS AND GDS
 # The GDS takes the cells' layouts from the kit. The register files have
 # an abstract only and stay empty cells, to be replaced at the top.
@@ -155,7 +168,7 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 final: $(STAMP)/final.$(FINAL_KEY)
-$(STAMP)/final.$(FINAL_KEY): $(STAMP)/route.$(ROUTE_KEY)
+$(STAMP)/final.$(FINAL_KEY): $(STAMP)/eco.$(ECO_KEY)
 	$(OPENROAD_RUN) -log $(LOG)/final.log flow/final.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(TECH_LEFS) --reference-dir $(FINAL_DIR)

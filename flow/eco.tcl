@@ -1,0 +1,180 @@
+source flow/load.tcl
+source flow/corners.tcl
+source flow/signoff_timing.tcl
+read_corner_stage route
+report_step read
+set block [ord::get_db_block]
+set eco $build/eco
+file mkdir $eco
+
+# PARASITICS OF THE ROUTED BLOCK
+set_via_resistance
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco/route.spef
+report_step extraction
+
+# TIMING BEFORE THE ECO
+time_modes $build/route.odb $eco/route.spef $reports/eco_before
+report_step timing_before
+
+# FUNCTIONAL MODE
+# Repair sees the functional constraints as sign-off reads them, with the
+# scan enable held low. The shift and capture endpoints are taken from
+# their own sessions further down.
+set ::clock_tree_built 1
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M5-M7
+foreach corner {ss ff} {
+    read_spef -corner $corner $eco/route.spef
+}
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# The SDC's loads come after the clock arrivals that its port budgets read,
+# so the parasitics are read again to reach every net.
+foreach corner {ss ff} {
+    read_spef -corner $corner $eco/route.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Global routing is loaded so that repair estimates new nets on routes
+# like those that will be built.
+remove_fillers
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.25
+global_route -start_incremental
+report_step global_route_start
+
+# SLEW, CAPACITANCE AND SETUP
+# Buffer removal, cloning and pin swaps are left out, because each of
+# them changes a net whose driver and loads all stay as they were, and such
+# a net would keep its old wires.
+# The scan enable is constant in func, and repair leaves a constant net
+# alone, so the scan-enable tree is repaired with the case analysis lifted.
+unset_case_analysis [get_ports test_se]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_se]
+report_step repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+report_step repair_setup
+
+# FUNCTIONAL HOLD
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 70
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_func.electrical.txt
+report_step repair_hold
+
+# SHIFT AND CAPTURE HOLD
+# This timer holds one mode a session (scenes of several modes share their
+# case analysis), so the hold misses of shift and capture come from their
+# own sessions above. Delay cells go in front of each failing endpoint until
+# their fast-corner delay covers the worst miss with 10 ps to spare.
+set misses {}
+foreach mode {shift capture} {
+    foreach corner {SS FF TT} {
+        set list [open $reports/eco_before/$mode.$corner.hold_endpoints.txt]
+        foreach {pin slack} [read $list] {
+            if {![dict exists $misses $pin] || $slack < [dict get $misses $pin]} {
+                dict set misses $pin $slack
+            }
+        }
+        close $list
+    }
+}
+set count 0
+dict for {pin slack} $misses {
+    set added 0.0
+    set chain 0
+    while {$added < 10.0 - $slack && $chain < 4} {
+        incr chain
+        set name eco_hold_[incr count]
+        insert_buffer -load_pins [get_pins $pin] -buffer_cell HB4xp67_ASAP7_75t_R -buffer_name $name
+        set buffer [get_full_name [lindex [get_cells $name*] end]]
+        set edge [get_timing_edges -from [get_pins $buffer/A] -to [get_pins $buffer/Y]]
+        set added [expr {$added + min([get_property $edge delay_min_rise], [get_property $edge delay_min_fall])}]
+    }
+    puts [format "eco: %s %.1f ps, %d delay cells, %.1f ps added at FF" $pin $slack $chain $added]
+}
+puts "eco: [dict size $misses] shift and capture hold endpoints, $count delay cells"
+report_step delay_cells
+
+# The delay cells also lengthen paths that func times, such as port inputs.
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Unchanged cells are locked, so that only new and resized cells move.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $reports/eco.check.txt
+global_connect
+report_step detailed_placement
+
+# ROUTING
+# Every net on a new or resized cell loses its wires and is routed again.
+set rerouted {}
+foreach inst $changed {
+    puts "eco: [$inst getName] [[$inst getMaster] getName]"
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set rerouted [$net getName] $net
+    }
+}
+dict for {name net} $rerouted {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+report_step global_route_end
+write_db $eco/placed.odb
+
+# The router's first pass visits every tile of the block, however few nets
+# changed, so this step takes about as long and as much memory as the
+# first detailed route.
+detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+write_stage eco
+report_step detailed_route
+
+# The router's report lists each marker that it left.
+set drc [open $reports/eco.drc.rpt]
+set markers [regexp -all {violation type} [read $drc]]
+close $drc
+puts "eco: $markers router markers"
+if {$markers} {
+    error "eco: $markers router markers remain"
+}
+
+# TIMING AFTER THE ECO
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $eco/eco.spef
+report_step extraction_after
+time_modes $build/eco.odb $eco/eco.spef $reports/eco_after
+report_step timing_after
