@@ -178,3 +178,64 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - 59,113
      - 9,362
      - 07-first-signoff
+   * - 12
+     - 5d2f4dd
+     - clock trees, stopped in the functional repair (DPL-0033, a fixed controller mux overlapped)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 09-clock-structure
+   * - 13
+     - 5d2f4dd
+     - placement (synthesis of 1fed219, 54.8% starting utilization)
+     - +4.5
+     - +33.9
+     - 0
+     - +1.5
+     -
+     -
+     -
+     -
+     - 09-clock-structure
+   * - 13
+     - 5d2f4dd
+     - clock trees and hold repair in func, shift and capture, placement estimate
+     - +6.3 (func); -47.0 (capture)
+     - +25.6
+     - 0
+     - +3.5 (func FF); +5.0 (shift FF); +5.3 (capture FF)
+     -
+     -
+     -
+     -
+     - 09-clock-structure
+   * - 13
+     - 5d2f4dd
+     - global route and repair
+     - +4.3
+     - +6.7
+     - 0
+     - +5.0
+     - 0
+     -
+     - 59,739
+     -
+     - 09-clock-structure
+   * - 13
+     - 5d2f4dd
+     - detailed route (0 markers, 80 min on 12 threads), fill, GDS; make signoff at ece9033 (SIGNOFF FAIL: 23
+       passed, gatesim and rtl pass but their pending rows were still listed; open slack, clocks, electrical)
+     - -3.2 (signoff, SS)
+     - -11.8 (signoff, SS)
+     - -23.4
+     - -14.7 (shift, SS); -1.8 (func, FF)
+     - 0
+     - 0
+     - 59,739
+     - 9,410
+     - 09-clock-structure
