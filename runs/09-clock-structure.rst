@@ -246,4 +246,6 @@ What failed or went unchecked
   a second choice from each pin's measured error, delay cells in front of early register files and early
   leaves) gave clk_tx registers 309 to 346 ps on run 12's placement at the tree stage, but on run 13's placement
   its delay cells overshot by up to 104 ps on three coefficient macros. It is not in the flow.
-- make views and the integration tables were not run on this layout, since it is not signed off.
+- ``make -j2 views`` ran on this layout after sign-off (2 threads a session): every view was written and read back
+  (OpenSTA with each mode's stand-alone SDC at SS and FF, LEF pins and edges, GDS at the LEF's size, the twelve
+  register files as empty cells). Its figures are not handed off, since the layout is not signed off.

@@ -142,3 +142,26 @@ when it was stopped at a 16 GB cap, so the trial has no routed, extracted ECO fi
 is unchecked. The ECO stage is in the Makefile with the router's 12 threads. The checks of the stage were seen to
 fail on bad input: ``time_modes`` with a missing SPEF failed all nine sessions, and the marker check failed on a
 report with one marker.
+
+ECO trial on run 13
+===================
+
+``make eco`` (12 threads) on run 13's routed database, after its sign-off. Timing before equals the sign-off
+of run 13 (func SS setup -11.8 ps, FF hold -1.8 ps). Inside the session, on the SPEF of unchanged nets:
+
+- repair_design added 9 buffers on 16 nets and resized one cell; setup repair took func to +6.5 ps and hold
+  repair to +5.0 ps with 39 hold buffers;
+- the six shift and capture hold endpoints took one HB4 delay cell each (37.6 to 63.4 ps at FF against misses of
+  0.9 to 14.7 ps), with func setup still +6.5 ps after them;
+- 61 cells added or resized, 126 nets lost their wires.
+
+The detailed route then ran away on the existing wires::
+
+    Completing 20% with 0 violations.
+    Completing 30% with 837908 violations.
+    Completing 60% with 1346900 violations.
+
+We stopped it at 60% of the first pass (10 minutes, 28.7 GB). The main route's first pass had 9,518 markers at
+its end. The incremental route over a routed block does not work as the stage runs it. Next, as the tool notes
+on ECOs describe, every wire is destroyed and the block routed again from its guides, or the changed nets are
+routed alone and spliced in. No routed ECO figure exists yet.

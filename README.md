@@ -21,7 +21,7 @@ RTL 5d2f4dd, the synthesis of 1fed219 and the clock structure of f231edc, every 
 23 checks passed, gatesim and rtl failing only on their stale pending rows (both checks passed and the rows are
 removed), and slack, clocks and electrical open. The project's own checks all passed, the clock check included.
 The run did not start from an empty build folder, and the ECO stage (flow/eco.tcl, in the Makefile from 8b778cc)
-has not yet run end to end. The RTL is frozen: a later change needs a reason from a report, a review or a failing
+has not yet run end to end, so `make flow` stops in it until its routing is reworked. The RTL is frozen: a later change needs a reason from a report, a review or a failing
 test, named in its commit. CI (`.ci/run` on a clean clone with an empty HOME) passed at 8b778cc with the CI file
 of 5145fbe in 33 min 38 s, with another run's router beside it.
 
@@ -72,8 +72,9 @@ What is closed:
 What is open (each in `signoff/pending`):
 
 - Timing: 4 setup endpoints and 2 to 5 hold endpoints per mode, all within 15 ps. The ECO stage repairs exactly
-  these classes but has not run on this layout; its detailed route visits the whole block and needs the
-  router's memory (about 24 GB).
+  these classes before routing (func +6.5 ps setup and +5.0 ps hold in its session on run 13, six delay cells for
+  shift and capture), but its detailed route over the existing wires ran to 1.35 million markers in the first
+  pass and was stopped (runs/10), so no routed ECO exists yet.
 - The pulse-count segment's clock slew on the clk_fab shift branch, and the 93 input ports that no stage buffers.
 - clk_trn keeps 6 ps under the insertion cap, not the planned 20 ps.
 - Release 1.0 and the integration figures wait for a signed-off run.
