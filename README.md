@@ -21,7 +21,7 @@ RTL 5d2f4dd, the synthesis of 1fed219 and the clock structure of f231edc, every 
 23 checks passed, gatesim and rtl failing only on their stale pending rows (both checks passed and the rows are
 removed), and slack, clocks and electrical open. The project's own checks all passed, the clock check included.
 The run did not start from an empty build folder, and the ECO stage (flow/eco.tcl, in the Makefile from 8b778cc)
-has not yet run end to end, so `make flow` stops in it until its routing is reworked. The RTL is frozen: a later change needs a reason from a report, a review or a failing
+has not yet run end to end, so the final stage still starts from the routed database and `make eco` runs alone. The RTL is frozen: a later change needs a reason from a report, a review or a failing
 test, named in its commit. CI (`.ci/run` on a clean clone with an empty HOME) passed at 8b778cc with the CI file
 of 5145fbe in 33 min 38 s, with another run's router beside it.
 
@@ -91,7 +91,7 @@ pytest. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, controller and four-state simulations, signoff's function checks with coverage and mutants, the flow through global placement with its checks, signoff's early constraint check and the floorplan check |
-| `make flow` | synthesis, scan, floorplan, power grid, placement, clock trees, global and detailed routing, ECO, fill and GDS |
+| `make flow` | synthesis, scan, floorplan, power grid, placement, clock trees, global and detailed routing, fill and GDS |
 | `make signoff` | the flow, `signoff run signoff/midge_dpd.toml --record`, then the project's own checks |
 | `make eco` | the ECO on the routed database: repair in every mode as sign-off times it, then routing of the changed nets |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, stand-alone SDC and Liberty for each mode and corner, each read back |
