@@ -30,8 +30,8 @@ synthesis that keeps the RTL's registers apart added 1.5% of cell area on the sa
      - 193.104 x 122.310 um (23,619 um2)
      - core plus a margin of 2.16 um (eight rows) on each side, within the outline goal of 23,700 um2
    * - Starting utilization
-     - see runs/
-     - scan netlist's cell area plus the macros, over the core
+     - 54.8%
+     - (9,118 + 3,090) / 22,275 on the scan netlist of run 13
 
 The 1.6:1 aspect is taken on the core, as at RTL freeze, and the margin makes the die 1.579:1. A die of exactly
 1.6:1 within 23,700 um2 would leave at most 434 rows and a starting utilization near 55%, at the edge of the
