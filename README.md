@@ -21,9 +21,11 @@ RTL 5d2f4dd, the synthesis of 1fed219 and the clock structure of f231edc, every 
 23 checks passed, gatesim and rtl failing only on their stale pending rows (both checks passed and the rows are
 removed), and slack, clocks and electrical open. The project's own checks all passed, the clock check included.
 The run did not start from an empty build folder, and the ECO stage (flow/eco.tcl, in the Makefile from 8b778cc)
-has not yet run end to end, so the final stage still starts from the routed database and `make eco` runs alone. The RTL is frozen: a later change needs a reason from a report, a review or a failing
-test, named in its commit. CI (`.ci/run` on a clean clone with an empty HOME) passed at 8b778cc with the CI file
-of 5145fbe in 33 min 38 s, with another run's router beside it.
+has not yet run end to end, so the final stage still starts from the routed database and `make eco` runs
+alone. The RTL is frozen: a later change needs a reason from a report, a review or a failing test, named in its
+commit. CI (`.ci/run` on a clean clone with an empty HOME) passed at 52bc56e in 22 min 37 s on an
+otherwise idle machine, with the function and layout checks side by side (27 min in sequence at 40ea1da); the
+commits after it change only documents.
 
 | Target | Limit | Measured (run 13) | Source |
 |---|---|---|---|
