@@ -8,13 +8,7 @@ set run $::env(RUN)
 file mkdir $views $work
 
 # LIBRARIES AND DATABASE
-foreach vt $::env(VT_LIST) {
-    foreach lib [lsort [glob $build/lib/asap7sc7p5t_*_${vt}_${corner}_*.lib]] {
-        read_liberty $lib
-    }
-}
-read_liberty $build/lib/fakeregfile_64x64.lib
-read_liberty $build/lib/fakeregfile_128x64.lib
+read_corner_libraries $corner
 read_db $build/final/midge_dpd.odb
 read_spef $build/final/midge_dpd.spef
 set block [ord::get_db_block]

@@ -20,8 +20,15 @@ proc read_libraries {} {
     }
     read_lef $platform/lef/fakeregfile_64x64.lef
     read_lef $platform/lef/fakeregfile_128x64.lef
+    read_corner_libraries SS
+}
+
+# The Liberty of one corner, cells before the register files, so that the
+# session counts in ps and fF.
+proc read_corner_libraries {corner} {
+    global build
     foreach vt $::env(VT_LIST) {
-        foreach lib [lsort [glob $build/lib/asap7sc7p5t_*_${vt}_SS_*.lib]] {
+        foreach lib [lsort [glob $build/lib/asap7sc7p5t_*_${vt}_${corner}_*.lib]] {
             read_liberty $lib
         }
     }
@@ -31,14 +38,8 @@ proc read_libraries {} {
 
 # Stage databases carry the libraries' LEF already.
 proc read_stage {name} {
-    global build platform
-    foreach vt $::env(VT_LIST) {
-        foreach lib [lsort [glob $build/lib/asap7sc7p5t_*_${vt}_SS_*.lib]] {
-            read_liberty $lib
-        }
-    }
-    read_liberty $build/lib/fakeregfile_64x64.lib
-    read_liberty $build/lib/fakeregfile_128x64.lib
+    global build
+    read_corner_libraries SS
     read_db $build/$name.odb
 }
 

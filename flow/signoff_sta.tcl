@@ -1,23 +1,15 @@
-set build $::env(BUILD_DIR)
+source flow/load.tcl
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set parasitics $::env(TIMING_SPEF)
 set reports $::env(TIMING_REPORTS)
 file mkdir $reports
-suppress_message STA 1212
-set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # One corner a session, as sign-off reads them. With SS and FF in one
 # session, the FF view of the RVT simple cells is mapped onto its SS twin,
 # which lacks some of its arcs (STA-1111).
-foreach vt $::env(VT_LIST) {
-    foreach lib [lsort [glob $build/lib/asap7sc7p5t_*_${vt}_${corner}_*.lib]] {
-        read_liberty $lib
-    }
-}
-read_liberty $build/lib/fakeregfile_64x64.lib
-read_liberty $build/lib/fakeregfile_128x64.lib
+read_corner_libraries $corner
 read_db $::env(TIMING_DB)
 read_spef $parasitics
 

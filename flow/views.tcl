@@ -8,13 +8,7 @@ set work $::env(VIEWS_WORK)
 # LIBRARIES
 # One corner a session, since with two corners loaded the fast view takes
 # the slow corner's clock-to-output times.
-foreach vt $::env(VT_LIST) {
-    foreach lib [lsort [glob $build/lib/asap7sc7p5t_*_${vt}_${corner}_*.lib]] {
-        read_liberty $lib
-    }
-}
-read_liberty $build/lib/fakeregfile_64x64.lib
-read_liberty $build/lib/fakeregfile_128x64.lib
+read_corner_libraries $corner
 read_db $build/final/midge_dpd.odb
 read_spef $build/final/midge_dpd.spef
 
