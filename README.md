@@ -24,8 +24,9 @@ The run did not start from an empty build folder, and the ECO stage (flow/eco.tc
 has not yet run end to end, so the final stage still starts from the routed database and `make eco` runs
 alone. The RTL is frozen: a later change needs a reason from a report, a review or a failing test, named in its
 commit. CI (`.ci/run` on a clean clone with an empty HOME) passed at 52bc56e in 22 min 37 s on an
-otherwise idle machine, with the function and layout checks side by side (27 min in sequence at 40ea1da); the
-commits after it change only documents.
+otherwise idle machine, with the function and layout checks side by side (27 min in sequence at 40ea1da). After
+it, 79cb0d5 moved the per-corner Liberty reading into one proc (make ci-flow check-floorplan passed on a clean
+clone of it, the rest of CI was not rerun); the other commits change only documents.
 
 | Target | Limit | Measured (run 13) | Source |
 |---|---|---|---|
