@@ -154,8 +154,14 @@ if {$routed && $spef ne ""} {
     read_spef $spef
     set parasitics "SPEF $spef"
 } elseif {$routed} {
+    # Extraction does not annotate the timer, which then read clk_tx
+    # insertion 125 ps short on run 14, so the SPEF is written and read back.
+    source flow/signoff_timing.tcl
+    set_via_resistance
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted with rcx_patterns.rules"
+    write_spef $out/clock_tree.$mode.spef
+    read_spef $out/clock_tree.$mode.spef
+    set parasitics "extracted with rcx_patterns.rules and the kit's via resistance, SPEF read back"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
