@@ -41,7 +41,7 @@ ROUTE_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/route.tcl,$(GRT_K
 ECO_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl flow/hold_cells.tcl flow/eco.tcl \
     constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ROUTE_KEY))
 FINAL_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl \
-    flow/final.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ROUTE_KEY))
+    flow/final.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ECO_KEY))
 
 STAMP := $(BUILD_DIR)/stamp
 LOG := $(BUILD_DIR)/logs
@@ -179,7 +179,7 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 final: $(STAMP)/final.$(FINAL_KEY)
-$(STAMP)/final.$(FINAL_KEY): $(STAMP)/route.$(ROUTE_KEY)
+$(STAMP)/final.$(FINAL_KEY): $(STAMP)/eco.$(ECO_KEY)
 	$(OPENROAD_RUN) -log $(LOG)/final.log flow/final.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(TECH_LEFS) --reference-dir $(FINAL_DIR)

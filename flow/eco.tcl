@@ -57,8 +57,12 @@ report_step global_route_start
 # Buffer removal, cloning and pin swaps are left out, because each of
 # them changes a net whose driver and loads all stay as they were, and such
 # a net would keep its old wires.
+# Repair takes the kit's cell list without the sub-unit and delay cells: left
+# to choose, it put HB1 delay cells on 40 to 80 um wires, which the routed
+# block timed at 414 ps slew and -50.1 ps setup (first ECO on run 14).
 # The scan enable is constant in func, and repair leaves a constant net
 # alone, so the scan-enable tree is repaired with the case analysis lifted.
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
 unset_case_analysis [get_ports test_se]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_se]
@@ -68,6 +72,8 @@ repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 \
 report_step repair_setup
 
 # FUNCTIONAL HOLD
+# Hold repair and the delay cells below take HB4 cells.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 70
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -135,6 +141,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # The delay cells and port buffers also lengthen paths that func times.
+set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 \
     -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_worst_slack -max -digits 1
@@ -184,6 +191,14 @@ dict for {name net} $rerouted {
 puts "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets rerouted"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 report_step global_route_end
+
+# Before the long route, the changed block is timed once on global-route
+# parasitics, for the log only: these run a few ps from sign-off's.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators > $reports/eco_global_route.electrical.txt
+report_step global_route_timing
 set destroyed 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
