@@ -250,7 +250,9 @@ domains' shift insertion. Each mux's shift input therefore has a branch of its o
 a chain of BUFx2 delay cells that brings the domain's mean shift insertion, measured with the shift constraints
 at SS, to that of the slowest domain without a chain. The chains are sized twice, the second time with each
 chain's measured delay per cell. The pulse-count segment hangs on the clk_fab branch, since it heads the fab chain,
-through a BUFx12 of its own beside the mux that drives the wire to the segment's flops. The branches carry
+through a BUFx12 of its own beside the mux that drives the wire to the segment's flops. That wire runs about
+130 um to the north edge and left 94.2 ps of clock slew at TT on the four flops (run 14), so the ECO adds a
+second BUFx12 at the flops (43.0 ps worst clock-pin slew on run 15). The branches carry
 clk_shift only, so they change nothing in func. In capture the clk_fab domain runs on the same branch as in shift.
 
 Hold is repaired after the trees, first with the functional constraints, then with the shift constraints and last

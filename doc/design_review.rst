@@ -291,15 +291,21 @@ Each sign-off miss of run 11 that changed the design is listed with the report t
      - signoff rtl on run 13.
    * - Electrical
      - 93 input ports met logic with no buffer (run 13).
-     - A BUFx2 at every input port at placement (dd66798). Ten scan outputs driven by flops remain on run 14;
-       the ECO buffers them.
-     - signoff electrical on run 14.
+     - A BUFx2 at every input port at placement (dd66798). Ten scan outputs driven by flops remained on run 14;
+       the ECO buffers them (e9d5abd).
+     - signoff electrical on runs 14 and 15.
    * - Clock slew
      - The pulse-count segment hung on the last BUFx2 of the clk_fab shift branch, 112.5 ps at TT (run 13).
      - A BUFx12 of its own beside the fab mux (dd66798, DR-18). On run 14 its long wire still gave 94.2 ps; the
-       ECO adds a BUFx12 at the flops.
-     - signoff clocks on run 14.
+       ECO adds a BUFx12 at the flops (43.0 ps worst on run 15).
+     - signoff clocks on runs 14 and 15.
    * - Hold by mode
      - Shift hold -14.7 ps at SS and func hold -1.8 ps at FF after routing (run 13).
      - Hold repaired again on global-route parasitics in func, shift and capture with a 12 ps margin (f014c5d).
-     - signoff slack on run 14 (func and capture met, one shift endpoint at -9.8 ps).
+     - signoff slack on run 14 (func and capture met, one shift endpoint at -9.8 ps); on run 15 the ECO's delay
+       cell at that endpoint gives +4.8 ps at FF in every mode.
+   * - ECO buffers
+     - The first ECO on run 14 let repair_design pick HB1 delay cells as slew buffers on nine nets, one driving
+       80 um; after the route, -50.1 ps setup at SS on two endpoints and 414 ps slew.
+     - Repair in the ECO leaves out the kit's sub-unit and delay cells and takes HB4 for hold only (e9d5abd).
+     - The ECO's timing after its route and signoff slack and electrical on run 15.

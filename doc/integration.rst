@@ -69,11 +69,14 @@ inside the block from its M7 straps, so the top's grid down to those straps may 
      - Share of the 3% limit
      - Source
    * - inside the block, from the M7 straps, at the workload with 2 mW for each register file
-     - filled from the signed-off run
+     - 2.84% (17.9 mV), run 15, an estimate
      - signoff ir
    * - left for the top level, down to the block's M7 straps
+     - 0.16% (about 1 mV at the slow corner's supply)
      - 3% less the block's share
-     -
+
+The block takes almost all of the limit, so the top level's grid must bring the supply to the M7 straps with
+next to no drop of its own, or the limit must be shared again at the top.
 
 Inside the block, signals are routed on M2 to M7 (M1 for pin access only) and the clock trees on M5 to M7.
 
@@ -181,7 +184,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
 
 .. Tables below are written by scripts/integration_tables.py.
 
-.. list-table:: Clock arrival at the sinks, signed-off run
+.. list-table:: Clock arrival at the sinks, run 15
    :header-rows: 1
 
    * - Mode
@@ -195,19 +198,272 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - FF min (ps)
      - FF mean (ps)
      - FF max (ps)
-   * - written from the signed-off run
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - func
+     - clk_tx
+     - tx
+     - registers
+     - 3205
+     - 232.5
+     - 267.5
+     - 307.2
+     - 143.0
+     - 165.3
+     - 195.5
+   * - func
+     - clk_tx
+     - tx
+     - register files
+     - 12
+     - 248.4
+     - 278.4
+     - 327.5
+     - 154.0
+     - 176.2
+     - 211.8
+   * - func
+     - clk_tx
+     - tx
+     - port registers
+     - 175
+     - 233.1
+     - 270.5
+     - 307.2
+     - 143.9
+     - 167.9
+     - 195.5
+   * - func
+     - clk_trn
+     - trn
+     - registers
+     - 7001
+     - 231.7
+     - 279.3
+     - 341.4
+     - 138.0
+     - 169.3
+     - 218.4
+   * - func
+     - clk_trn
+     - trn
+     - register files
+     - 12
+     - 257.1
+     - 294.4
+     - 345.8
+     - 158.2
+     - 185.5
+     - 220.2
+   * - func
+     - clk_trn
+     - trn
+     - port registers
+     - 10
+     - 246.0
+     - 276.9
+     - 315.5
+     - 146.7
+     - 166.8
+     - 194.2
+   * - func
+     - clk_fab
+     - fab
+     - registers
+     - 250
+     - 162.9
+     - 183.9
+     - 207.9
+     - 98.5
+     - 112.3
+     - 129.3
+   * - func
+     - clk_fab
+     - fab
+     - port registers
+     - 217
+     - 162.9
+     - 183.1
+     - 207.9
+     - 98.5
+     - 111.6
+     - 129.3
+   * - capture
+     - clk_tx
+     - tx
+     - registers
+     - 3205
+     - 232.5
+     - 267.5
+     - 307.2
+     - 143.0
+     - 165.3
+     - 195.5
+   * - capture
+     - clk_tx
+     - tx
+     - register files
+     - 12
+     - 248.4
+     - 278.4
+     - 327.5
+     - 154.0
+     - 176.2
+     - 211.8
+   * - capture
+     - clk_tx
+     - tx
+     - port registers
+     - 179
+     - 233.1
+     - 270.4
+     - 307.2
+     - 143.9
+     - 167.8
+     - 195.5
+   * - capture
+     - clk_trn
+     - trn
+     - registers
+     - 7001
+     - 231.7
+     - 279.3
+     - 341.4
+     - 138.0
+     - 169.3
+     - 218.4
+   * - capture
+     - clk_trn
+     - trn
+     - register files
+     - 12
+     - 257.1
+     - 294.4
+     - 345.8
+     - 158.2
+     - 185.5
+     - 220.2
+   * - capture
+     - clk_trn
+     - trn
+     - port registers
+     - 20
+     - 244.7
+     - 278.0
+     - 317.5
+     - 145.4
+     - 167.8
+     - 194.4
+   * - capture
+     - clk_shift
+     - fab
+     - registers
+     - 250
+     - 311.5
+     - 342.5
+     - 376.3
+     - 193.3
+     - 213.0
+     - 235.8
+   * - capture
+     - clk_shift
+     - fab
+     - port registers
+     - 217
+     - 311.5
+     - 341.6
+     - 376.3
+     - 193.3
+     - 212.3
+     - 235.8
+   * - shift
+     - clk_shift
+     - tx
+     - registers
+     - 3205
+     - 302.4
+     - 341.1
+     - 384.5
+     - 184.4
+     - 208.8
+     - 240.9
+   * - shift
+     - clk_shift
+     - tx
+     - register files
+     - 12
+     - 318.3
+     - 352.0
+     - 404.8
+     - 195.5
+     - 219.7
+     - 257.3
+   * - shift
+     - clk_shift
+     - tx
+     - port registers
+     - 3203
+     - 302.4
+     - 341.1
+     - 384.5
+     - 184.4
+     - 208.8
+     - 240.9
+   * - shift
+     - clk_shift
+     - trn
+     - registers
+     - 7001
+     - 275.8
+     - 325.3
+     - 389.3
+     - 174.5
+     - 207.6
+     - 258.4
+   * - shift
+     - clk_shift
+     - trn
+     - register files
+     - 12
+     - 301.2
+     - 340.4
+     - 393.7
+     - 194.7
+     - 223.8
+     - 260.3
+   * - shift
+     - clk_shift
+     - trn
+     - port registers
+     - 6999
+     - 275.8
+     - 325.3
+     - 389.3
+     - 174.5
+     - 207.6
+     - 258.4
+   * - shift
+     - clk_shift
+     - fab
+     - registers
+     - 250
+     - 311.5
+     - 342.5
+     - 376.3
+     - 193.3
+     - 213.0
+     - 235.8
+   * - shift
+     - clk_shift
+     - fab
+     - port registers
+     - 248
+     - 311.5
+     - 342.5
+     - 376.3
+     - 193.3
+     - 213.0
+     - 235.8
 
-.. list-table:: Port budgets as built, signed-off run
+.. list-table:: Port budgets as built, run 15
    :header-rows: 1
 
    * - Mode
@@ -220,24 +476,165 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - Mean arrival FF (ps)
      - Worst setup slack (ps)
      - Worst hold slack (ps)
-   * - written from the signed-off run
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
-     -
+   * - func
+     - s_axis_tdata[*] s_axis_tvalid
+     - clk_tx
+     - input
+     - 370
+     - 0
+     - 266.81
+     - 164.88
+     - 64.8 (SS)
+     - 14.2 (FF)
+   * - func
+     - m_axis_tdata[*] m_axis_tvalid
+     - clk_tx
+     - output
+     - 410
+     - 0
+     - 266.81
+     - 164.88
+     - 23.3 (SS)
+     - 71.9 (FF)
+   * - func
+     - obs_tdata[*] obs_tuser obs_tvalid
+     - clk_tx
+     - input
+     - 330
+     - 0
+     - 266.81
+     - 164.88
+     - 149.8 (SS)
+     - 21.0 (FF)
+   * - func
+     - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
+     - clk_fab
+     - input
+     - 1250
+     - 0
+     - 182.21
+     - 111.25
+     - 387.7 (SS)
+     - 24.7 (FF)
+   * - func
+     - ahb_hrdata[*] ahb_hreadyout ahb_hresp
+     - clk_fab
+     - output
+     - 1250
+     - 0
+     - 182.21
+     - 111.25
+     - 959.3 (SS)
+     - 43.0 (FF)
+   * - func
+     - test_so[*]
+     - clk_shift
+     - output
+     - 4000
+     - 0
+     - 287.32
+     - 185.61
+     - 5731.6 (SS)
+     - no path
+   * - capture
+     - s_axis_tdata[*] s_axis_tvalid
+     - clk_tx
+     - input
+     - 370
+     - 0
+     - 266.81
+     - 164.88
+     - 64.8 (SS)
+     - 14.2 (FF)
+   * - capture
+     - m_axis_tdata[*] m_axis_tvalid
+     - clk_tx
+     - output
+     - 410
+     - 0
+     - 266.81
+     - 164.88
+     - 23.3 (SS)
+     - 71.9 (FF)
+   * - capture
+     - obs_tdata[*] obs_tuser obs_tvalid
+     - clk_tx
+     - input
+     - 330
+     - 0
+     - 266.81
+     - 164.88
+     - 149.8 (SS)
+     - 21.0 (FF)
+   * - capture
+     - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
+     - clk_shift
+     - input
+     - 1250
+     - 0
+     - 341.59
+     - 212.59
+     - 7642.8 (SS)
+     - 16.2 (FF)
+   * - capture
+     - ahb_hrdata[*] ahb_hreadyout ahb_hresp
+     - clk_shift
+     - output
+     - 1250
+     - 0
+     - 341.59
+     - 212.59
+     - 8234.3 (SS)
+     - 42.5 (FF)
+   * - capture
+     - test_si[*] test_tx_trigger test_trn_trigger
+     - clk_shift
+     - input
+     - 4000
+     - 0
+     - 341.59
+     - 212.59
+     - 5394.4 (SS)
+     - no path
+   * - capture
+     - test_so[*]
+     - clk_shift
+     - output
+     - 4000
+     - 0
+     - 341.59
+     - 212.59
+     - 5522.5 (SS)
+     - 73.2 (FF)
+   * - shift
+     - test_se test_si[*] test_tx_trigger test_trn_trigger
+     - clk_shift
+     - input
+     - 4000
+     - 0
+     - 330.52
+     - 208.10
+     - 2503.4 (SS)
+     - 15.0 (FF)
+   * - shift
+     - test_so[*]
+     - clk_shift
+     - output
+     - 4000
+     - 0
+     - 330.52
+     - 208.10
+     - 5419.8 (SS)
+     - 51.0 (FF)
 
 .. End of the written tables.
 
 What was run
 ============
 
-``make views`` and ``make test-views`` were developed and run on the final database of run 11, not on a
-signed-off layout, and none of the figures of that run are given here. The views of the signed-off run have not
-been written yet, so the tables above and the share of the static drop are still to be filled from it. Flat
-timing of the top with the block's netlist and SPEF, and the top's own drop down to the M7 straps, are the top
-level's to run.
+``make views`` and ``make test-views`` were developed and run on the final databases of runs 11, 13 and 14.
+The tables above and the share of the static drop are from run 15, the signed-off run (SIGNOFF PASS,
+runs/12-eco.rst): ``make views RUN="run 15"`` passed on its final database and ``make integration-doc`` wrote
+the tables. ``make test-views`` was not run again on run 15's views. Release 1.0, with its own clean
+``make signoff``, is not yet made. Flat timing of the top with the block's netlist and SPEF, and the top's own
+drop down to the M7 straps, are the top level's to run.

@@ -289,3 +289,17 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - 60,953
      - 9,530
      - 11-clean-run
+   * - 15
+     - 5d2f4dd
+     - ECO on run 14's route (e9d5abd: 22 cells added; every signal net routed again, 0 markers, 88
+       min on 12 threads), fill, GDS; make signoff, then signoff with the stale pending rows removed
+       (SIGNOFF PASS: 28 passed, six not applicable; own checks pass)
+     - +18.3 (signoff, SS)
+     - +15.7 (signoff, SS)
+     - 0
+     - +4.8 (every mode, FF); +23.8 / +12.1 (shift, SS / TT)
+     - 0
+     - 0
+     - 60,975
+     - 9,531
+     - 12-eco

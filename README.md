@@ -9,39 +9,39 @@ shift, capture).
 
 ![Routed layout](doc/images/layout_final.png)
 
-The picture is the routed block of run 14 (coefficient macros along the north edge, capture macros along the
+The picture is the routed block of run 15 (coefficient macros along the north edge, capture macros along the
 south edge, M5 to M7 wiring and straps over both). Routed track use per 4 um tile is in
 `doc/images/congestion.png` (highest 54%).
 
 ## Status
 
-**The block is not signed off.** The latest `make signoff` ran on run 14, built from an empty build folder at
-RTL 5d2f4dd, every stage under make at 8 threads (routing 12). Synthesis to global placement ran at the scripts
-of f999a17, placement and the clock trees at dd66798 and global routing at f014c5d, and none of those commits
-changes an input of an earlier stage, so every content key is that of f014c5d (runs/11-clean-run.rst). The
-final stage started from the detailed route, without an ECO. signoff printed SIGNOFF OPEN: 25 checks passed,
-six were not applicable, and slack, clocks and electrical are open on their rows in `signoff/pending`. The
-project's own checks all passed. The ECO stage (`make eco`) then ran on the same route and repaired all three
-open items in its session, but its detailed route of the whole block had not finished when the session ended,
-so nothing after the route has ECO figures. The RTL is frozen: a later change needs a reason from a report, a
-review or a failing test, named in its commit. CI (`.ci/run` on a clean clone with an empty HOME) passed at
-664e317 in 25 min 21 s, beside the ECO's detailed route and `make views` (22 min 41 s at c82e2f9 beside a
-clock-tree run). `make views` passed on run 14's layout.
+**The block is signed off: SIGNOFF PASS on run 15, and every project check passes. Release 1.0 is not yet
+made.**
 
-| Target | Limit | Measured (run 14) | Source |
+Run 15 is run 14 (RTL 5d2f4dd, built from an empty build folder, every stage under make at 8 threads and routing
+at 12, every content key that of f014c5d; runs/11-clean-run.rst) with the ECO stage of e9d5abd on its detailed
+route, the final stage on the ECO database, and sign-off (runs/12-eco.rst). `make signoff` at e9d5abd printed
+SIGNOFF FAIL only because signoff/pending still listed slack, clocks and electrical, under which nothing failed
+any more. With those rows removed (0f40169), `signoff run signoff/midge_dpd.toml --record` on the same final
+database printed SIGNOFF PASS (28 passed, six not applicable, each with its reason in runs/12-eco.rst), and the
+project's own checks of that `make signoff` all passed. `signoff/pending` is empty. The RTL is frozen: a later
+change needs a reason from a report, a review or a failing test, named in its commit. CI (`.ci/run` on a clean
+clone with an empty HOME) passed at 664e317 in 25 min 21 s and at d748385 in 20 min 53 s.
+
+| Target | Limit | Measured (run 15) | Source |
 |---|---|---|---|
 | Throughput | at least 175.5 MSPS per chain | 204.8 MSPS | signoff bench |
 | Latency s_axis to m_axis | at most 32 clk_tx cycles | 20 | signoff bench |
-| Setup, func and capture, SS | met | +16.4 ps clk_tx, +14.6 ps clk_trn | signoff slack |
-| Hold, func and capture, FF | met | +2.9 ps | signoff slack |
-| Hold, shift, SS/TT/FF | met | -4.2 / -5.8 / -9.8 ps on 1 endpoint (test_si[5] into a clk_trn chain head) | signoff slack |
-| Slew and capacitance | Liberty and SDC limits | 1 pin at 320.5 ps against 320 at SS; capacitance passes | signoff electrical |
-| A buffer at every port | | every input buffered; 10 scan outputs driven by flops | signoff electrical |
-| Clock-pin slew at TT | at most 60 ps | 94.2 ps on the 4 pulse-count segment flops | signoff clocks |
-| Insertion delay clk_tx | at most 350 ps | 328.7 ps (func and capture) | `make clock-checks` |
-| Insertion delay clk_trn | at most 350 ps | 348.7 ps | `make clock-checks` |
-| Skew clk_tx, register files included | at most 80 ps | 60.9 ps | `make clock-checks` |
-| Skew clk_trn, register files included | at most 80 ps | 77.0 ps | `make clock-checks` |
+| Setup, func and capture, SS | met | +18.3 ps clk_tx, +15.7 ps clk_trn | signoff slack |
+| Hold, func and capture, FF | met | +4.8 ps | signoff slack |
+| Hold, shift, SS/TT/FF | met | +23.8 / +12.1 / +4.8 ps | signoff slack |
+| Slew and capacitance | Liberty and SDC limits | no pin over either limit at SS, TT or FF | signoff electrical |
+| A buffer at every port | | every input and output buffered | signoff electrical |
+| Clock-pin slew at TT | at most 60 ps | 43.0 ps | signoff clocks |
+| Insertion delay clk_tx | at most 350 ps | 327.5 ps (func and capture) | `make clock-checks` |
+| Insertion delay clk_trn | at most 350 ps | 345.8 ps | `make clock-checks` |
+| Skew clk_tx, register files included | at most 80 ps | 61.2 ps | `make clock-checks` |
+| Skew clk_trn, register files included | at most 80 ps | 73.0 ps | `make clock-checks` |
 | SLVT share of cells | at most 28% | 7.1% | `make clock-checks` |
 | Outline | rectangle 1.6:1 at 54% starting utilization | core 1.600:1 (die 1.579:1), 54.8%, die 23,618.6 um2 | `make clock-checks` |
 | Signal layers | M1 to M7 | M2 to M7, clocks M5 to M7; 0 router markers | signoff routing |
@@ -53,12 +53,12 @@ clock-tree run). `make views` passed on run 14's layout.
 | Clock-domain crossings | every crossing listed and structured | pass, func, shift and capture | signoff crossings |
 | Testbench on RTL | every run passes | 11 of 11 | signoff bench |
 | Testbench on netlists, 3 random starts and all ones | every run passes | pass | signoff gatesim |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (the three control survivors show at no port; doc/verification.rst) | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | signoff coverage |
 | Scan shift through every chain, after a capture | every bit | pass | `make scan-sim` |
 | Clock controller simulation | exact pulses, no short pulse | pass, with the shift branches' delay at each mux | `make occ-sim` |
-| Mode-select delay, pins to clock muxes | inside tester rule 1's 2 ns | 172 to 449 ps at SS | `make mode-select-delay` |
-| Synthesized cells | about 52,000 | 57,743 cells and 12 macros, 54,202 logic cells, 10,483 registers; 60,953 placed | signoff size |
+| Mode-select delay, pins to clock muxes | inside tester rule 1's 2 ns | 173 to 448 ps at SS | `make mode-select-delay` |
+| Synthesized cells | about 52,000 | 57,743 cells and 12 macros, 54,202 logic cells, 10,483 registers; 60,975 placed | signoff size |
 
 What is closed:
 
@@ -69,21 +69,26 @@ What is closed:
 - Clock trees within the insertion and skew limits, register files included (runs/09, runs/11; design review
   DR-13 to DR-22).
 - The flow's post-route timing equals sign-off's in every mode and corner (runs/10).
-- Setup and hold in func and capture at SS, TT and FF after routing (run 14).
+- Setup, hold, slew and capacitance in func, shift and capture at SS, TT and FF, a buffer at every port and
+  clock-pin slew, after the ECO on the routed block (run 15).
 - The whole flow to GDS from an empty build folder with no router marker; DRC, LVS, equivalence, crossings, IR
   drop and routing pass.
 - Hand-off views with a stand-alone SDC per mode and their read-back checks (`make views`, `make test-views`),
-  run on the layouts of runs 11, 13 and 14.
+  run on the layouts of runs 11, 13, 14 and 15; the integration notes' tables are from run 15.
 
-What is open (each in `signoff/pending`):
+What is open:
 
-- One shift hold endpoint, one slew pin 0.5 ps over, ten scan outputs without a buffer and the segment's clock
-  slew. The ECO stage repairs all four (one delay cell, repair_design, ten output buffers and a second segment
-  clock buffer, 22 cells in all on run 14), but its detailed route has not yet finished on any run. Output
-  buffers and the second segment buffer belong in placement and the clock-tree stage at the next full run.
-- clk_trn keeps 1.3 ps under the insertion cap, not the planned 20 ps; the register-file branches come out late.
-- Release 1.0 and the integration figures wait for a signed-off run.
+- No single `make signoff` has yet run from an empty build folder to SIGNOFF PASS: run 15's stages up to the
+  detailed route were built from an empty folder under the content keys that the current commit still has, and
+  the ECO, the final stage and sign-off ran on top of them.
+- Release 1.0: one `make signoff` from a clean checkout at the release commit and `signoff run
+  signoff/midge_dpd.toml --release` have not been run. The hand-off views of run 15 are built and read back.
+- Output buffers and the segment's second clock buffer are built by the ECO stage only; placement and the
+  clock-tree stage should take them over at the next full run.
+- clk_trn keeps 4.2 ps under the insertion cap, not the planned 20 ps; the register-file branches come
+  out late.
 - Figures that rest on the SRAMs' typical-only Liberty are estimates (timing at the macros, power, IR drop).
+- The block's static drop takes 2.84% of the 3% limit (run 15), which leaves the top level's grid 0.16%.
 
 ## Tools
 
@@ -99,7 +104,7 @@ place, cts, grt_func, grt, route, eco, final) is a make target of its own.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, controller and four-state simulations, signoff's function checks with coverage and mutants, the flow through global placement with its checks, signoff's early constraint check and the floorplan check |
-| `make flow` | synthesis, scan, floorplan, power grid, placement, clock trees, global and detailed routing, fill and GDS |
+| `make flow` | synthesis, scan, floorplan, power grid, placement, clock trees, global and detailed routing, the ECO, fill and GDS |
 | `make signoff` | the flow, `signoff run signoff/midge_dpd.toml --record`, then the project's own checks |
 | `make eco` | the ECO on the routed database: repair in every mode as sign-off times it, global routing of the changed nets and a new detailed route of every signal net |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, stand-alone SDC for each mode at SS and FF, Liberty for func and capture, each read back |
