@@ -26,7 +26,8 @@ any more. With those rows removed (0f40169), `signoff run signoff/midge_dpd.toml
 database printed SIGNOFF PASS (28 passed, six not applicable, each with its reason in runs/12-eco.rst), and the
 project's own checks of that `make signoff` all passed. `signoff/pending` is empty. The RTL is frozen: a later
 change needs a reason from a report, a review or a failing test, named in its commit. CI (`.ci/run` on a clean
-clone with an empty HOME) passed at 664e317 in 25 min 21 s and at d748385 in 20 min 53 s.
+clone with an empty HOME) passed at d748385 in 20 min 53 s, and at e0c0b1b in 33 min 24 s with a full sign-off
+run beside it.
 
 | Target | Limit | Measured (run 15) | Source |
 |---|---|---|---|
