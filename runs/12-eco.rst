@@ -120,6 +120,10 @@ Sign-off's mutant draw in this run caught 30 of 30 and 17 of 20 in control logic
 control survivors are the capture cancel (93), the write-back's last word (95) and the training operand select
 (106), which show at no port (doc/verification.rst, section Results); 93's proof was undecided in this draw.
 
+A trial of the release bars, ``signoff run signoff/midge_dpd.toml --release`` at be4ac08 on the same final
+database, printed SIGNOFF PASS: 29 passed (record now compared with runs/signoff.csv), five not applicable. It
+is not the release: no release commit exists, and the release's own clean ``make signoff`` has not run.
+
 Every sign-off check
 --------------------
 

@@ -82,8 +82,9 @@ What is open:
 - No single `make signoff` has yet run from an empty build folder to SIGNOFF PASS: run 15's stages up to the
   detailed route were built from an empty folder under the content keys that the current commit still has, and
   the ECO, the final stage and sign-off ran on top of them.
-- Release 1.0: one `make signoff` from a clean checkout at the release commit and `signoff run
-  signoff/midge_dpd.toml --release` have not been run. The hand-off views of run 15 are built and read back.
+- Release 1.0: no release commit and no clean `make signoff` at one. A trial of `signoff run
+  signoff/midge_dpd.toml --release` on run 15 printed SIGNOFF PASS (runs/12-eco.rst). The hand-off views of
+  run 15 are built and read back.
 - Output buffers and the segment's second clock buffer are built by the ECO stage only; placement and the
   clock-tree stage should take them over at the next full run.
 - clk_trn keeps 4.2 ps under the insertion cap, not the planned 20 ps; the register-file branches come
