@@ -192,8 +192,9 @@ puts "eco: [llength $changed] cells added or resized, [dict size $rerouted] nets
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 report_step global_route_end
 
-# Before the long route, the changed block is timed once on global-route
-# parasitics, for the log only: these run a few ps from sign-off's.
+# Global-route parasitics, for the log only: on run 15 they read +86.0 ps
+# setup and -26.5 ps hold against sign-off's +15.7 and +4.8, so they
+# predict nothing about the routed block.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
