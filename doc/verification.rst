@@ -260,7 +260,9 @@ logic. Of the survivors of run 11's draw, test_mode catches the clk_tx reset syn
 override (23), the clk_fab mux select (26), a pulse-count bit (27) and the segment's shift enable (91), and
 reset_fab catches the trn RESTORE let out before the channels are idle (107). Each was seen to fail on its
 mutant alone. The capture channel's cancel condition (93) has been proved equivalent in one earlier run and
-set aside in another. In this run its proofs ran out of time undecided, so it counts as a survivor.
+set aside in another. In this run its proofs ran out of time undecided, so it counts as a survivor. In both
+sign-off runs of release 1.0 (run 16) it was proved equivalent, and the draw caught 18 of 20 in control logic,
+with 95 and 106 surviving.
 
 Three control mutants survive. None shows at a port, so no better test exists for them:
 

@@ -303,3 +303,17 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - 60,975
      - 9,531
      - 12-eco
+   * - 16
+     - 5d2f4dd
+     - release 1.0 (b426c79): one make signoff in a fresh clone with no build folder (4 h 22 min; SIGNOFF PASS,
+       27 passed, seven not applicable; own checks pass), then signoff --release on its final database (SIGNOFF
+       PASS, 28 passed, record 19 of 19); every figure as run 15
+     - +18.3 (signoff, SS)
+     - +15.7 (signoff, SS)
+     - 0
+     - +4.8 (every mode, FF); +23.8 / +12.1 (shift, SS / TT)
+     - 0
+     - 0
+     - 60,975
+     - 9,531
+     - 13-release
