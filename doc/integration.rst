@@ -69,7 +69,7 @@ inside the block from its M7 straps, so the top's grid down to those straps may 
      - Share of the 3% limit
      - Source
    * - inside the block, from the M7 straps, at the workload with 2 mW for each register file
-     - 2.84% (17.9 mV), run 15, an estimate
+     - 2.84% (17.9 mV), run 16, an estimate
      - signoff ir
    * - left for the top level, down to the block's M7 straps
      - 0.16% (about 1 mV at the slow corner's supply)
@@ -184,7 +184,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
 
 .. Tables below are written by scripts/integration_tables.py.
 
-.. list-table:: Clock arrival at the sinks, run 15
+.. list-table:: Clock arrival at the sinks, run 16
    :header-rows: 1
 
    * - Mode
@@ -463,7 +463,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 213.0
      - 235.8
 
-.. list-table:: Port budgets as built, run 15
+.. list-table:: Port budgets as built, run 16
    :header-rows: 1
 
    * - Mode
@@ -632,9 +632,10 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
 What was run
 ============
 
-``make views`` and ``make test-views`` were developed and run on the final databases of runs 11, 13 and 14.
-The tables above and the share of the static drop are from run 15, the signed-off run (SIGNOFF PASS,
-runs/12-eco.rst): ``make views RUN="run 15"`` passed on its final database and ``make integration-doc`` wrote
-the tables, and ``make test-views`` caught every planted fault in damaged copies of those views. Release 1.0, with its own clean
-``make signoff``, is not yet made. Flat timing of the top with the block's netlist and SPEF, and the top's own
-drop down to the M7 straps, are the top level's to run.
+``make views`` and ``make test-views`` were developed and run on the final databases of runs 11, 13, 14 and 15.
+The tables above and the share of the static drop are from run 16, release 1.0 at b426c79 (SIGNOFF PASS under
+``--release``, runs/13-release.rst): ``make views RUN="run 16"`` passed on its final database, ``make
+integration-doc RUN="run 16"`` wrote the tables, and ``make test-views`` caught every planted fault in damaged
+copies of those views. Run 16's layout, netlist and parasitics equal run 15's, and so do the tables. Flat
+timing of the top with the block's netlist and SPEF, and the top's own drop down to the M7 straps, are the top
+level's to run.

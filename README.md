@@ -9,27 +9,26 @@ shift, capture).
 
 ![Routed layout](doc/images/layout_final.png)
 
-The picture is the routed block of run 15 (coefficient macros along the north edge, capture macros along the
-south edge, M5 to M7 wiring and straps over both). Routed track use per 4 um tile is in
+The picture is the routed block of release 1.0, run 16 (coefficient macros along the north edge, capture macros
+along the south edge, M5 to M7 wiring and straps over both). Routed track use per 4 um tile is in
 `doc/images/congestion.png` (highest 54%).
 
 ## Status
 
-**The block is signed off: SIGNOFF PASS on run 15, and every project check passes. Release 1.0 is not yet
-made.**
+**Release 1.0 is commit b426c79. At that commit one `make signoff` in a fresh clone with no build folder printed
+SIGNOFF PASS and every project check passed, and `signoff run signoff/midge_dpd.toml --release` on its final
+database printed SIGNOFF PASS (run 16, runs/13-release.rst). Nothing is listed in `signoff/pending`.**
 
-Run 15 is run 14 (RTL 5d2f4dd, built from an empty build folder, every stage under make at 8 threads and routing
-at 12, every content key that of f014c5d; runs/11-clean-run.rst) with the ECO stage of e9d5abd on its detailed
-route, the final stage on the ECO database, and sign-off (runs/12-eco.rst). `make signoff` at e9d5abd printed
-SIGNOFF FAIL only because signoff/pending still listed slack, clocks and electrical, under which nothing failed
-any more. With those rows removed (0f40169), `signoff run signoff/midge_dpd.toml --record` on the same final
-database printed SIGNOFF PASS (28 passed, six not applicable, each with its reason in runs/12-eco.rst), and the
-project's own checks of that `make signoff` all passed. `signoff/pending` is empty. The RTL is frozen: a later
+Run 16 built every stage under make at 8 threads, detailed routing and the ECO at 12, in 4 h 22 min including
+sign-off and the own checks. Its `signoff run --record` passed 27 checks and found seven not applicable (lock,
+frozen, antenna, rebuilt, levels, faults, record); the release run passed 28, with the record compared against
+runs/signoff.csv (19 of 19), and found six not applicable. The clone has no lock to compare; `signoff lock` in
+the working repository at b426c79 printed LOCK PASS. Run 16 repeats run 15 (runs/12-eco.rst) figure for figure:
+the same layout, netlist and parasitics, and every recorded figure equal. The RTL is frozen at 5d2f4dd: a later
 change needs a reason from a report, a review or a failing test, named in its commit. CI (`.ci/run` on a clean
-clone with an empty HOME) passed at d748385 in 20 min 53 s, and at e0c0b1b in 33 min 24 s with a full sign-off
-run beside it.
+clone with an empty HOME) passed at b426c79 in 21 min 5 s, beside run 16's placement and routing.
 
-| Target | Limit | Measured (run 15) | Source |
+| Target | Limit | Measured (run 16, b426c79) | Source |
 |---|---|---|---|
 | Throughput | at least 175.5 MSPS per chain | 204.8 MSPS | signoff bench |
 | Latency s_axis to m_axis | at most 32 clk_tx cycles | 20 | signoff bench |
@@ -54,7 +53,7 @@ run beside it.
 | Clock-domain crossings | every crossing listed and structured | pass, func, shift and capture | signoff crossings |
 | Testbench on RTL | every run passes | 11 of 11 | signoff bench |
 | Testbench on netlists, 3 random starts and all ones | every run passes | pass | signoff gatesim |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 (the three control survivors show at no port; doc/verification.rst) | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 18 of 20 (the two control survivors show at no port; doc/verification.rst) | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% of lines, 99.0% of branches | signoff coverage |
 | Scan shift through every chain, after a capture | every bit | pass | `make scan-sim` |
 | Clock controller simulation | exact pulses, no short pulse | pass, with the shift branches' delay at each mux | `make occ-sim` |
@@ -71,20 +70,17 @@ What is closed:
   DR-13 to DR-22).
 - The flow's post-route timing equals sign-off's in every mode and corner (runs/10).
 - Setup, hold, slew and capacitance in func, shift and capture at SS, TT and FF, a buffer at every port and
-  clock-pin slew, after the ECO on the routed block (run 15).
-- The whole flow to GDS from an empty build folder with no router marker; DRC, LVS, equivalence, crossings, IR
-  drop and routing pass.
+  clock-pin slew, after the ECO on the routed block (runs 15 and 16).
+- The whole flow to GDS and sign-off in one `make signoff` from an empty build folder with no router marker;
+  DRC, LVS, equivalence, crossings, IR drop and routing pass (run 16).
+- Release 1.0 at b426c79: SIGNOFF PASS under `--release` (run 16).
 - Hand-off views with a stand-alone SDC per mode and their read-back checks (`make views`, `make test-views`),
-  run on the layouts of runs 11, 13, 14 and 15; the integration notes' tables are from run 15.
+  on release 1.0's layout (run 16); the integration notes' tables are from run 16.
 
 What is open:
 
-- No single `make signoff` has yet run from an empty build folder to SIGNOFF PASS: run 15's stages up to the
-  detailed route were built from an empty folder under the content keys that the current commit still has, and
-  the ECO, the final stage and sign-off ran on top of them.
-- Release 1.0: no release commit and no clean `make signoff` at one. A trial of `signoff run
-  signoff/midge_dpd.toml --release` on run 15 printed SIGNOFF PASS (runs/12-eco.rst). The hand-off views of
-  run 15 are built and read back.
+Nothing in this list fails a check of sign-off; each is a weakness we know of:
+
 - Output buffers and the segment's second clock buffer are built by the ECO stage only; placement and the
   clock-tree stage should take them over at the next full run.
 - clk_trn keeps 4.2 ps under the insertion cap, not the planned 20 ps; the register-file branches come
