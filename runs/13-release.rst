@@ -133,6 +133,18 @@ Neither survivor shows at a port (doc/verification.rst, section Results).
 ``make mode-select-delay`` on the same final database: 172.6 to 356.3 ps from test_mode and 373.1 to 447.7 ps
 from test_se to the controllers' clock muxes at SS, against tester rule 1's 2 ns (run 15's figures).
 
+Hand-off views
+==============
+
+``make -j4 views RUN="run 16"`` passed on run 16's final database: the SDC of each mode at SS and FF read back
+with check_setup clean, Liberty for func and capture at SS and FF (one corner a session), the netlist with 297
+ports and 10,450 scan flops, the LEF with 297 signal pins on M4 and M5 where the floorplan puts them, VDD and
+VSS on M7 and obstructions over M1 to M7, and the GDS at the LEF's size with the twelve register files as
+empty abstract cells. ``make test-views`` then caught every planted fault, and ``make integration-doc RUN="run
+16"`` wrote doc/integration.rst's tables, equal to run 15's but for the run's name. Insertion handed off at SS,
+func, minimum / mean / maximum at the registers: clk_tx 232.5 / 267.5 / 307.2 ps (register files up to 327.5),
+clk_trn 231.7 / 279.3 / 341.4 ps (register files up to 345.8), clk_fab 162.9 / 183.9 / 207.9 ps.
+
 Reproduction
 ============
 
