@@ -86,7 +86,7 @@ Nothing in this list fails a check of sign-off; each is a weakness we know of:
 - clk_trn keeps 4.2 ps under the insertion cap, not the planned 20 ps; the register-file branches come
   out late.
 - Figures that rest on the SRAMs' typical-only Liberty are estimates (timing at the macros, power, IR drop).
-- The block's static drop takes 2.84% of the 3% limit (run 15), which leaves the top level's grid 0.16%.
+- The block's static drop takes 2.84% of the 3% limit (runs 15 and 16), which leaves the top level's grid 0.16%.
 
 ## Tools
 
