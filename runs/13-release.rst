@@ -131,7 +131,7 @@ in both runs; 93, a survivor of run 15's draw whose proof was undecided there, w
 Neither survivor shows at a port (doc/verification.rst, section Results).
 
 ``make mode-select-delay`` on the same final database: 172.6 to 356.3 ps from test_mode and 373.1 to 447.7 ps
-from test_se to the controllers' clock muxes at SS, against tester rule 1's 2 ns (run 15's figures).
+from test_se to the controllers' clock muxes at SS, against tester rule 1's 2 ns, the same as on run 15.
 
 Hand-off views
 ==============
@@ -148,10 +148,11 @@ clk_trn 231.7 / 279.3 / 341.4 ps (register files up to 345.8), clk_fab 162.9 / 1
 Reproduction
 ============
 
-Run 16 repeats run 14 and run 15 exactly at these thread counts. Every report that the stages up to global
-routing write (46 files) is byte for byte run 14's; the ECO's log up to its detailed route differs only in
-run times, and adds the same 22 cells; the final DEF (without its header), the final netlist, the SPEF (without
-its date) and both pictures equal run 15's.
+Run 16 repeats run 14 and run 15 exactly at these thread counts. Every report written up to the end of the
+first global-route session, the func one (46 files, compared while the later sessions ran), is byte for byte
+run 14's. The ECO's log up to its detailed route differs only in run times, and the ECO adds the same 22 cells.
+The final DEF (without its header), the final netlist, the SPEF (without its date) and both pictures equal
+run 15's.
 
 What failed or went unchecked
 =============================

@@ -26,7 +26,7 @@ runs/signoff.csv (19 of 19), and found six not applicable. The clone has no lock
 the working repository at b426c79 printed LOCK PASS. Run 16 repeats run 15 (runs/12-eco.rst) figure for figure:
 the same layout, netlist and parasitics, and every recorded figure equal. The RTL is frozen at 5d2f4dd: a later
 change needs a reason from a report, a review or a failing test, named in its commit. CI (`.ci/run` on a clean
-clone with an empty HOME) passed at b426c79 in 21 min 5 s, beside run 16's placement and routing.
+clone with an empty HOME) passed at b426c79 in 21 min 5 s, beside run 16's synthesis to clock trees.
 
 | Target | Limit | Measured (run 16, b426c79) | Source |
 |---|---|---|---|
@@ -86,7 +86,8 @@ Nothing in this list fails a check of sign-off; each is a weakness we know of:
 - clk_trn keeps 4.2 ps under the insertion cap, not the planned 20 ps; the register-file branches come
   out late.
 - Figures that rest on the SRAMs' typical-only Liberty are estimates (timing at the macros, power, IR drop).
-- The block's static drop takes 2.84% of the 3% limit (runs 15 and 16), which leaves the top level's grid 0.16%.
+- The block's static drop takes 2.84% of the 3% limit (runs 15 and 16), which leaves the top level's grid
+  0.16%.
 
 ## Tools
 
