@@ -291,7 +291,7 @@ floorplan's power grid notes and the grid script, with the power-grid stage's da
        stub at the south end of a 64x64 file (2.7 mV) were left out. At a file charged 14.2 mW the reviewer's
        estimate on run 17's clock-tree database read 7.66 mV VDD and 7.74 mV VSS.
      - The floorplan notes give every step and the margin to the share.
-     - signoff ir on run 18.
+     - signoff ir on runs 18 and 22.
    * - PG-4
      - low
      - The track costs left out the 72 nm spacing that a wide strap keeps: M5 over a file loses 42 of 174 tracks

@@ -74,7 +74,7 @@ static drop). Signoff measures the drop inside the block from its M7 straps, at 
    * - inside the block, from the M7 straps (share 1.5%, 9.45 mV)
      - 0.99% (6.25 mV)
      - 1.28% (8.07 mV)
-     - signoff ir, run 18, an estimate
+     - signoff ir, run 22, an estimate
    * - left for the SoC grid, down to the block's M7 straps
      - 2.01% (12.7 mV)
      - 1.72% (10.8 mV)
@@ -195,7 +195,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
 
 .. Tables below are written by scripts/integration_tables.py.
 
-.. list-table:: Clock arrival at the sinks, run 16
+.. list-table:: Clock arrival at the sinks, run 22
    :header-rows: 1
 
    * - Mode
@@ -214,267 +214,267 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - tx
      - registers
      - 3205
-     - 232.5
-     - 267.5
-     - 307.2
-     - 143.0
-     - 165.3
-     - 195.5
+     - 238.1
+     - 267.2
+     - 306.3
+     - 147.4
+     - 166.2
+     - 195.7
    * - func
      - clk_tx
      - tx
      - register files
      - 12
-     - 248.4
-     - 278.4
-     - 327.5
-     - 154.0
-     - 176.2
-     - 211.8
+     - 229.1
+     - 260.4
+     - 293.2
+     - 143.1
+     - 163.7
+     - 187.5
    * - func
      - clk_tx
      - tx
      - port registers
      - 175
-     - 233.1
-     - 270.5
-     - 307.2
-     - 143.9
-     - 167.9
-     - 195.5
+     - 240.5
+     - 268.5
+     - 296.4
+     - 147.9
+     - 167.3
+     - 186.7
    * - func
      - clk_trn
      - trn
      - registers
      - 7001
-     - 231.7
-     - 279.3
-     - 341.4
-     - 138.0
-     - 169.3
-     - 218.4
+     - 240.5
+     - 276.8
+     - 327.3
+     - 141.9
+     - 168.1
+     - 211.2
    * - func
      - clk_trn
      - trn
      - register files
      - 12
-     - 257.1
-     - 294.4
-     - 345.8
-     - 158.2
-     - 185.5
-     - 220.2
+     - 233.2
+     - 267.2
+     - 297.8
+     - 146.1
+     - 165.2
+     - 182.9
    * - func
      - clk_trn
      - trn
      - port registers
      - 10
-     - 246.0
-     - 276.9
-     - 315.5
-     - 146.7
-     - 166.8
-     - 194.2
+     - 243.9
+     - 277.7
+     - 316.4
+     - 143.5
+     - 167.4
+     - 191.4
    * - func
      - clk_fab
      - fab
      - registers
      - 250
-     - 162.9
-     - 183.9
-     - 207.9
-     - 98.5
-     - 112.3
-     - 129.3
+     - 168.7
+     - 187.0
+     - 205.7
+     - 101.8
+     - 113.5
+     - 125.0
    * - func
      - clk_fab
      - fab
      - port registers
      - 217
-     - 162.9
-     - 183.1
-     - 207.9
-     - 98.5
-     - 111.6
-     - 129.3
+     - 168.7
+     - 186.6
+     - 205.7
+     - 101.8
+     - 113.2
+     - 125.0
    * - capture
      - clk_tx
      - tx
      - registers
      - 3205
-     - 232.5
-     - 267.5
-     - 307.2
-     - 143.0
-     - 165.3
-     - 195.5
+     - 238.1
+     - 267.2
+     - 306.3
+     - 147.4
+     - 166.2
+     - 195.7
    * - capture
      - clk_tx
      - tx
      - register files
      - 12
-     - 248.4
-     - 278.4
-     - 327.5
-     - 154.0
-     - 176.2
-     - 211.8
+     - 229.1
+     - 260.4
+     - 293.2
+     - 143.1
+     - 163.7
+     - 187.5
    * - capture
      - clk_tx
      - tx
      - port registers
      - 179
-     - 233.1
-     - 270.4
-     - 307.2
-     - 143.9
-     - 167.8
-     - 195.5
+     - 240.5
+     - 268.4
+     - 296.4
+     - 147.9
+     - 167.3
+     - 186.7
    * - capture
      - clk_trn
      - trn
      - registers
      - 7001
-     - 231.7
-     - 279.3
-     - 341.4
-     - 138.0
-     - 169.3
-     - 218.4
+     - 240.5
+     - 276.8
+     - 327.3
+     - 141.9
+     - 168.1
+     - 211.2
    * - capture
      - clk_trn
      - trn
      - register files
      - 12
-     - 257.1
-     - 294.4
-     - 345.8
-     - 158.2
-     - 185.5
-     - 220.2
+     - 233.2
+     - 267.2
+     - 297.8
+     - 146.1
+     - 165.2
+     - 182.9
    * - capture
      - clk_trn
      - trn
      - port registers
      - 20
-     - 244.7
-     - 278.0
-     - 317.5
-     - 145.4
-     - 167.8
-     - 194.4
+     - 243.9
+     - 277.2
+     - 316.4
+     - 143.5
+     - 167.5
+     - 191.4
    * - capture
      - clk_shift
      - fab
      - registers
      - 250
-     - 311.5
-     - 342.5
-     - 376.3
-     - 193.3
-     - 213.0
-     - 235.8
+     - 297.9
+     - 324.8
+     - 352.2
+     - 184.4
+     - 201.2
+     - 217.8
    * - capture
      - clk_shift
      - fab
      - port registers
      - 217
-     - 311.5
-     - 341.6
-     - 376.3
-     - 193.3
-     - 212.3
-     - 235.8
+     - 297.9
+     - 324.4
+     - 352.2
+     - 184.4
+     - 201.0
+     - 217.8
    * - shift
      - clk_shift
      - tx
      - registers
      - 3205
-     - 302.4
-     - 341.1
-     - 384.5
-     - 184.4
-     - 208.8
-     - 240.9
+     - 307.8
+     - 340.6
+     - 383.4
+     - 188.5
+     - 209.3
+     - 240.8
    * - shift
      - clk_shift
      - tx
      - register files
      - 12
-     - 318.3
-     - 352.0
-     - 404.8
-     - 195.5
-     - 219.7
-     - 257.3
+     - 298.8
+     - 333.8
+     - 370.3
+     - 184.2
+     - 206.8
+     - 232.5
    * - shift
      - clk_shift
      - tx
      - port registers
      - 3203
-     - 302.4
-     - 341.1
-     - 384.5
-     - 184.4
-     - 208.8
-     - 240.9
+     - 307.8
+     - 340.6
+     - 383.4
+     - 188.5
+     - 209.3
+     - 240.8
    * - shift
      - clk_shift
      - trn
      - registers
      - 7001
-     - 275.8
-     - 325.3
-     - 389.3
-     - 174.5
-     - 207.6
-     - 258.4
+     - 280.6
+     - 318.6
+     - 370.7
+     - 174.7
+     - 202.4
+     - 247.1
    * - shift
      - clk_shift
      - trn
      - register files
      - 12
-     - 301.2
-     - 340.4
-     - 393.7
-     - 194.7
-     - 223.8
-     - 260.3
+     - 273.3
+     - 309.0
+     - 341.2
+     - 178.9
+     - 199.5
+     - 218.8
    * - shift
      - clk_shift
      - trn
      - port registers
      - 6999
-     - 275.8
-     - 325.3
-     - 389.3
-     - 174.5
-     - 207.6
-     - 258.4
+     - 280.6
+     - 318.6
+     - 370.7
+     - 174.7
+     - 202.4
+     - 247.1
    * - shift
      - clk_shift
      - fab
      - registers
      - 250
-     - 311.5
-     - 342.5
-     - 376.3
-     - 193.3
-     - 213.0
-     - 235.8
+     - 297.9
+     - 324.8
+     - 352.2
+     - 184.4
+     - 201.2
+     - 217.8
    * - shift
      - clk_shift
      - fab
      - port registers
      - 248
-     - 311.5
-     - 342.5
-     - 376.3
-     - 193.3
-     - 213.0
-     - 235.8
+     - 297.9
+     - 324.8
+     - 352.2
+     - 184.4
+     - 201.2
+     - 217.8
 
-.. list-table:: Port budgets as built, run 16
+.. list-table:: Port budgets as built, run 22
    :header-rows: 1
 
    * - Mode
@@ -493,59 +493,59 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 370
      - 0
-     - 266.81
-     - 164.88
-     - 64.8 (SS)
-     - 14.2 (FF)
+     - 266.47
+     - 165.78
+     - 37.6 (SS)
+     - 13.5 (FF)
    * - func
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
      - output
      - 410
      - 0
-     - 266.81
-     - 164.88
-     - 23.3 (SS)
-     - 71.9 (FF)
+     - 266.47
+     - 165.78
+     - 34.9 (SS)
+     - 62.3 (FF)
    * - func
      - obs_tdata[*] obs_tuser obs_tvalid
      - clk_tx
      - input
      - 330
      - 0
-     - 266.81
-     - 164.88
-     - 149.8 (SS)
-     - 21.0 (FF)
+     - 266.47
+     - 165.78
+     - 148.8 (SS)
+     - 16.4 (FF)
    * - func
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_fab
      - input
      - 1250
      - 0
-     - 182.21
-     - 111.25
-     - 387.7 (SS)
-     - 24.7 (FF)
+     - 185.20
+     - 112.43
+     - 373.3 (SS)
+     - 22.0 (FF)
    * - func
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_fab
      - output
      - 1250
      - 0
-     - 182.21
-     - 111.25
-     - 959.3 (SS)
-     - 43.0 (FF)
+     - 185.20
+     - 112.43
+     - 974.0 (SS)
+     - 44.6 (FF)
    * - func
      - test_so[*]
      - clk_shift
      - output
      - 4000
      - 0
-     - 287.32
-     - 185.61
-     - 5731.6 (SS)
+     - 274.89
+     - 179.40
+     - 5709.2 (SS)
      - no path
    * - capture
      - s_axis_tdata[*] s_axis_tvalid
@@ -553,59 +553,59 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 370
      - 0
-     - 266.81
-     - 164.88
-     - 64.8 (SS)
-     - 14.2 (FF)
+     - 266.47
+     - 165.78
+     - 37.6 (SS)
+     - 13.5 (FF)
    * - capture
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
      - output
      - 410
      - 0
-     - 266.81
-     - 164.88
-     - 23.3 (SS)
-     - 71.9 (FF)
+     - 266.47
+     - 165.78
+     - 34.9 (SS)
+     - 62.3 (FF)
    * - capture
      - obs_tdata[*] obs_tuser obs_tvalid
      - clk_tx
      - input
      - 330
      - 0
-     - 266.81
-     - 164.88
-     - 149.8 (SS)
-     - 21.0 (FF)
+     - 266.47
+     - 165.78
+     - 148.8 (SS)
+     - 16.4 (FF)
    * - capture
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_shift
      - input
      - 1250
      - 0
-     - 341.59
-     - 212.59
-     - 7642.8 (SS)
-     - 16.2 (FF)
+     - 324.06
+     - 200.91
+     - 7626.9 (SS)
+     - 13.5 (FF)
    * - capture
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_shift
      - output
      - 1250
      - 0
-     - 341.59
-     - 212.59
-     - 8234.3 (SS)
-     - 42.5 (FF)
+     - 324.06
+     - 200.91
+     - 8253.0 (SS)
+     - 42.7 (FF)
    * - capture
      - test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
      - input
      - 4000
      - 0
-     - 341.59
-     - 212.59
-     - 5394.4 (SS)
+     - 324.06
+     - 200.91
+     - 5420.7 (SS)
      - no path
    * - capture
      - test_so[*]
@@ -613,30 +613,30 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - output
      - 4000
      - 0
-     - 341.59
-     - 212.59
-     - 5522.5 (SS)
-     - 73.2 (FF)
+     - 324.06
+     - 200.91
+     - 5495.9 (SS)
+     - 84.2 (FF)
    * - shift
      - test_se test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
      - input
      - 4000
      - 0
-     - 330.52
-     - 208.10
-     - 2503.4 (SS)
-     - 15.0 (FF)
+     - 325.44
+     - 204.48
+     - 2899.0 (SS)
+     - 18.5 (FF)
    * - shift
      - test_so[*]
      - clk_shift
      - output
      - 4000
      - 0
-     - 330.52
-     - 208.10
-     - 5419.8 (SS)
-     - 51.0 (FF)
+     - 325.44
+     - 204.48
+     - 5406.6 (SS)
+     - 61.4 (FF)
 
 .. End of the written tables.
 
@@ -644,11 +644,11 @@ What was run
 ============
 
 ``make views`` and ``make test-views`` were developed and run on the final databases of runs 11, 13, 14 and 15.
-The static drop above is from run 18 (runs/15-release-1.1.rst), whose grid is release 1.1's. The other tables
-are from run 16, release 1.0 at b426c79 (SIGNOFF PASS under
-``--release``, runs/13-release.rst): ``make views RUN="run 16"`` passed on its final database, ``make
-integration-doc RUN="run 16"`` wrote the tables, and ``make test-views`` caught every planted fault in damaged
-copies of those views. Run 16's layout, netlist and parasitics equal run 15's, and so do the tables. The views
-have not yet been rebuilt on a release 1.1 database. Flat
+Every figure above is from run 22, release 1.1 at c4c1905 (SIGNOFF PASS from a fresh clone and under
+``--release``, runs/15-release-1.1.rst): ``make -j2 views RUN="run 22"`` passed on its final database (each
+mode's SDC at SS and FF read back with check_setup clean, Liberty for func and capture at SS and FF written one
+corner a session, LEF, GDS and netlist in agreement), ``make integration-doc RUN="run 22"`` wrote the tables,
+and ``make test-views`` caught every planted fault in damaged copies of those views. Release 1.0's tables are
+in this file at b426c79. Flat
 timing of the top with the block's netlist and SPEF, and the top's own drop down to the M7 straps, are the top
 level's to run.

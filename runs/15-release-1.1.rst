@@ -1,11 +1,12 @@
 =====================================
-Runs 18 to 21, release 1.1 candidates
+Runs 18 to 22, release 1.1 at c4c1905
 =====================================
 
 Release 1.1 changes the power grid over the register files and at M7, the clock branches to the register files,
 builds the output buffers and the segment's second clock buffer before routing, and routes the ECO's changes
 over the existing wires (runs/14-static-drop.rst, doc/floorplan.rst, doc/clocking.rst). This record holds the
-first clean run of those changes (run 18), the ECO fixes that it called for, and their runs.
+first clean run of those changes (run 18), the ECO fixes that it called for, their runs, and the clean run of
+the release (run 22).
 
 Run 18, one make signoff at c26cab2
 ===================================
@@ -239,19 +240,190 @@ up to SDFHx2 for 329 ps of slew at its output at SS. The ECO's hold repair met i
 wires before the reroute; the rerouted wires took 4.6 ps of it. It is met, with 4.4 ps less than release 1.0.
 
 
+Run 22, one make signoff at c4c1905, the release
+================================================
+
+Run 22 is one ``make signoff`` in a fresh clone of c4c1905 beside the working checkout, with the locked files in
+reach and no build folder. The flow and the constraints at c4c1905 are those of 29634c1; the commits between
+them change only records and documents. Every stage ran under make at 8 threads, detailed routing and the ECO
+at 12. Sessions of 2 to 4 threads ran beside it on run 21's build and a copy of it (a views trial during
+placement, the power probe below during the route and the ECO) and, for 30 minutes of the route, a sign-off run
+of that copy; the route took longer for it, and its result does not depend on it, since the thread counts are
+fixed.
+
+.. list-table:: Stage end times of run 22, from its start at 22:54 (h:min)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Took
+   * - synthesis, scan, floorplan, power grid
+     - 0:04
+     - 4 min
+   * - global placement, placement
+     - 0:22
+     - 18 min
+   * - clock trees
+     - 0:35
+     - 13 min
+   * - global routing, func and the other modes
+     - 1:07
+     - 32 min
+   * - detailed route (12 threads)
+     - 2:23
+     - 76 min
+   * - ECO: repair, then every signal net routed again (12 threads)
+     - 3:28
+     - 65 min; detailed_route 3,065 s, 23.5 GB at its peak, 0 markers
+   * - final stage, fill and GDS
+     - 3:38
+     - 10 min
+   * - signoff and own checks
+     - 4:12
+     - 34 min
+
+Every stage key equals run 18's up to the detailed route and run 21's after it. The reports that we compared are
+byte for byte theirs: global-route timing, skew and FF hold, the clock-tree skew and the placed area against run
+18, and the func SS slack after the ECO against run 21; the ECO's other slack summaries read the same figures. runs/signoff.csv, written by run 22's ``--record``, equals run
+21's.
+
+Verdict: **SIGNOFF PASS**, 28 passed (lock included: 0 of 38 locked files missing or changed); not applicable
+frozen, antenna, rebuilt, levels, faults and record. signoff/pending is empty. Every own check passed
+(scan-sim: 16 chains, 10,454 flops, 146,032 bits; test-scan-sim, clock-checks, test-clock-checks, occ-sim,
+fourstate-sim). ``signoff run signoff/midge_dpd.toml --release --out build/signoff_release`` on run 22's final
+database: **SIGNOFF PASS**, 29 passed, with the lock (3 of 3) and the record compared against the csv that run
+22's ``--record`` wrote (19 of 19); not applicable frozen, antenna, rebuilt, levels and faults. It took 24 min.
+
+The ECO added or resized the same 25 cells as in run 21:
+
+.. list-table:: Cells of run 22's ECO
+   :header-rows: 1
+
+   * - Step
+     - Cells
+   * - slew on the estimated wires (repair_design)
+     - 13 BUFx2 (wire9026 to wire9040, L and SL), 1 BUFx3 (wire9032), 1 BUFx16f (load_slew9033)
+   * - slew on the routed wires
+     - 1 BUFx4 (eco_slew_19041) for 11 slow loads of net5839
+   * - setup
+     - u_trn_engine.g_lane[2].lane.weights.ring[0][1]_reg resized to SDFHx2
+   * - hold
+     - 1 BUFx2 (hold8692), 7 HB4xp67 (hold9042 to hold9047, eco_hold_19048)
+
+It then destroyed 61,613 signal wires and routed the block again. Routing the changed nets over the held wires
+(``ECO_ROUTE=changed``) is not used, for the markers of run 19.
+
+.. list-table:: Release 1.0 (run 16) against release 1.1 (run 22), signoff unless named (ps unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 22
+   * - static drop VDD, worst node
+     - 2.84% (17.9 mV) at u_coeff_mem.macro_0
+     - 0.99% (6.25 mV) at clkbuf_macro_5 (141.7, 4.05 um)
+   * - static drop VSS, worst node
+     - 2.46% (15.5 mV) at u_coeff_mem.macro_0
+     - 1.28% (8.07 mV) at clkbuf_macro_13 (17.06, 117.72 um)
+   * - clk_tx insertion / skew, func and capture (``make clock-checks``)
+     - 327.5 / 61.2
+     - 306.3 / 45.8 (register files 260.5 to 293.2)
+   * - clk_trn insertion / skew
+     - 345.8 / 73.0
+     - 327.3 / 55.0 (register files 272.3 to 297.8)
+   * - setup, func and capture, SS
+     - +15.7 (clk_trn; clk_tx +18.3)
+     - +15.5 (clk_trn; clk_tx +27.4)
+   * - hold, FF, every mode
+     - +4.8
+     - +0.4
+   * - hold, shift, SS / TT
+     - +23.8 / +12.1
+     - +18.7 / +12.6
+   * - clock-pin slew at TT (limit 60)
+     - 43.0
+     - 50.6 at u_trn_engine.cmd_reply[25]_reg/CLK
+   * - power at SS
+     - 122.669 mW (clock 6.1)
+     - 122.842 mW (clock 6.28, registers 10.56, logic 8.75, register files 97.25)
+   * - SLVT share / starting utilization
+     - 7.1% / 54.8%
+     - 7.2% / 54.8%
+   * - placed cells / cell area / wire length
+     - 60,975 / 9,531 um2 / 451,524 um
+     - 60,713 / 9,507 um2 / 451,522 um
+   * - router markers / deck markers judged
+     - 0 / 0
+     - 0 / 0
+   * - die
+     - 23,618.6 um2
+     - 23,618.6 um2
+
+``make mode-select-delay`` on run 22's final database: 214.8 to 361.0 ps from test_mode and 400.3 to 472.5 ps
+from test_se to the controllers' clock muxes at SS, against tester rule 1's 2 ns. ``make -j2 views RUN="run 22"``
+passed on the same database (SDC of each mode at SS and FF read back with check_setup clean, Liberty for func and
+capture at SS and FF one corner a session, LEF, GDS and netlist in agreement; 12 min beside the ``--release``
+run), ``make integration-doc RUN="run 22"`` wrote the integration notes' tables, and ``make test-views`` caught
+every planted fault.
+
+Margins smaller than release 1.0's, with their causes:
+
+- Hold at FF, +0.4 ps against +4.8: the scan input of u_trn_engine.g_lane[1].lane.weights.ring[16][14]_reg,
+  behind ring[0][1]_reg, which the ECO sized up to SDFHx2 for 329 ps of slew at its output at SS. The ECO's hold
+  repair met its 5 ps margin on estimated wires before the reroute, and the rerouted wires took 4.6 ps of it.
+- Clock-pin slew at TT, 50.6 ps against 43.0, and clk_trn's latest arrival: one sink,
+  u_trn_engine.cmd_reply[25]_reg at (137, 13 um), stands 17 to 25 um west of the other 23 sinks of its leaf
+  buffer clkbuf_leaf_127_trn_clock (a BUFx12 at 157, 21 um; its sinks lie between 154 and 162 um). The flow's TT
+  session times that pin at 47.9 ps of slew and the leaf's other sinks near 21 ps. The sink is also clk_trn's
+  latest (327.3 ps), so the same leaf sets the domain's insertion and skew.
+- Power, 122.842 mW against 122.669 mW (+0.17 mW), which misses release 1.1's goal of staying at 1.0's figure or
+  below. Clock power is 6.28 mW against 6.1: the register files' 24 branch buffers (clkbuf_branch*, BUFx12 SLVT)
+  take 0.34 mW, from signoff's instance table. Registers and logic read 10.56 and 8.75 mW, against 10.6 and 8.8 in 1.0.
+
+Power: a probe of leakage recovery
+----------------------------------
+
+To find what would bring the power back under 1.0's without moving a wire, we swapped logic cells to the next
+higher threshold voltage (SLVT to LVT, LVT to RVT) on run 21's ECO database, whose content equals run 22's, in
+scratch OpenROAD sessions that are not part of the flow. The three flavours of an ASAP7 cell have the same LEF
+apart from their implant layers, so the route stands. A cell was taken when its outputs had over 60 ps of setup
+slack at SS, no pin of it or of its nets' drivers was under 10 ps of hold slack, and no driver of its inputs was
+under 30 ps of setup slack; flops, clock-network cells and the register files were left alone. With signoff's
+activity and the ECO's parasitics:
+
+.. list-table:: Leakage recovery probe on run 21's ECO database (func, flow's timing session, OpenSTA power at SS)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After 5,303 swaps
+   * - logic power (internal / leakage)
+     - 8.58 mW (4.14 / 0.38)
+     - 8.22 mW (3.96 / 0.21)
+   * - total without the register files' fixed 2 mW each
+     - 98.3 mW
+     - 98.0 mW
+   * - worst setup, SS / worst hold, both corners
+     - +15.5 / +0.4 ps
+     - +15.1 / +0.4 ps
+
+So the swap would save about 0.36 mW, twice the 0.17 mW by which release 1.1 misses 1.0's power, for 0.4 ps of
+setup. It was not made part of release 1.1: a stage of its own needs the flow's timing after it and a clean run.
+In a session that swapped cells and judged the next ones on its updated timing, OpenSTA's worst setup slack
+read -381 ps after the swaps and stayed there after every swap was undone, while a fresh session with the same
+swaps read +15.1 ps; a flow stage must therefore choose its cells in one session and judge the result in another.
+
 What failed or went unchecked
 =============================
 
-- Run 18 failed sign-off (routing, drc, lvs, electrical), for the causes above.
-- Release 1.1 has no clean run that passes: run 18 failed, and runs 19 and 21 reuse run 18's stages up to the
-  detailed route, whose keys are unchanged by the ECO's commits. A ``make signoff`` in a fresh clone at 29634c1
-  has not been run.
-- Hold at FF is +0.4 ps in run 21 (release 1.0: +4.8); the ECO repairs hold to 5 ps on estimated wires and
-  does not time the rerouted block again before it ends.
+- Run 18 failed sign-off (routing, drc, lvs, electrical), for the causes above; runs 19 and 21 reused its
+  stages up to the detailed route, and run 22 is the clean run of the release.
+- Power at the workload, 122.842 mW, is 0.17 mW over release 1.0's 122.669 mW, a goal of release 1.1 that it
+  misses. The leakage recovery above is a probe, not in the flow.
+- Hold at FF is +0.4 ps (release 1.0: +4.8); the ECO repairs hold to 5 ps on estimated wires and does not repair
+  again on the rerouted block.
 - The slew step works round repair_design, which judges nets by its own wire estimate and not by the routed
   parasitics; a repair that reads the extracted wires would be the fix at the right depth.
-- The ECO's own marker count covers only what the router reports, and the router did not report the markers
-  between the changed nets and the held wires. Sign-off's routing and drc checks are the only check of them.
-- The margins that shrank in run 21 (hold at FF, clock-pin slew) and the power 0.2 mW over release 1.0's stay.
-- The hand-off views and the integration notes' tables were not rebuilt on a release 1.1 database.
+- The ECO's own marker count covers only what the router reports; sign-off's routing and drc checks are the only
+  check of the markers between changed nets and held wires when ``ECO_ROUTE=changed`` is used.
 - Power, IR drop and timing at the register files rest on their typical-only Liberty and are estimates.

@@ -3,16 +3,16 @@ midge_dpd,bench_latency_cycles,20
 midge_dpd,bench_msps,204.8
 midge_dpd,bench_stream_end_ns,21080.3
 midge_dpd,bench_stream_start_ns,1049.4
-midge_dpd,cell_area_um2,9531.47
+midge_dpd,cell_area_um2,9506.67
 midge_dpd,core_area_um2,22274.6
 midge_dpd,die_area_um2,23618.6
 midge_dpd,excepted_endpoints,2170
 midge_dpd,exceptions,41
-midge_dpd,hold_slack_ns,0.004789
+midge_dpd,hold_slack_ns,0.000386
 midge_dpd,max_delays_ns,14.331
 midge_dpd,period_ns,0.8138
-midge_dpd,power_mw,122.669
-midge_dpd,setup_slack_ns,0.015738
+midge_dpd,power_mw,122.842
+midge_dpd,setup_slack_ns,0.015507
 midge_dpd,synth_cells,57743
 midge_dpd,timed_endpoints,76805
-midge_dpd,wire_length_um,451524
+midge_dpd,wire_length_um,451522
