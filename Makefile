@@ -42,7 +42,7 @@ ECO_ROUTE ?= full
 ECO_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl flow/hold_cells.tcl flow/eco.tcl flow/eco_reroute.tcl flow/extract.tcl \
     constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ROUTE_KEY) $(ECO_ROUTE))
 FINAL_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl \
-    flow/final.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ECO_KEY))
+    flow/recover.tcl flow/final.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ECO_KEY))
 
 STAMP := $(BUILD_DIR)/stamp
 LOG := $(BUILD_DIR)/logs
@@ -181,9 +181,11 @@ $(STAMP)/eco.$(ECO_KEY): $(STAMP)/route.$(ROUTE_KEY)
 	fi
 	$(call stamp,eco,$(ECO_KEY))
 
-# FILL, VIEWS AND GDS
-# The GDS takes the cells' layouts from the kit. The register files have
-# an abstract only and stay empty cells, to be replaced at the top.
+# LEAKAGE RECOVERY, FILL, VIEWS AND GDS
+# Logic cells with setup slack to spare first take a higher threshold
+# voltage, with no wire moved (flow/recover.tcl). The GDS takes the cells'
+# layouts from the kit. The register files have an abstract only and stay
+# empty cells, to be replaced at the top.
 FINAL_DIR := $(BUILD_DIR)/final
 GDS_FILES := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
@@ -191,6 +193,7 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 final: $(STAMP)/final.$(FINAL_KEY)
 $(STAMP)/final.$(FINAL_KEY): $(STAMP)/eco.$(ECO_KEY)
+	$(OPENROAD_RUN) -log $(LOG)/recover.log flow/recover.tcl
 	$(OPENROAD_RUN) -log $(LOG)/final.log flow/final.tcl
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    --output $(FINAL_DIR)/klayout.lyt --lef-files $(TECH_LEFS) --reference-dir $(FINAL_DIR)

@@ -1,6 +1,6 @@
 source flow/load.tcl
 source flow/corners.tcl
-read_corner_stage eco
+read_corner_stage recover
 set final $build/final
 file mkdir $final
 

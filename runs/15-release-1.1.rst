@@ -408,10 +408,37 @@ activity and the ECO's parasitics:
      - +15.1 / +0.4 ps
 
 So the swap would save about 0.36 mW, twice the 0.17 mW by which release 1.1 misses 1.0's power, for 0.4 ps of
-setup. It was not made part of release 1.1: a stage of its own needs the flow's timing after it and a clean run.
+setup. It was not made part of release 1.1: a stage of its own needs the flow's timing after it and a clean run
+(run 23 below).
 In a session that swapped cells and judged the next ones on its updated timing, OpenSTA's worst setup slack
 read -381 ps after the swaps and stayed there after every swap was undone, while a fresh session with the same
 swaps read +15.1 ps; a flow stage must therefore choose its cells in one session and judge the result in another.
+
+Run 23, leakage recovery on the release's ECO database
+======================================================
+
+After run 22 we made the probe a stage: flow/recover.tcl runs at the start of the final stage on the ECO's
+database and parasitics, takes the cells as the probe took them, and writes the database that the final stage
+fills. It prints no slack of its own, since its session's worst slack is not to be trusted after the swaps; the
+final stage's timing sessions and sign-off judge the result. Run 23 is ``make signoff`` with that change in a
+clone whose build folder holds run 21's stages up to the ECO (their keys and content equal run 22's), so make
+ran the final stage and sign-off only.
+
+The stage took 5,727 candidates and swapped 5,303 cells, the probe's list. The final stage's sessions, one a
+mode and corner: setup +15.1 ps at SS in func and capture (run 22: +15.5), hold +0.4 ps at FF in every mode,
+shift setup at SS +2,027.5 ps (run 22: +2,899.0; the scan-enable tree, held constant in func, took RVT cells)
+and shift hold at SS +25.7 ps (run 22: +18.7). Power at the workload from signoff's instance table: 122.48 mW
+(internal 87.77, switching 8.49, leakage 2.21 mW, and 24 mW for the register files), against run 22's 122.84 mW
+and release 1.0's 122.67 mW.
+
+Verdict: **SIGNOFF PASS**, 28 passed (lock included); not applicable frozen, antenna, rebuilt, levels, faults and
+record. Signoff's figures: power 122.476 mW (logic 8.38 mW against 8.75, leakage 2.21 mW against 2.38, clock
+6.28 mW unchanged), setup +15.1 ps at SS, hold +0.4 ps at FF, static drop 0.99% and 1.28% at the same nodes,
+clock-pin slew 50.6 ps. Its own checks were still running when this record was written, and no ``--release``
+run was made on it.
+
+Run 23 is not a clean run: release 1.1 stays c4c1905 (run 22), and the recovery needs one ``make signoff`` in a
+fresh clone before a release carries it.
 
 What failed or went unchecked
 =============================
@@ -419,7 +446,8 @@ What failed or went unchecked
 - Run 18 failed sign-off (routing, drc, lvs, electrical), for the causes above; runs 19 and 21 reused its
   stages up to the detailed route, and run 22 is the clean run of the release.
 - Power at the workload, 122.842 mW, is 0.17 mW over release 1.0's 122.669 mW, a goal of release 1.1 that it
-  misses. The leakage recovery above is a probe, not in the flow.
+  misses. The leakage recovery that brings it to 122.48 mW (run 23) came after the release and has no clean
+  run yet.
 - Hold at FF is +0.4 ps (release 1.0: +4.8); the ECO repairs hold to 5 ps on estimated wires and does not repair
   again on the rerouted block.
 - The slew step works round repair_design, which judges nets by its own wire estimate and not by the routed

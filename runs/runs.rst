@@ -422,3 +422,16 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - 60,713
      - 9,507
      - 15-release-1.1
+   * - 23
+     - 5d2f4dd
+     - leakage recovery (flow/recover.tcl, 5,303 cells to a higher threshold voltage), final stage and signoff on
+       run 21's build up to the ECO (content equal to run 22's): SIGNOFF PASS, 28 passed; power 122.48 mW
+     -
+     - +15.1 (signoff, SS)
+     - 0
+     - +0.4 (every mode, FF)
+     - 0
+     - 0
+     - 60,713
+     - 9,507
+     - 15-release-1.1

@@ -22,15 +22,18 @@ one scale (0 to 17 mV).
 checkout, with no build folder and the lock compared inside it, printed SIGNOFF PASS (28 passed, lock included)
 with every project check passing, and `signoff run signoff/midge_dpd.toml --release` on its database printed
 SIGNOFF PASS, 29 passed with the record compared (run 22: 4 h 12 min, then 24 min; runs/15-release-1.1.rst).**
-Nothing is listed in `signoff/pending`. The flow and constraints of c4c1905 are those of 29634c1; the commits
-after c4c1905 change records and documents only.
+Nothing is listed in `signoff/pending`. The flow and constraints of c4c1905 are those of 29634c1.
 
 Release 1.1 changes the power grid over the register files and at M7, the clock branches to the register files,
 builds the output buffers and the segment's second clock buffer before routing, and repairs the ECO
 (runs/14-static-drop.rst, runs/15-release-1.1.rst). The block's static drop is within its 1.5% share on both
 rails. It misses one goal of the release: power at the workload is 122.84 mW, 0.17 mW over release 1.0's
-122.67 mW, from the register files' clock branch buffers; a probe of leakage recovery on the same database saves
-about 0.36 mW for 0.4 ps of setup, and is not in the flow.
+122.67 mW, from the register files' clock branch buffers.
+
+After the release, main adds leakage recovery at the start of the final stage (`flow/recover.tcl`: logic cells
+with setup slack to spare take a higher threshold voltage, no wire moved). On the release's ECO database it gave
+SIGNOFF PASS at 122.48 mW, setup +15.1 ps and hold +0.4 ps (run 23). It has no fresh-clone run yet, so no
+release carries it.
 
 **Release 1.0 is commit b426c79 and stays signed off: one `make signoff` in a fresh clone with no build folder
 printed SIGNOFF PASS with every project check passing, and `signoff run signoff/midge_dpd.toml --release`
@@ -111,9 +114,9 @@ What is closed:
 What is open:
 
 - Power at the workload, 122.84 mW against release 1.0's 122.67 mW: release 1.1 misses its goal of staying at or
-  under 1.0's figure. The register files' 24 clock branch buffers take 0.34 mW. Leakage recovery (logic cells
-  with setup slack to a higher threshold voltage, no wire moved) saved about 0.36 mW in a probe on the same
-  database and is not in the flow (runs/15-release-1.1.rst).
+  under 1.0's figure. The register files' 24 clock branch buffers take 0.34 mW. Main's leakage recovery gave
+  122.48 mW with SIGNOFF PASS on the release's ECO database (run 23); one `make signoff` in a fresh clone of
+  main and `--release` on it are still to be run (runs/15-release-1.1.rst).
 - Margins smaller than release 1.0's, each with its cause in runs/15-release-1.1.rst: hold +0.4 ps at FF (a
   flop that the ECO sized up; the ECO repairs hold on estimated wires and does not repair again on the rerouted
   block), clock-pin slew 50.6 ps (one sink of a clk_trn leaf placed 17 to 25 um from the other 23).
@@ -130,14 +133,15 @@ with read_slang, OpenROAD, KLayout with its Python module, Verilator, Icarus Ver
 pytest, and bc for the bench. The ASAP7 platform is read in place from `$FLOW_HOME/platforms/asap7`. The layout
 pictures and the GDS need a Python with the klayout module, given as `PYTHON_EXE`. The flow runs at THREADS=8,
 detailed routing and the ECO at ROUTE_THREADS=12, and each stage (synth, scan, floorplan, pdn, global_place,
-place, cts, grt_func, grt, route, eco, final) is a make target of its own.
+place, cts, grt_func, grt, route, eco, final) is a make target of its own; final begins with the leakage
+recovery.
 
 ## Use
 
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, controller and four-state simulations, signoff's function checks with coverage and mutants, the flow through global placement with its checks, signoff's early constraint check and the floorplan check |
-| `make flow` | synthesis, scan, floorplan, power grid, placement, clock trees, global and detailed routing, the ECO, fill and GDS |
+| `make flow` | synthesis, scan, floorplan, power grid, placement, clock trees, global and detailed routing, the ECO, leakage recovery, fill and GDS |
 | `make signoff` | the flow, `signoff run signoff/midge_dpd.toml --record`, then the project's own checks |
 | `make eco` | the ECO on the routed database: repair in every mode as sign-off times it, then every signal net routed again; `ECO_ROUTE=changed` routes only the changed nets over the others' wires (a full reroute should that fail) |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, stand-alone SDC for each mode at SS and FF, Liberty for func and capture, each read back |
