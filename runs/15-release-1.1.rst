@@ -434,8 +434,9 @@ and release 1.0's 122.67 mW.
 Verdict: **SIGNOFF PASS**, 28 passed (lock included); not applicable frozen, antenna, rebuilt, levels, faults and
 record. Signoff's figures: power 122.476 mW (logic 8.38 mW against 8.75, leakage 2.21 mW against 2.38, clock
 6.28 mW unchanged), setup +15.1 ps at SS, hold +0.4 ps at FF, static drop 0.99% and 1.28% at the same nodes,
-clock-pin slew 50.6 ps. Its own checks were still running when this record was written, and no ``--release``
-run was made on it.
+clock-pin slew 50.6 ps. Every own check passed (scan-sim, test-scan-sim, clock-checks, test-clock-checks,
+occ-sim, fourstate-sim); clock-checks reads SLVT 3.6% of the logic cells (run 22: 7.2%) and the same insertion
+and skew. No ``--release`` run was made on it.
 
 Run 23 is not a clean run: release 1.1 stays c4c1905 (run 22), and the recovery needs one ``make signoff`` in a
 fresh clone before a release carries it.
