@@ -422,7 +422,8 @@ database and parasitics, takes the cells as the probe took them, and writes the 
 fills. It prints no slack of its own, since its session's worst slack is not to be trusted after the swaps; the
 final stage's timing sessions and sign-off judge the result. Run 23 is ``make signoff`` with that change in a
 clone whose build folder holds run 21's stages up to the ECO (their keys and content equal run 22's), so make
-ran the final stage and sign-off only.
+ran the final stage and sign-off only. Its flow files are those of 48c02d7 (the Makefile differs from it in
+comments only).
 
 The stage took 5,727 candidates and swapped 5,303 cells, the probe's list. The final stage's sessions, one a
 mode and corner: setup +15.1 ps at SS in func and capture (run 22: +15.5), hold +0.4 ps at FF in every mode,

@@ -30,9 +30,9 @@ builds the output buffers and the segment's second clock buffer before routing, 
 rails. It misses one goal of the release: power at the workload is 122.84 mW, 0.17 mW over release 1.0's
 122.67 mW, from the register files' clock branch buffers.
 
-After the release, main adds leakage recovery at the start of the final stage (`flow/recover.tcl`: logic cells
+After the release, main adds leakage recovery at the start of the final stage (48c02d7, `flow/recover.tcl`: logic cells
 with setup slack to spare take a higher threshold voltage, no wire moved). On the release's ECO database it gave
-SIGNOFF PASS at 122.48 mW, setup +15.1 ps and hold +0.4 ps (run 23). It has no fresh-clone run yet, so no
+SIGNOFF PASS at 122.48 mW, setup +15.1 ps and hold +0.4 ps (run 23, with the flow of 48c02d7). It has no fresh-clone run yet, so no
 release carries it.
 
 **Release 1.0 is commit b426c79 and stays signed off: one `make signoff` in a fresh clone with no build folder
@@ -60,7 +60,7 @@ Release 1.1's figures, run 22 at c4c1905:
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at c26cab2 in 26 min, beside run 18's placement and
 clock trees, and at 1a7b355 in 28 min 45 s, beside run 21's reroute. The RTL is frozen at 5d2f4dd: a later change needs a reason from a report, a review or a failing
-test, named in its commit. Nothing is listed in `signoff/pending`; the static-drop goal is met.
+test, named in its commit.
 
 Release 1.0's figures (run 16, b426c79):
 
