@@ -191,7 +191,7 @@ timer's part of those instances out, and reads 50 mW where the solve carries 123
 
 On run 18, the first full run with this grid, sign-off read 6.25 mV (0.99%) on VDD and 8.07 mV (1.28%) on VSS,
 worst at register-file clock buffers in the channels; the files' terminals read 1.7 to 4.4 mV. The estimate
-on run 17's clock trees had read 6.05 and 7.43 mV. Run 22, the clean run of release 1.1, read the same figures
-at the same nodes (runs/15-release-1.1.rst).
+on run 17's clock trees had read 6.05 and 7.43 mV. Run 22 (c4c1905) and run 24, the clean run of release 1.1 at
+ce328cc, read the same figures at the same nodes (runs/15-release-1.1.rst).
 
 Signals are routed on M2 to M7 and the clock trees on M5 to M7, within the specification's M1 to M7.

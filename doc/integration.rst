@@ -74,7 +74,7 @@ static drop). Signoff measures the drop inside the block from its M7 straps, at 
    * - inside the block, from the M7 straps (share 1.5%, 9.45 mV)
      - 0.99% (6.25 mV)
      - 1.28% (8.07 mV)
-     - signoff ir, run 22, an estimate
+     - signoff ir, run 24, an estimate
    * - left for the SoC grid, down to the block's M7 straps
      - 2.01% (12.7 mV)
      - 1.72% (10.8 mV)
@@ -195,7 +195,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
 
 .. Tables below are written by scripts/integration_tables.py.
 
-.. list-table:: Clock arrival at the sinks, run 22
+.. list-table:: Clock arrival at the sinks, run 24
    :header-rows: 1
 
    * - Mode
@@ -474,7 +474,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 201.2
      - 217.8
 
-.. list-table:: Port budgets as built, run 22
+.. list-table:: Port budgets as built, run 24
    :header-rows: 1
 
    * - Mode
@@ -495,8 +495,8 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 0
      - 266.47
      - 165.78
-     - 37.6 (SS)
-     - 13.5 (FF)
+     - 37.4 (SS)
+     - 17.8 (FF)
    * - func
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
@@ -506,7 +506,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 266.47
      - 165.78
      - 34.9 (SS)
-     - 62.3 (FF)
+     - 66.7 (FF)
    * - func
      - obs_tdata[*] obs_tuser obs_tvalid
      - clk_tx
@@ -515,8 +515,8 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 0
      - 266.47
      - 165.78
-     - 148.8 (SS)
-     - 16.4 (FF)
+     - 139.3 (SS)
+     - 18.8 (FF)
    * - func
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_fab
@@ -525,8 +525,8 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 0
      - 185.20
      - 112.43
-     - 373.3 (SS)
-     - 22.0 (FF)
+     - 282.0 (SS)
+     - 27.2 (FF)
    * - func
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_fab
@@ -545,7 +545,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 0
      - 274.89
      - 179.40
-     - 5709.2 (SS)
+     - 5664.9 (SS)
      - no path
    * - capture
      - s_axis_tdata[*] s_axis_tvalid
@@ -555,8 +555,8 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 0
      - 266.47
      - 165.78
-     - 37.6 (SS)
-     - 13.5 (FF)
+     - 37.4 (SS)
+     - 17.8 (FF)
    * - capture
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
@@ -566,7 +566,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 266.47
      - 165.78
      - 34.9 (SS)
-     - 62.3 (FF)
+     - 66.7 (FF)
    * - capture
      - obs_tdata[*] obs_tuser obs_tvalid
      - clk_tx
@@ -575,26 +575,26 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 0
      - 266.47
      - 165.78
-     - 148.8 (SS)
-     - 16.4 (FF)
+     - 139.3 (SS)
+     - 18.8 (FF)
    * - capture
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_shift
      - input
      - 1250
      - 0
-     - 324.06
-     - 200.91
-     - 7626.9 (SS)
-     - 13.5 (FF)
+     - 324.05
+     - 200.90
+     - 7535.5 (SS)
+     - 18.8 (FF)
    * - capture
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_shift
      - output
      - 1250
      - 0
-     - 324.06
-     - 200.91
+     - 324.05
+     - 200.90
      - 8253.0 (SS)
      - 42.7 (FF)
    * - capture
@@ -603,9 +603,9 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 4000
      - 0
-     - 324.06
-     - 200.91
-     - 5420.7 (SS)
+     - 324.05
+     - 200.90
+     - 5399.5 (SS)
      - no path
    * - capture
      - test_so[*]
@@ -613,10 +613,10 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - output
      - 4000
      - 0
-     - 324.06
-     - 200.91
-     - 5495.9 (SS)
-     - 84.2 (FF)
+     - 324.05
+     - 200.90
+     - 5470.9 (SS)
+     - 91.7 (FF)
    * - shift
      - test_se test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
@@ -625,8 +625,8 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 0
      - 325.44
      - 204.48
-     - 2899.0 (SS)
-     - 18.5 (FF)
+     - 2027.5 (SS)
+     - 23.0 (FF)
    * - shift
      - test_so[*]
      - clk_shift
@@ -635,8 +635,8 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 0
      - 325.44
      - 204.48
-     - 5406.6 (SS)
-     - 61.4 (FF)
+     - 5362.4 (SS)
+     - 66.5 (FF)
 
 .. End of the written tables.
 
@@ -644,10 +644,10 @@ What was run
 ============
 
 ``make views`` and ``make test-views`` were developed and run on the final databases of runs 11, 13, 14 and 15.
-Every figure above is from run 22, release 1.1 at c4c1905 (SIGNOFF PASS from a fresh clone and under
-``--release``, runs/15-release-1.1.rst): ``make -j2 views RUN="run 22"`` passed on its final database (each
+Every figure above is from run 24, release 1.1 at ce328cc (SIGNOFF PASS from a fresh clone and under
+``--release``, runs/15-release-1.1.rst): ``make -j2 views RUN="run 24"`` passed on its final database (each
 mode's SDC at SS and FF read back with check_setup clean, Liberty for func and capture at SS and FF written one
-corner a session, LEF, GDS and netlist in agreement), ``make integration-doc RUN="run 22"`` wrote the tables,
+corner a session, LEF, GDS and netlist in agreement), ``make integration-doc RUN="run 24"`` wrote the tables,
 and ``make test-views`` caught every planted fault in damaged copies of those views. Release 1.0's tables are
 in this file at b426c79. Flat
 timing of the top with the block's netlist and SPEF, and the top's own drop down to the M7 straps, are the top

@@ -1,12 +1,13 @@
 =====================================
-Runs 18 to 22, release 1.1 at c4c1905
+Runs 18 to 24, release 1.1 at ce328cc
 =====================================
 
 Release 1.1 changes the power grid over the register files and at M7, the clock branches to the register files,
 builds the output buffers and the segment's second clock buffer before routing, and routes the ECO's changes
 over the existing wires (runs/14-static-drop.rst, doc/floorplan.rst, doc/clocking.rst). This record holds the
-first clean run of those changes (run 18), the ECO fixes that it called for, their runs, and the clean run of
-the release (run 22).
+first clean run of those changes (run 18), the ECO fixes that it called for, their runs, the clean run at
+c4c1905 (run 22), which passed sign-off but missed the power goal, the leakage recovery that brings the power
+back under release 1.0's (run 23), and the clean run of the release at ce328cc (run 24).
 
 Run 18, one make signoff at c26cab2
 ===================================
@@ -240,8 +241,8 @@ up to SDFHx2 for 329 ps of slew at its output at SS. The ECO's hold repair met i
 wires before the reroute; the rerouted wires took 4.6 ps of it. It is met, with 4.4 ps less than release 1.0.
 
 
-Run 22, one make signoff at c4c1905, the release
-================================================
+Run 22, one make signoff at c4c1905
+===================================
 
 Run 22 is one ``make signoff`` in a fresh clone of c4c1905 beside the working checkout, with the locked files in
 reach and no build folder. The flow and the constraints at c4c1905 are those of 29634c1; the commits between
@@ -439,17 +440,178 @@ clock-pin slew 50.6 ps. Every own check passed (scan-sim, test-scan-sim, clock-c
 occ-sim, fourstate-sim); clock-checks reads SLVT 3.6% of the logic cells (run 22: 7.2%) and the same insertion
 and skew. No ``--release`` run was made on it.
 
-Run 23 is not a clean run: release 1.1 stays c4c1905 (run 22), and the recovery needs one ``make signoff`` in a
-fresh clone before a release carries it.
+Run 23 is not a clean run; run 24 below is the clean run with the recovery.
+
+Run 24, one make signoff at ce328cc, the release
+================================================
+
+Run 24 is one ``make signoff`` in a fresh clone of ce328cc beside the working checkout, with the locked files in
+reach and no build folder, on a newly set-up machine of the same kind (15 cores, 48 GiB). Its flow files are those
+of 48c02d7, so it is run 22's flow with the leakage recovery at the start of the final stage. Every stage ran
+under make at 8 threads, detailed routing and the ECO at 12; nothing else ran beside it until the own checks,
+when ``--release`` and the views started.
+
+.. list-table:: Stage end times of run 24, from its start at 05:03 (h:min)
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Took
+   * - synthesis, scan, floorplan, power grid
+     - 0:03
+     - 3 min
+   * - global placement, placement
+     - 0:16
+     - 13 min
+   * - clock trees
+     - 0:28
+     - 12 min
+   * - global routing, func and the other modes
+     - 0:57
+     - 29 min
+   * - detailed route (12 threads)
+     - 2:06
+     - 68 min
+   * - ECO: repair (10 min), then every signal net routed again (12 threads)
+     - 3:29
+     - 83 min; detailed_route 4,070 s, 23.5 GB at its peak, 0 markers
+   * - leakage recovery (8 min), final stage, fill and GDS
+     - 3:47
+     - 19 min
+   * - signoff and own checks
+     - 4:17
+     - 30 min
+
+The ECO's detailed route took 4,070 s against run 22's 3,065 s with the same cells and the same end (0
+markers); we did not find why, and the main route was 8 minutes faster than run 22's.
+
+Verdict: **SIGNOFF PASS**, 28 passed (lock included, 3 of 3); not applicable frozen, antenna, rebuilt, levels,
+faults and record. signoff/pending is empty. Every own check passed (scan-sim: 16 chains, 10,454 flops,
+146,032 bits; test-scan-sim, clock-checks, test-clock-checks, occ-sim, fourstate-sim). ``signoff run
+signoff/midge_dpd.toml --release --out build/signoff_release`` on run 24's final database: **SIGNOFF PASS**, 29 passed, with the lock (3 of 3) and the
+record compared against the csv that run 24's ``--record`` wrote (19 of 19); not applicable frozen, antenna,
+rebuilt, levels and faults. It took 20 min, beside the views.
+
+The ECO added or resized the same 25 cells as runs 21 and 22:
+
+.. list-table:: Cells of run 24's ECO
+   :header-rows: 1
+
+   * - Step
+     - Cells
+   * - slew on the estimated wires (repair_design)
+     - 13 BUFx2 (wire9026 to wire9040 and load_slew9036, L and SL), 1 BUFx3 (wire9032), 1 BUFx16f
+       (load_slew9033)
+   * - slew on the routed wires
+     - 1 BUFx4 (eco_slew_19041) for 11 slow loads of net5839
+   * - setup
+     - u_trn_engine.g_lane[2].lane.weights.ring[0][1]_reg resized to SDFHx2
+   * - hold
+     - 1 BUFx2 (hold8692), 7 HB4xp67 (hold9042 to hold9047, eco_hold_19048)
+
+It then routed every signal net again, as in run 22. The recovery took 5,727 candidates and swapped 5,303 cells,
+run 23's list (build/flow/reports/recover.txt).
+
+.. list-table:: Release 1.0 (run 16), run 22 and release 1.1 (run 24), signoff unless named (ps unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Run 16
+     - Run 22
+     - Run 24
+   * - static drop VDD, worst node
+     - 2.84% (17.9 mV) at u_coeff_mem.macro_0
+     - 0.99% (6.25 mV) at clkbuf_macro_5
+     - 0.99% (6.25 mV) at clkbuf_macro_5 (141.7, 4.05 um)
+   * - static drop VSS, worst node
+     - 2.46% (15.5 mV) at u_coeff_mem.macro_0
+     - 1.28% (8.07 mV) at clkbuf_macro_13
+     - 1.28% (8.07 mV) at clkbuf_macro_13 (17.06, 117.72 um)
+   * - clk_tx insertion / skew, func and capture (``make clock-checks``)
+     - 327.5 / 61.2
+     - 306.3 / 45.8
+     - 306.3 / 45.8 (register files 260.6 to 293.2)
+   * - clk_trn insertion / skew
+     - 345.8 / 73.0
+     - 327.3 / 55.0
+     - 327.3 / 55.0 (register files 272.3 to 297.8)
+   * - setup, func and capture, SS
+     - +15.7 (clk_trn; clk_tx +18.3)
+     - +15.5 (clk_trn; clk_tx +27.4)
+     - +15.1 (clk_trn; clk_tx +27.4)
+   * - hold, FF, every mode
+     - +4.8
+     - +0.4
+     - +0.4
+   * - hold, shift, SS / TT
+     - +23.8 / +12.1
+     - +18.7 / +12.6
+     - +25.7 / +12.6
+   * - setup, shift, SS
+     -
+     - +2,899.0
+     - +2,027.5 (test_se to a scan enable)
+   * - clock-pin slew at TT (limit 60)
+     - 43.0
+     - 50.6
+     - 50.6 at u_trn_engine.cmd_reply[25]_reg/CLK
+   * - power at SS
+     - 122.669 mW
+     - 122.842 mW
+     - 122.476 mW (internal 87.77, switching 8.49, leakage 2.21, register files' fixed 24)
+   * - SLVT share of logic cells / starting utilization
+     - 7.1% / 54.8%
+     - 7.2% / 54.8%
+     - 3.6% / 54.8%
+   * - placed cells / cell area / wire length
+     - 60,975 / 9,531 um2 / 451,524 um
+     - 60,713 / 9,507 um2 / 451,522 um
+     - 60,713 / 9,507 um2 / 451,522 um
+   * - router markers / deck markers judged
+     - 0 / 0
+     - 0 / 0
+     - 0 / 0
+   * - die
+     - 23,618.6 um2
+     - 23,618.6 um2
+     - 23,618.6 um2
+
+Every figure that run 23's record gives equals run 24's. runs/signoff.csv is run 24's record; against run 22's it changes power
+(122.476 mW), setup slack (15.089 ps) and hold slack (0.387 ps against 0.386).
+
+``make mode-select-delay`` on run 24's final database: 247.6 to 433.5 ps from test_mode and 403.5 to 475.0 ps
+from test_se to the controllers' clock muxes at SS (run 22: 214.8 to 361.0 and 400.3 to 472.5), against tester
+rule 1's 2 ns. The mode pins' buffer trees are held constant in func, so the recovery took 93 of test_mode's 106
+buffers and 228 of test_se's 231 (traced from the pins in the final netlist). ``make -j2 views RUN="run 24"`` passed on the same
+database (SDC of each mode at SS and FF read back with check_setup clean, Liberty for func and capture at SS
+and FF one corner a session, LEF, GDS and netlist in agreement; 18 min beside the ``--release`` run), ``make
+integration-doc RUN="run 24"`` wrote the integration notes' tables, and ``make test-views`` caught every planted
+fault. The recovery took input buffers too, so the port budgets moved: the AHB-Lite inputs'
+setup slack at SS fell from 373.3 to 282.0 ps, and every input's hold slack at FF rose (s_axis 13.5 to 17.8 ps).
+
+Margins smaller than release 1.0's, with their causes (hold and clock-pin slew as in run 22 above):
+
+- Setup at SS, +15.1 ps against +15.7 (run 22: +15.5), on u_trn_engine.state[0]_reg to read_data[2]_reg. No
+  cell of that path and no load of its nets is in the recovery's list (recover.txt against the final netlist).
+  Run 22's database was not kept on this machine, so we have not found where the 0.4 ps went.
+- Shift setup at SS, +2,027.5 ps against run 22's +2,899.0: the recovery judges func, where test_se is held at 0,
+  so the scan-enable tree's buffers took RVT. Shift runs at 100 MHz (10 ns), so the margin is 20% of the period.
+- Hold at FF, +0.4 ps against +4.8, and clock-pin slew at TT, 50.6 ps against 43.0: unchanged from run 22.
 
 What failed or went unchecked
 =============================
 
 - Run 18 failed sign-off (routing, drc, lvs, electrical), for the causes above; runs 19 and 21 reused its
-  stages up to the detailed route, and run 22 is the clean run of the release.
-- Power at the workload, 122.842 mW, is 0.17 mW over release 1.0's 122.669 mW, a goal of release 1.1 that it
-  misses. The leakage recovery that brings it to 122.48 mW (run 23) came after the release and has no clean
-  run yet.
+  stages up to the detailed route.
+- Run 22 at c4c1905 passed sign-off and ``--release`` but its power, 122.842 mW, was 0.17 mW over release 1.0's
+  122.669 mW. c4c1905 is therefore not release 1.1; run 24 at ce328cc, with the leakage recovery, is.
+- The recovery judges func timing only. Shift setup fell from +2,899.0 to +2,027.5 ps at SS and the mode-select
+  delay rose by up to 73 ps, both far inside their limits. Shift hold is not judged by it either; the final
+  stage and sign-off read +25.7 ps at SS and +0.4 ps at FF.
+- The recovery script sources flow/signoff_timing.tcl, which it does not use; we left it, since the final
+  stage's key covers the file and a change would rerun it.
+- The ECO's detailed route in run 24 took 4,070 s against run 22's 3,065 s for the same cells; we did not find
+  why.
 - Hold at FF is +0.4 ps (release 1.0: +4.8); the ECO repairs hold to 5 ps on estimated wires and does not repair
   again on the rerouted block.
 - The slew step works round repair_design, which judges nets by its own wire estimate and not by the routed

@@ -410,7 +410,7 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - 15-release-1.1
    * - 22
      - 5d2f4dd
-     - one make signoff in a fresh clone at c4c1905 (release 1.1), ECO with the full reroute: SIGNOFF PASS, 28
+     - one make signoff in a fresh clone at c4c1905, ECO with the full reroute: SIGNOFF PASS, 28
        passed (lock included); own checks pass; --release SIGNOFF PASS, 29 passed, record 19 of 19; static drop 0.99% VDD, 1.28% VSS;
        power 122.8 mW
      - +27.4 (signoff, SS)
@@ -430,6 +430,20 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - +15.1 (signoff, SS)
      - 0
      - +0.4 (every mode, FF)
+     - 0
+     - 0
+     - 60,713
+     - 9,507
+     - 15-release-1.1
+   * - 24
+     - 5d2f4dd
+     - one make signoff in a fresh clone at ce328cc (release 1.1), with the leakage recovery (5,303 cells): SIGNOFF
+       PASS, 28 passed (lock included); own checks pass; --release SIGNOFF PASS, 29 passed, record 19 of 19; static drop 0.99% VDD, 1.28% VSS;
+       power 122.48 mW
+     - +27.4 (signoff, SS)
+     - +15.1 (signoff, SS)
+     - 0
+     - +0.4 (every mode, FF); +25.7 / +12.6 (shift, SS / TT)
      - 0
      - 0
      - 60,713

@@ -8,11 +8,11 @@ midge_dpd,core_area_um2,22274.6
 midge_dpd,die_area_um2,23618.6
 midge_dpd,excepted_endpoints,2170
 midge_dpd,exceptions,41
-midge_dpd,hold_slack_ns,0.000386
+midge_dpd,hold_slack_ns,0.000387
 midge_dpd,max_delays_ns,14.331
 midge_dpd,period_ns,0.8138
-midge_dpd,power_mw,122.842
-midge_dpd,setup_slack_ns,0.015507
+midge_dpd,power_mw,122.476
+midge_dpd,setup_slack_ns,0.015089
 midge_dpd,synth_cells,57743
 midge_dpd,timed_endpoints,76805
 midge_dpd,wire_length_um,451522

@@ -9,57 +9,57 @@ shift, capture).
 
 ![Routed layout](doc/images/layout_final.png)
 
-The picture is the routed block of run 22, release 1.1 (coefficient macros along the north edge, capture macros
+The picture is the routed block of run 24, release 1.1 (coefficient macros along the north edge, capture macros
 along the south edge, M5 to M7 wiring and straps over both). Routed track use per 4 um tile is in
-`doc/images/congestion.png` (run 22, highest 52%). The static drop on VDD, worst per 2 um tile, is in
+`doc/images/congestion.png` (run 24, highest 52%). The static drop on VDD, worst per 2 um tile, is in
 `doc/images/ir_vdd_release_1.0.png` (run 16) and, with release 1.1's power grid, in
-`doc/images/ir_vdd_release_1.1.png` (run 22), both drawn by `flow/ir_image.py` from sign-off's node voltages on
+`doc/images/ir_vdd_release_1.1.png` (run 24), both drawn by `flow/ir_image.py` from sign-off's node voltages on
 one scale (0 to 17 mV).
 
 ## Status
 
-**Release 1.1 is commit c4c1905 and is signed off: one `make signoff` in a fresh clone beside the working
+**Release 1.1 is commit ce328cc and is signed off: one `make signoff` in a fresh clone beside the working
 checkout, with no build folder and the lock compared inside it, printed SIGNOFF PASS (28 passed, lock included)
 with every project check passing, and `signoff run signoff/midge_dpd.toml --release` on its database printed
-SIGNOFF PASS, 29 passed with the record compared (run 22: 4 h 12 min, then 24 min; runs/15-release-1.1.rst).**
-Nothing is listed in `signoff/pending`. The flow and constraints of c4c1905 are those of 29634c1.
+SIGNOFF PASS, 29 passed with the record compared (run 24: 4 h 17 min, then 20 min; runs/15-release-1.1.rst).** Nothing is listed in
+`signoff/pending`. The flow and constraints of ce328cc are those of 48c02d7.
 
 Release 1.1 changes the power grid over the register files and at M7, the clock branches to the register files,
-builds the output buffers and the segment's second clock buffer before routing, and repairs the ECO
-(runs/14-static-drop.rst, runs/15-release-1.1.rst). The block's static drop is within its 1.5% share on both
-rails. It misses one goal of the release: power at the workload is 122.84 mW, 0.17 mW over release 1.0's
-122.67 mW, from the register files' clock branch buffers.
+builds the output buffers and the segment's second clock buffer before routing, repairs the ECO, and adds leakage
+recovery at the start of the final stage (`flow/recover.tcl`: logic cells with setup slack to spare take a higher
+threshold voltage, no wire moved; runs/14-static-drop.rst, runs/15-release-1.1.rst). The block's static drop is
+within its 1.5% share on both rails, and power at the workload, 122.48 mW, is under release 1.0's 122.67 mW.
 
-After the release, main adds leakage recovery at the start of the final stage (48c02d7, `flow/recover.tcl`: logic cells
-with setup slack to spare take a higher threshold voltage, no wire moved). On the release's ECO database it gave
-SIGNOFF PASS at 122.48 mW, setup +15.1 ps and hold +0.4 ps (run 23, with the flow of 48c02d7). It has no fresh-clone run yet, so no
-release carries it.
+An earlier clean run of release 1.1's changes without the recovery, at c4c1905 (run 22), also gave SIGNOFF PASS
+from a fresh clone and under `--release`, at 122.84 mW; it is not the release, since it missed the power goal.
 
 **Release 1.0 is commit b426c79 and stays signed off: one `make signoff` in a fresh clone with no build folder
 printed SIGNOFF PASS with every project check passing, and `signoff run signoff/midge_dpd.toml --release`
 printed SIGNOFF PASS (run 16, runs/13-release.rst).**
 
-Release 1.1's figures, run 22 at c4c1905:
+Release 1.1's figures, run 24 at ce328cc:
 
-| Figure | Limit or release 1.0 | Run 22 | Source |
+| Figure | Limit or release 1.0 | Run 24 | Source |
 |---|---|---|---|
 | Static drop VDD | share 1.5% (9.45 mV); 1.0: 2.84% (17.9 mV) | 0.99% (6.25 mV), worst at clkbuf_macro_5 (141.7, 4.05 um) | signoff ir |
 | Static drop VSS | share 1.5%; 1.0: 2.46% (15.5 mV) | 1.28% (8.07 mV), worst at clkbuf_macro_13 (17.06, 117.72 um) | signoff ir |
-| Drop at the register files | 1.0: up to 17.9 mV | 1.7 to 4.4 mV on both rails | signoff ir |
+| Drop at the register files | 1.0: up to 17.9 mV | at most 4.4 mV at any terminal, on both rails | signoff ir |
 | Insertion / skew clk_tx | 350 / 80 ps; 1.0: 327.5 / 61.2 | 306.3 / 45.8 ps | `make clock-checks` |
 | Insertion / skew clk_trn | 350 / 80 ps; 1.0: 345.8 / 73.0 | 327.3 / 55.0 ps | `make clock-checks` |
-| Setup, func and capture, SS | met; 1.0: +15.7 ps | +15.5 ps (clk_trn; clk_tx +27.4) | signoff slack |
+| Setup, func and capture, SS | met; 1.0: +15.7 ps | +15.1 ps (clk_trn; clk_tx +27.4) | signoff slack |
 | Hold, every mode, FF | met; 1.0: +4.8 ps | +0.4 ps | signoff slack |
+| Hold, shift, SS / TT | met; 1.0: +23.8 / +12.1 ps | +25.7 / +12.6 ps | signoff slack |
 | Clock-pin slew at TT | 60 ps; 1.0: 43.0 | 50.6 ps | signoff clocks |
-| Power at the workload, SS | 1.0: 122.67 mW | 122.84 mW, an estimate; misses 1.0's figure by 0.17 mW | signoff power |
-| SLVT share / starting utilization | 28%; 1.0: 7.1% / 54.8% | 7.2% / 54.8% | `make clock-checks` |
+| Power at the workload, SS | 1.0: 122.67 mW | 122.48 mW, an estimate | signoff power |
+| SLVT share / starting utilization | 28%; 1.0: 7.1% / 54.8% | 3.6% / 54.8% | `make clock-checks` |
 | Router and deck markers | none beyond a stock block's | 0 / 0 | signoff routing, drc |
 | Die area | at most 23,700 um2 | 23,619 um2 | signoff goals |
-| Mode-select delay, pins to clock muxes | inside tester rule 1's 2 ns; 1.0: 173 to 448 ps | 215 to 473 ps at SS | `make mode-select-delay` |
-| Cells the ECO adds or resizes | 1.0: 22 | 25; every signal net routed again, 3,065 s | flow logs |
+| Mode-select delay, pins to clock muxes | inside tester rule 1's 2 ns; 1.0: 173 to 448 ps | 248 to 475 ps at SS | `make mode-select-delay` |
+| Cells the ECO adds or resizes | 1.0: 22 | 25; every signal net routed again, 4,070 s | flow logs |
+| Cells the recovery swaps to a higher threshold voltage | | 5,303 | `build/flow/reports/recover.txt` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at c26cab2 in 26 min, beside run 18's placement and
-clock trees, and at 1a7b355 in 28 min 45 s, beside run 21's reroute. The RTL is frozen at 5d2f4dd: a later change needs a reason from a report, a review or a failing
+clock trees, at 1a7b355 in 28 min 45 s, beside run 21's reroute, and at ce328cc in 18 min 23 s. The RTL is frozen at 5d2f4dd: a later change needs a reason from a report, a review or a failing
 test, named in its commit.
 
 Release 1.0's figures (run 16, b426c79):
@@ -106,20 +106,21 @@ What is closed:
   review DR-13 to DR-22).
 - The flow's post-route timing equals sign-off's in every mode and corner (runs/10).
 - Release 1.0 at b426c79 (run 16), SIGNOFF PASS under `--release`, with its hand-off views.
-- Release 1.1 at c4c1905 (run 22), SIGNOFF PASS from a fresh clone and under `--release`, with its hand-off
+- Release 1.1 at ce328cc (run 24), SIGNOFF PASS from a fresh clone and under `--release`, with its hand-off
   views; runs/signoff.csv is its record.
 - The block's static drop within its 1.5% share of the 3% limit on both rails with the release 1.1 grid, the
-  grid reviewed (PG-1 to PG-7; runs/14-static-drop.rst, run 22).
+  grid reviewed (PG-1 to PG-7; runs/14-static-drop.rst, run 24).
+- Power at the workload under release 1.0's: 122.48 mW against 122.67 mW (run 24).
 
 What is open:
 
-- Power at the workload, 122.84 mW against release 1.0's 122.67 mW: release 1.1 misses its goal of staying at or
-  under 1.0's figure. The register files' 24 clock branch buffers take 0.34 mW. Main's leakage recovery gave
-  122.48 mW with SIGNOFF PASS on the release's ECO database (run 23); one `make signoff` in a fresh clone of
-  main and `--release` on it are still to be run (runs/15-release-1.1.rst).
 - Margins smaller than release 1.0's, each with its cause in runs/15-release-1.1.rst: hold +0.4 ps at FF (a
   flop that the ECO sized up; the ECO repairs hold on estimated wires and does not repair again on the rerouted
-  block), clock-pin slew 50.6 ps (one sink of a clk_trn leaf placed 17 to 25 um from the other 23).
+  block), clock-pin slew 50.6 ps (one sink of a clk_trn leaf placed 17 to 25 um from the other 23), setup +15.1
+  ps against +15.7 (not traced: no cell of the worst path was swapped by the recovery).
+- The leakage recovery judges func timing only: shift setup fell from +2.90 to +2.03 ns at SS and the
+  mode-select delay rose by up to 73 ps, both well inside their limits, since the mode pins' buffer trees took
+  higher threshold voltages.
 - The route of the changed nets over held wires (`ECO_ROUTE=changed`) leaves markers that its router does not
   report; sign-off's routing and drc checks are the only check of them.
 - Figures that rest on the SRAMs' typical-only Liberty are estimates (timing at the macros, power, IR drop).
