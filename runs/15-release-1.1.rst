@@ -482,9 +482,6 @@ when ``--release`` and the views started.
      - 4:17
      - 30 min
 
-The ECO's detailed route took 4,070 s against run 22's 3,065 s with the same cells and the same end (0
-markers); we did not find why, and the main route was 8 minutes faster than run 22's.
-
 Verdict: **SIGNOFF PASS**, 28 passed (lock included, 3 of 3); not applicable frozen, antenna, rebuilt, levels,
 faults and record. signoff/pending is empty. Every own check passed (scan-sim: 16 chains, 10,454 flops,
 146,032 bits; test-scan-sim, clock-checks, test-clock-checks, occ-sim, fourstate-sim). ``signoff run
@@ -587,15 +584,16 @@ database (SDC of each mode at SS and FF read back with check_setup clean, Libert
 and FF one corner a session, LEF, GDS and netlist in agreement; 18 min beside the ``--release`` run), ``make
 integration-doc RUN="run 24"`` wrote the integration notes' tables, and ``make test-views`` caught every planted
 fault. The recovery took input buffers too, so the port budgets moved: the AHB-Lite inputs'
-setup slack at SS fell from 373.3 to 282.0 ps, and every input's hold slack at FF rose (s_axis 13.5 to 17.8 ps).
+setup slack at SS fell from 373.3 to 282.0 ps, and the ports' hold slack at FF rose wherever it changed (s_axis 13.5 to 17.8 ps).
 
 Margins smaller than release 1.0's, with their causes (hold and clock-pin slew as in run 22 above):
 
 - Setup at SS, +15.1 ps against +15.7 (run 22: +15.5), on u_trn_engine.state[0]_reg to read_data[2]_reg. No
   cell of that path and no load of its nets is in the recovery's list (recover.txt against the final netlist).
   Run 22's database was not kept on this machine, so we have not found where the 0.4 ps went.
-- Shift setup at SS, +2,027.5 ps against run 22's +2,899.0: the recovery judges func, where test_se is held at 0,
-  so the scan-enable tree's buffers took RVT. Shift runs at 100 MHz (10 ns), so the margin is 20% of the period.
+- Shift setup at SS, +2,027.5 ps against run 22's +2,899.0 (release 1.0's record gives none): the recovery
+  judges func, where test_se is held at 0, so the scan-enable tree's buffers took a higher threshold voltage.
+  Shift runs at 100 MHz (10 ns), so the margin is 20% of the period.
 - Hold at FF, +0.4 ps against +4.8, and clock-pin slew at TT, 50.6 ps against 43.0: unchanged from run 22.
 
 What failed or went unchecked
@@ -610,8 +608,8 @@ What failed or went unchecked
   stage and sign-off read +25.7 ps at SS and +0.4 ps at FF.
 - The recovery script sources flow/signoff_timing.tcl, which it does not use; we left it, since the final
   stage's key covers the file and a change would rerun it.
-- The ECO's detailed route in run 24 took 4,070 s against run 22's 3,065 s for the same cells; we did not find
-  why.
+- The ECO's detailed route in run 24 took 4,070 s against run 22's 3,065 s for the same cells and the same end
+  (0 markers), while the main route took 68 min against 76; we did not find why.
 - Hold at FF is +0.4 ps (release 1.0: +4.8); the ECO repairs hold to 5 ps on estimated wires and does not repair
   again on the rerouted block.
 - The slew step works round repair_design, which judges nets by its own wire estimate and not by the routed
