@@ -380,3 +380,81 @@ Each sign-off miss of run 11 that changed the design is listed with the report t
        80 um; after the route, -50.1 ps setup at SS on two endpoints and 414 ps slew.
      - Repair in the ECO leaves out the kit's sub-unit and delay cells and takes HB4 for hold only (e9d5abd).
      - The ECO's timing after its route and signoff slack and electrical on run 15.
+
+Findings of the review of release 1.2
+=====================================
+
+The clip flags (*Midge-DPD specification*, section Output clip flags) and the plan of their ECO were reviewed
+from the requirements, the plan and the change, before the RTL patch was written. The reviewer worked the cases
+on a scratch copy of the change in zero-delay simulation and on the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - CF-1
+     - high
+     - The specification said that the sustained workload clamps nothing. The model clamps chain 0 in 513 beats
+       and chain 1 in 192 with set 3 over the workload stimulus, from samples 1536 and 1539 (the full-scale
+       stretch), so a workload check written from the text would fail on a correct design and pass one that
+       never sets a flag.
+     - The specification gives the model's counts. The workload ends with both flags set, and samples 0 to 1535
+       with any set but 8 and 9 leave them low.
+     - test=workload: flags low at output 1534, and at the end set exactly for the chains that the reference
+       clamped (513 and 192 beats). The model logs the counts per set.
+   * - CF-2
+     - medium
+     - The collision rule names the clk_tx cycle that takes the clear, which no port shows. The flag falls 2 to
+       3 clk_tx cycles after the write's OKAY cycle begins, so a clamped beat 1.5 cycles after it may end either
+       way, and a bench cannot tell which is right.
+     - The interface states the window in port terms: a beat that begins less than one clk_tx cycle after the
+       OKAY cycle begins is cleared, one from three cycles after keeps the flag, either outcome between.
+     - test=clip: 36 clears swept from -6.8 to +5.2 clk_tx cycles around a lone clamped beat, both outcomes
+       required. A design in which the clear wins the collision moves the boundary by one cycle inside the
+       window and passes (listed in the run record).
+   * - CF-3
+     - medium
+     - The four-state run streams through register files that were never written, so a flag written as an
+       and-or expression reads unknown in STATUS; an ``if`` on the clamp would hide it. In silicon the first
+       beats after RESTORE can set the flags from an unloaded set.
+     - The flag is written as an expression, so an unknown clamp gives an unknown flag. The interface says the
+       flags carry meaning once the active set is written, and the four-state bench leaves bits 20 and 21 out of
+       its STATUS check for that reason.
+     - fourstate-sim on the patched RTL; gatesim of the ECO configuration from random and all-ones starts.
+   * - CF-4
+     - high
+     - The frozen comparison counts removed cells and new clock sinks: the three gates that fed only the drop
+       flag's next state lose their load, the eight new flops are new sinks, and a repair that upsizes a locked
+       base cell moves it.
+     - The ECO lists its removed gates and new flops, and the configuration names them under except. Repair
+       touches no base cell.
+     - signoff frozen on the ECO database (run record).
+   * - CF-5
+     - medium
+     - The crossing entry named ``u_tx_ctrl.clip_flag_reg*``, while synthesis names the bits
+       ``u_tx_ctrl.clip_flag[0]_reg``, so the entry matched nothing and the new crossings were unlisted.
+     - The entry names ``u_tx_ctrl.clip_flag*``.
+     - signoff crossings on the ECO database (run record).
+   * - CF-6
+     - low
+     - An EVENTS clear in the first cycle after a short rst_tx_n pulse (1.2 ns) ended with OKAY, because clk_fab
+       had not yet seen tx down. The interface promised ERROR.
+     - The interface promises ERROR only after a pulse of at least 4 clk_tx cycles. After a shorter one either
+       response is correct, and the reset has cleared the flags.
+     - test=clip: a clear in the first cycle after a long rst_tx_n pulse is refused. The short pulse is not
+       tested.
+   * - CF-7
+     - low
+     - A clear written at once after EVENTS showed switch done took 7 wait states in 3 of 6 trials, while the
+       interface listed only RESTORE, QUERY and CLEAR as commands that make it wait.
+     - The interface says the write waits until every earlier command, SWITCH included, has returned the channel
+       to idle, with no fixed count.
+     - test=clip: a clear and SET_SELECT behind a clear are accepted after a varying number of wait states.
+
+The review found the STATUS timing of the clear, the crossing scheme, the rst_fab_n and rst_trn_n rows and the
+scan plan sound. Nothing was run on a placed database and no timing analysis was run in the review.

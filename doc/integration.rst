@@ -115,6 +115,19 @@ Adaptation loop
 A refused command ends with an AHB ERROR response, so the driver must handle ERROR on every command write and
 retry after reading STATUS.
 
+From release 1.2, STATUS bits 20 and 21 tell that chain 0 or chain 1 has had an output word clamped since its
+flag was last cleared. Software backs off that chain's drive and then writes 1 to the same bit of EVENTS. The
+write is posted, and the flag reads low only once the clear has crossed into clk_tx and back (*Midge-DPD
+interface*, section Clearing the clk_tx flags). A flag that is set again at once means the chain still clamps.
+
+Changes after hand-off
+======================
+
+The block carries no spare cells. Release 1.2 was made as an ECO on release 1.1's placed and routed block: its
+new cells went into free sites, with every cell of release 1.1 left in place, and the changed nets were routed
+again over the other nets' wires. A later change of function will do the same, so it will change the base
+layers (the cells' own layers under the first metal) as well as the metal layers.
+
 Hand-off views
 ==============
 

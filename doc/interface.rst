@@ -161,6 +161,10 @@ Special cases
 
 - A tvalid outside the locked phase is dropped and sets the tvalid-drop flag (STATUS bit 19). A locked phase
   without tvalid releases the lock, and the framing rules of the specification find the new phase.
+- A beat in which the output stage clamped the I or Q word of a chain sets that chain's clip flag (STATUS bit 20
+  for chain 0, bit 21 for chain 1, from release 1.2). m_axis_tdata then carries the clamped word, 0x7FFF or
+  0x8000. The flags carry meaning only once the active set has been written, since the register files power
+  up with arbitrary content.
 - While clk_tx is in reset or not yet restored, s_axis and obs inputs are ignored and m_axis_tvalid is low.
 - The observation stream may carry a sample in any cycle, at most one every three cycles. Only a capture reads it.
 
@@ -185,21 +189,24 @@ bit 8 is set.
    * - 0x0000
      - ID
      - R
-     - 0x4D440100
-     - block identifier and version
+     - 0x4D440102
+     - block identifier [31:16] and release [15:0]. Releases 1.0 and 1.1 read 0x4D440100, release 1.2 reads
+       0x4D440102.
    * - 0x0004
      - STATUS
      - R
      - see fields
      - [3:0] active set, [7:4] pending set, [8] switch pending, [10:9] capture state (0 idle, 1 filling,
        2 full, 3 read by training), [11] training busy, [15:12] training target, [16] tx up, [17] trn up,
-       [18] sync (after rst_fab_n), [19] tvalid dropped (live from clk_tx)
+       [18] sync (after rst_fab_n), [19] tvalid dropped, [20] chain 0 clipped, [21] chain 1 clipped. Bits 19
+       to 21 are live from clk_tx through a two-flop synchronizer each (20 and 21 from release 1.2).
    * - 0x0008
      - EVENTS
      - R, write 1 to clear
      - 0
      - [0] capture done, [1] capture failed, [2] training done, [3] training failed, [4] switch done, [5] switch
-       failed. Writing 1 to bit 19 sends CLEAR_DROP to clk_tx (ERROR if that channel is busy).
+       failed. Writing 1 to any of bits 19 to 21 sends one CLEAR to clk_tx that clears the flags written
+       as 1 (19 tvalid dropped, 20 chain 0 clipped, 21 chain 1 clipped; 20 and 21 from release 1.2).
    * - 0x000C
      - SET_SELECT
      - R/W
@@ -237,6 +244,35 @@ bit 8 is set.
      - R
      -
      - macro m (0 to 5), row r (0 to 127), half w: 0x4000 + 0x400 m + 8 r + 4 w
+
+Clearing the clk_tx flags
+-------------------------
+
+A write to EVENTS with any of bits 19 to 21 set is a command on the tx set channel, decided like SET_SELECT:
+
+- It ends with ERROR, and changes nothing (EVENTS bits 0 to 5 included), while a set switch is pending, while tx
+  is down, or in sync.
+- While an earlier command on the channel (RESTORE, SWITCH, QUERY or CLEAR) has not yet returned the channel to
+  idle, the write waits with ahb_hreadyout low and is decided again in every cycle. The number of wait states
+  is not fixed: after a switch is answered, for instance, the channel stays busy until its acknowledge and busy
+  levels have fallen and come back through their synchronizers.
+- Otherwise it gets OKAY after one wait state. The flags written as 1 are cleared together in one clk_tx cycle,
+  and flags written as 0 are left as they are. A drop or a clamped beat of a flag in the cycle that clears it
+  wins, so that flag stays set. EVENTS bits 0 to 5 written as 1 are cleared by the same write.
+
+From the end of sync on, the register file sends QUERY on the tx set channel whenever it is idle (release 1.1
+behaviour, kept by release 1.2), so a clear usually meets a QUERY in flight and takes 1 to 7 wait states.
+
+The write is posted: its OKAY does not wait for the clear. The request leaves at the start of the OKAY cycle,
+and at the design's clock frequencies the clear reaches clk_tx 2 to 3 clk_tx cycles after the OKAY cycle begins,
+often before that cycle ends, and a STATUS read whose address phase is 4 or more
+clk_fab cycles after the OKAY cycle shows it (2 or more in a simulation without metastability). A read before
+that may still show the flag set.
+
+The cycle in which clk_tx takes the clear is not seen at the ports. In port terms, with the OKAY cycle beginning
+at time F and P the clk_tx period, a clamped beat of the chain whose m_axis_tvalid cycle begins before F + P is
+cleared with the flag, and one whose cycle begins at F + 3P or later leaves the flag set. For a beat between
+the two either outcome is correct, and both occur.
 
 Window accesses cross into clk_trn and take wait states (ahb_hreadyout low) until it answers. The bench
 measured these counts at the design's clock ratio:
@@ -317,6 +353,21 @@ order they arrive on the bus, and the second sees the first's effect.
      - SET_SELECT s
      - both accepted, in order: the write has finished before the switch is sent, because window accesses hold
        the bus until they finish
+   * - SET_SELECT s
+     - EVENTS clear (any of bits 19 to 21)
+     - switch accepted, clear refused with ERROR until the switch is answered
+   * - EVENTS clear
+     - SET_SELECT s
+     - both accepted, in order: the switch waits until the clear has finished on the channel
+   * - EVENTS clear of bit 20
+     - EVENTS clear of bit 21
+     - both accepted, in order: the second waits until the first has finished, then clears chain 1's flag
+   * - EVENTS clear of bit 20 or 21
+     - clamped beat of that chain in the clk_tx cycle that takes the clear
+     - the flag stays set (release 1.2)
+   * - EVENTS clear of bits 19 to 21 together
+     -
+     - one CLEAR, all three flags cleared in the same clk_tx cycle
 
 Resets
 ======
@@ -329,14 +380,22 @@ Resets
    * - rst_tx_n
      - m_axis_tvalid low and inputs ignored from the reset until clk_fab has restored the active set. A pending
        switch ends with EVENTS switch failed, a running capture with capture failed. The datapath resumes with
-       the active set that STATUS shows.
+       the active set that STATUS shows. The tvalid-drop and both clip flags are cleared, and a CLEAR still on
+       the channel is cancelled.
    * - rst_trn_n
      - A running training ends with training failed, the capture state returns to full. A window access in
        progress ends with ERROR. Accesses to trn resources end with ERROR until trn is up again. The working
-       weights are undefined after a reset taken during training or a WEIGHT window access.
+       weights are undefined after a reset taken during training or a WEIGHT window access. The clk_tx flags
+       are left as they are.
    * - rst_fab_n
      - Every access but ID and STATUS ends with ERROR while STATUS sync is set. Commands already in flight
-       finish. The active set and capture state are then read back, so the datapath never changes set.
+       finish. The active set and capture state are then read back, so the datapath never changes set. The
+       clk_tx flags are left as they are. Their synchronizers have no reset, so a STATUS read shows them
+       throughout the reset and sync, from the first cycle. A CLEAR already in flight still clears its flags.
 
 An access in the first cycle after a reset ends is decided by the same rules: it is refused while the domain it
-needs is down or while clk_fab is in sync.
+needs is down or while clk_fab is in sync. An EVENTS clear is therefore refused in the first cycle after
+rst_fab_n (sync) and after a rst_tx_n held low for at least 4 clk_tx cycles (tx down), and accepted in the
+first cycle after rst_trn_n, which leaves the flags as they are. After a shorter rst_tx_n pulse, clk_fab may not
+yet see tx down, so the write can end with OKAY. Its CLEAR is then cancelled, and the reset has cleared the
+flags already.

@@ -189,6 +189,28 @@ sum is -523,264, so the negative limit is never reached. The output word is {y[3
 {Q1, I1, Q0, I0}. With S[c] the identity matrix (8192 on the
 diagonal) and every other coefficient zero the block passes its input through unchanged.
 
+Output clip flags
+-----------------
+
+From release 1.2 the block keeps one sticky clip flag per chain in clk_tx, so that system software can back off
+the drive of a chain whose predistorted output is being clamped. Output o is clamped in a beat when the value
+inside ``sat(..., 16)`` above lies outside -32,768 to 32,767. Chain c owns outputs 2c (I) and 2c + 1 (Q).
+
+- The flag of chain c is set by every beat (m_axis_tvalid high) in which output 2c or 2c + 1 was clamped. It is
+  high from the cycle after that beat.
+- A CLEAR command that names the flag clears it in the clk_tx cycle in which the command is taken. A clamped
+  beat of that chain in the same cycle wins, and the flag stays set.
+- rst_tx_n clears both flags. No other reset changes them.
+
+With the identity set and inputs inside the 16-bit range nothing is clamped. The model's sets do clamp on the
+full-scale stretch of the workload stimulus: with set 3 over its 4,096 samples, chain 0 is clamped in 513 beats
+and chain 1 in 192, first at samples 1536 and 1539, so both flags are set at the end of the workload. On
+samples 0 to 1535 every set but 8 and 9 leaves both flags low.
+
+The register files power up with arbitrary content, so the flags can be set by the first beats after RESTORE
+with a set that has not been loaded. They carry meaning only once the active set has been written, and
+software clears them after loading it.
+
 Schedule
 --------
 
@@ -426,7 +448,7 @@ handshake with its command held stable while the request is high:
      - Commands
      - Reply
    * - tx set
-     - RESTORE(set), SWITCH(set), QUERY, CLEAR_DROP
+     - RESTORE(set), SWITCH(set), QUERY, CLEAR(flags)
      - active set, capture-valid flag, capture-running flag
    * - tx capture
      - CAPTURE(loop delay)
@@ -434,6 +456,9 @@ handshake with its command held stable while the request is high:
    * - trn
      - RESTORE, TRAIN(target, passes, shift), COEF_WRITE, WEIGHT_WRITE, WEIGHT_READ, CAPTURE_READ
      - 32-bit read data
+
+CLEAR carries a mask of three flags: the tvalid-drop flag and the clip flags of chains 0 and 1. Up to release
+1.1 it was CLEAR_DROP, which cleared the drop flag alone.
 
 The receiving side takes a command only when it can carry it out, acknowledges when it has finished, and drops
 the acknowledge once the request has fallen. Each receiving side reports a busy level (from the request seen

@@ -321,3 +321,211 @@ The scan shift simulation (``make scan-sim``, tb/scan_shift_tb.sv) traces the 16
 holds them to the stitch report, shifts a pseudo-random load through every chain and unloads it after each of
 four captures with 1 to 4 pulses on each PLL clock. On run 11 it checked 142,120 bits and passed. Its must-fail
 run (``make test-scan-sim``) swaps two scan inputs and ties one scan enable low, and the check names both.
+
+Release 1.2: clip flags
+=======================
+
+Release 1.2 is checked with release 1.1's testbench and its own patch, applied to the copy of the sources that
+the ECO builds. The patch adds the clip flags to the bench's reference and monitor, a check of the flags in
+every STATUS read, and one run, clip, so sign-off runs twelve. The ID checks of ahb, reset_fab, test_mode and
+clip expect 0x4D440102. The model reports per sample which chains the output stage clamped, and ``make cases``
+logs the counts per set without changing a case file. No case file was added, because the clip run makes its
+stimulus inside the bench.
+
+Expected flags
+--------------
+
+The reference marks a chain as clamped in a beat when the value inside the output stage's 16-bit saturation
+lies outside the 16-bit range for its I or Q output. The monitor keeps an expected flag per chain from the
+beats it judges, with these rules:
+
+- A clamped beat sets its chain's flag at the clk_tx edge that ends the beat.
+- An EVENTS write with bit 20 or 21 that ends OKAY is a clear of those chains. We take its clk_tx edge to lie
+  after the start of its OKAY cycle and at most three clk_tx cycles after the end of that cycle. A clamped beat
+  that ended before the OKAY cycle began is therefore cleared, and one that ends more than two clk_tx cycles
+  after the OKAY cycle keeps the flag set. Between the two either outcome is allowed.
+- rst_tx_n clears both flags and cancels a clear still on the channel.
+- A beat that no set explains, or a beat the monitor does not judge (test_mode's capture bursts), leaves the
+  flag open.
+
+Every STATUS read in every run compares bits 20 and 21 with the expected flags, once the expected value has
+held for two clk_fab cycles before the read's address phase and no clear is still in its window. An open flag
+takes the value that such a read shows. Each run prints how many comparisons it made and how many clamped
+beats the reference saw on each chain.
+
+The clip run uses two sets of its own: the identity shortcut, no network and a DC term of +12,000 on the I
+outputs and -12,000 on the Q outputs (set 4), or -11,000 and +11,000 (set 5). An output word is then its input
+plus the DC term, so a word can be placed exactly at its limit or one past it. The background words stay below
+20,000 in magnitude and never clamp. The bench places its own words at chosen stream positions.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What it checks for the flags
+   * - workload
+     - Both flags low at output 1534, since set 3 clamps nothing in the first stretch of the stimulus. At the
+       end each flag is set exactly when the reference clamped its chain. The model clamps set 3 from sample
+       1536 on, in 513 samples on chain 0 and 192 on chain 1, so both flags end set. The run adds one STATUS
+       read inside the power window.
+   * - set_switch, capture_train, ahb, conflicts, fullscale
+     - The flags in every STATUS read, on the ordinary and full-scale stretches of sets 1 to 9 and on random
+       streams. The clear of bit 19 is refused while a switch holds the tx set channel, as in release 1.1.
+   * - reset_tx, reset_trn, reset_fab
+     - The flags in every STATUS read, across each reset and its sync, with the streams of release 1.1.
+   * - phase
+     - Writes of EVENTS bit 19 alone leave the clip flags as they are.
+   * - test_mode
+     - ID in capture, and flags low after the resets that follow capture.
+   * - clip
+     - ID, flags low after power-up and in the background stream. In each of sets 4 and 5, all four words at
+       their limits (0x7FFF or 0x8000, not clamped) set nothing, and each word one past its limit sets its own
+       chain's flag alone, which a clear of that chain resets. Both chains in one beat, a clear of chain 0
+       leaving chain 1 set, a clear with no flag set, and clears while every beat clamps chain 1 (the flag is
+       set again). STATUS read zero, one and two clk_fab cycles after the OKAY cycle of a clear, the last of
+       which must show it. Bits 19 to 21 written together clear the drop flag and both clip flags. A clear
+       behind a clear, and SET_SELECT behind a clear, both accepted after more wait states. A clear behind
+       SET_SELECT refused with ERROR, EVENTS switch done and the flag left set. A clear with EVENTS bit 4 also
+       clears that event. A sweep of 36 clears around a lone clamped beat, with offsets from -6.8 to +5.2 clk_tx
+       cycles between the end of the OKAY cycle and the end of the beat, each judged by the rule above, with
+       both outcomes and every range of offsets required. Every third clear names chain 0 alone, and chain 1
+       must stay set. Then each reset alone in mid-traffic: rst_trn_n leaves the flags (read during and after
+       it) and a clear in its first clk_fab cycle is taken. rst_fab_n leaves them, a clamp during the reset is
+       shown in the first cycle after it, where a clear is refused, the flags are shown again after sync, and a
+       clear in flight when the reset falls still clears. rst_tx_n clears both flags, a clear in its first cycle
+       is refused, and a clear cancelled by rst_tx_n leaves the channel free for the next one.
+
+Where the documents leave a choice, the bench takes these:
+
+- The clear's window counts from the start of the OKAY cycle. The RTL takes the clear at a clk_tx edge 0.06 to
+  0.87 ns before the end of the OKAY cycle, so a window that starts at the end of the OKAY cycle would fail it.
+- A clear is not held to one wait state. After sync the tx set channel carries QUERY commands back to back, and
+  a clear took 1 to 7 wait states in these runs. A clear or SET_SELECT behind a clear must wait more than one.
+- The flags are compared two clk_fab cycles after the expected value last changed, which covers both
+  synchronizer stages and the clear's window.
+
+Results
+-------
+
+The runs below were made on the patched RTL with the bench's own Verilator build (``tb/bench.mk``'s options),
+not through sign-off. All twelve pass in 11.5 s of CPU time together, 2.7 s for the longest (capture_train).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - Run
+     - Result
+     - CPU (s)
+     - Remarks
+   * - workload
+     - pass
+     - 0.59
+     - 513 and 192 clamped beats on chains 0 and 1, both flags set at the end, 16 flag comparisons.
+   * - set_switch
+     - pass
+     - 0.29
+     - 141 and 18 clamped beats, 34 comparisons.
+   * - capture_train
+     - pass
+     - 2.68
+     - 28 and 22 clamped beats, 18 comparisons.
+   * - ahb
+     - pass
+     - 0.71
+     - 706 and 262 clamped beats, 19 comparisons.
+   * - conflicts
+     - pass
+     - 1.85
+     - No clamped beat, 30 comparisons.
+   * - reset_tx
+     - pass
+     - 1.29
+     - No clamped beat, 48 comparisons.
+   * - reset_trn
+     - pass
+     - 2.04
+     - 34 and 1 clamped beats, 289 comparisons.
+   * - reset_fab
+     - pass
+     - 1.10
+     - 3 and 1 clamped beats, 5110 comparisons (the sync waits poll STATUS).
+   * - phase
+     - pass
+     - 0.13
+     - No clamped beat, 48 comparisons.
+   * - fullscale
+     - pass
+     - 0.44
+     - 1710 and 768 clamped beats, 22 comparisons.
+   * - test_mode
+     - pass
+     - 0.12
+     - 20 comparisons.
+   * - clip
+     - pass
+     - 0.26
+     - STATUS showed a clear from the second cycle after the OKAY cycle, not before. Clears back to back took
+       4 and 6 wait states. The sweep cleared the flag up to an offset of -1.18 cycles and kept it from -0.70.
+
+The new checks were seen to fail on faulty RTL. Each fault below was put into a copy of the patched RTL, and
+the runs named caught it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault
+     - Caught by
+   * - Release 1.1's RTL (no flags, old ID)
+     - every run but conflicts, reset_tx and phase (ID, flag comparisons, clip)
+   * - Flags never set
+     - workload, set_switch, capture_train, ahb, reset_trn, reset_fab, fullscale, clip
+   * - Flags not sticky (loaded with the beat's clamp)
+     - the same eight runs
+   * - Chains swapped
+     - set_switch, ahb, reset_trn, reset_fab, clip (one chain only)
+   * - Q words ignored
+     - reset_trn, reset_fab, clip (output 1 clamped)
+   * - A word of 0x7FFF or 0x8000 counted as clamped
+     - clip (every word at its limit)
+   * - Clamp tested on 15 bits in place of 16
+     - capture_train, ahb, conflicts, reset_tx, reset_trn, reset_fab, phase, clip
+   * - Clamp tested on 14 bits
+     - workload (flags set by output 1534), clip
+   * - Clamp not gated by the beat
+     - ahb, conflicts, reset_tx, reset_trn, reset_fab, phase
+   * - Clear regardless of the mask
+     - clip (chain 1 after a clear of chain 0)
+   * - Clear mask bits 20 and 21 swapped
+     - clip (cleared after one chain's clamp)
+   * - Clear sent only for bit 19
+     - clip
+   * - Clear toggles the flags
+     - clip (clear with no flag set)
+   * - Clear applied four clk_tx cycles late
+     - clip (STATUS two cycles after the OKAY cycle, bits 19 to 21, sweep offsets 2.19 to 2.83 cleared)
+   * - Flags not reset by rst_tx_n
+     - test_mode, clip (STATUS right after a tx reset)
+   * - Clear not refused while a switch is pending
+     - set_switch, clip
+   * - Clear not refused while tx is down
+     - clip (clear in the first cycle after a tx reset)
+   * - Clear refused while trn is down
+     - clip (clear in the first cycle after a trn reset)
+   * - STATUS hides the flags in sync
+     - clip (STATUS right after a fab reset)
+   * - STATUS hides the flags while trn is down
+     - reset_trn, clip (during a trn reset)
+   * - A third synchronizer stage on the flags
+     - clip (STATUS two cycles after the OKAY cycle)
+
+One fault passes every run: a clear that wins over a clamped beat in its own cycle. It moves the sweep's
+boundary by exactly one clk_tx cycle, so that the six writes at offsets -0.70 to -0.20, which met the beat in
+the clear's cycle, cleared the flag in place of keeping it. Both outcomes lie inside the documented window, and
+no port shows the clear's clk_tx cycle more exactly, so no port test can tell the two designs apart. A mutant
+that inverts this priority will survive for the same reason.

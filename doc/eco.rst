@@ -1,0 +1,86 @@
+=========================
+Release 1.2: clip flags
+=========================
+
+Release 1.2 adds one sticky clip flag per chain (specification, "Output clip flags"; interface, STATUS and
+EVENTS) as a functional ECO on release 1.1's routed database. Release 1.1's RTL, testbench, constraints and
+flow scripts are left as they are, so that make still rebuilds its database. The ECO is named clip_flags.
+
+Change
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - dpd_output
+     - New 2-bit register ``clipped``, reset by the clk_tx reset and loaded in every cycle with the beat's
+       per-chain clamp (``~fits`` of words 0 or 1, 2 or 3, ANDed with the beat). It is high exactly with
+       m_axis_tvalid.
+   * - tx_ctrl
+     - New 2-bit register ``clip_flag`` beside ``drop_flag``. Set by ``clipped``, cleared by a taken CLEAR whose
+       mask names it, set winning. ``drop_flag`` is now cleared only when the mask names it.
+   * - ahb_regs
+     - The level synchronizer grows from 3 to 5 bits, for STATUS bits 20 and 21. A write with any of EVENTS
+       bits 19 to 21 is decided as the bit 19 write was, and sends CLEAR with the mask {0, bit 21, bit 20,
+       bit 19} in the set field. ID reads 0x4D440102.
+
+A write of bit 20 or 21 is refused with ERROR in the cases where a bit 19 write is (a pending switch, tx down,
+sync), and waits while the channel finishes another command. The tx set channel keeps its 6-bit command and its
+op codes. CLEAR is the old CLEAR_DROP op (3), whose set
+field was sent as zero and ignored, so no width changes on the crossing.
+
+New registers
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Reset
+     - Scan
+   * - u_datapath.u_output.clipped[1:0]
+     - clk_tx
+     - rst_tx_n
+     - a clk_tx chain (0 to 4)
+   * - u_tx_ctrl.clip_flag[1:0]
+     - clk_tx
+     - rst_tx_n
+     - a clk_tx chain (0 to 4)
+   * - u_ahb_regs.u_level_sync.stage1[4:3], stage2[4:3]
+     - clk_fab
+     - none
+     - chain 15, never as its last flop
+
+Crossing
+========
+
+The only new crossing is clip_flag into the first stage of the clk_fab level synchronizer, a register output
+into a two-flop synchronizer like drop_flag. The CLEAR mask travels in the held request data of the tx set
+channel, which the existing qualified crossing covers. A clear and a clamped beat in the same clk_tx cycle
+resolve inside tx_ctrl, set first, so no ordering across domains is involved.
+
+Physical plan
+=============
+
+We make the change on release 1.2's copy of release 1.1's final database, with every base cell locked:
+
+- The patched RTL is synthesized with release 1.1's script. The fan-in cones of the registers whose next
+  state changed are copied into the database, stopping at nets whose function the database already has, and
+  gates left without loads are removed.
+- New cells are placed in free sites near their pins. No base cell moves.
+- Each new flop is hung on the nearest leaf net of its domain's tree, and is spliced into a scan chain of its
+  domain between two neighbouring flops.
+- The nets whose pins changed lose their wires and are routed again. Every other net keeps its wires, and the
+  router moves them only where a new wire needs the room. The count of rerouted nets against release 1.1 is a
+  goal of the ECO's sign-off.
+- Timing is repaired on the routed parasitics in every mode, hold included, and the repaired nets are routed
+  in the same way. Repair may size the ECO's own cells and add buffers and delay cells, but it does not touch a
+  cell of release 1.1, so that no base cell moves.
+- The removed gates and the new flops are the only changes that the frozen comparison may find, and the
+  ECO's sign-off configuration names each of them.
+
+The ECO's sign-off configuration includes the same limits and compares the result with release 1.1's final
+database: ports, placement, clock tree (the new sinks excepted), pins, pin order and outline are kept.
