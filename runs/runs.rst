@@ -449,3 +449,29 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - 60,713
      - 9,507
      - 15-release-1.1
+   * - 25
+     - 3f262fc
+     - make flow from an empty build folder in the working checkout (release 1.1 rebuilt, 3 h 54 min); flow
+       timing equal to run 24's
+     - +27.4 (run 24)
+     - +15.1 (flow, SS)
+     - 0
+     - +0.4 (flow, FF)
+     - 0
+     - 0
+     -
+     -
+     - 16-release-1.2
+   * - 26
+     - 3f262fc + eco/clip_flags
+     - release 1.2 ECO on run 25: netlist patch (151 cells added with 8 flops, 63 removed), route of 348 nets
+       (1,822 s, 0 markers); repair, final and sign-off unfinished
+     -
+     - +14.1 (ECO timing, SS)
+     - 0
+     - -5.8 func, -15.8 capture, -7.7 shift (FF, before repair)
+     -
+     - 0
+     -
+     -
+     - 16-release-1.2

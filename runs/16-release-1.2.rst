@@ -1,0 +1,97 @@
+=========================================
+Release 1.2: the clip flags as an ECO
+=========================================
+
+Release 1.2 adds the clip flags as a functional ECO on release 1.1's routed database (doc/eco.rst). Runs 25
+and 26 were made in the working checkout at the commits named below, on a machine whose build folder was empty
+at the start, so release 1.1 was rebuilt first.
+
+Run 25, release 1.1 rebuilt
+===========================
+
+``make flow`` at 3f262fc from an empty build folder rebuilt release 1.1's final database in 3 h 54 min
+(detailed route 1 h 14 min, the closure ECO's full reroute 3,785 s at 12 threads and 23.2 GB, recovery and
+final stage 22 min). Its flow timing equals run 24's: setup +15.1 ps at SS, hold +0.4 ps at FF,
+shift setup +2,027.5 ps and shift hold +25.7 ps at SS. Sign-off was not run on it again.
+
+Run 26, the ECO on run 25
+=========================
+
+The patched RTL (eco/clip_flags/rtl.patch) was synthesized with release 1.1's script in 2 min.
+netlist_patch.py compared it with release 1.1's final netlist::
+
+    differing endpoints 21 of 12328, 62 more of equal patterns without proof
+    cells added 143 (0 tie cells), flops added 8, nets added 151
+    pins reconnected 21, cells removed 63, nets removed 63
+    nets reused: cut point 10, logic 90
+    wrote build/eco_clip/patch/patch.json and build/eco_clip/patch/patch.tcl in 490.5 s
+
+The 21 endpoints are the ones the change should touch: EVENTS[5:0], bus_state[1:0], hrdata bits 1, 20 and 21,
+hreadyout, hresp, the tx set channel's req and req_data[5:0], and the drop flag. The 62 endpoints left as they
+were (30 in the output stage's ``middle`` register, 32 in lane 2's ``sum_q`` and ``carry_q``) are equal on two
+sets of 16,384 random patterns, but the Python SAT proof ran out of budget on the restructured arithmetic;
+sign-off's equiv decides them. The patch is large for the change because ABC remapped each changed unit as a
+whole, so the copied cones run back to the nearest nets that could be proved equal.
+
+eco/clip_flags/patch.tcl then placed the 151 new cells (8 flops as SDFH) beside their nets with every base cell
+locked, hung the tx flops on clknet_leaf_28, 38, 39 and 40 of tx_clock and the fab flops on
+clknet_leaf_0_fab_clock, spliced them into chains 1 to 4 and 15 (now 642, 641, 642, 642 and 252 flops), and left
+348 nets without wires and with new guides: ``eco: 151 cells added (8 flops), 63 removed, 0 base cells changed,
+347 nets to route``.
+
+Route of the changed nets
+-------------------------
+
+Run 13's incremental route ran away (837,908 markers at 30% of the first pass), and run 19's route over nets
+held as special wiring left 84 markers that the router never saw. Run 13's ECO extracted parasitics in the same
+session before routing, which re-encodes every wire and drops the router's patches (run 18 showed 14,517 M2
+min-area markers from that alone); the ECO has extracted in a session of its own since b8e0cfe. So we routed
+the changed nets with a plain ``detailed_route`` on the database as the router wrote it, every other net keeping
+its wires. It converged: 1,822 s at 12 threads, 23.1 GB at its peak, 0 markers. The first pass still visits the
+whole block (track assignment of 274,010 vertical wires), which sets the time, so a stage with nothing to route
+now skips the router.
+
+Timing on the routed ECO
+------------------------
+
+Extracted in its own session and timed one mode and corner a session (build/eco_clip/reports/repair_before):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 24 (release 1.1)
+     - Run 26 after the route
+   * - setup, SS (func and capture)
+     - +15.1 ps
+     - +14.1 ps
+   * - hold, FF (func / capture / shift)
+     - +0.4 ps
+     - -5.8 / -15.8 / -7.7 ps
+   * - slew pins at SS
+     - 0
+     - 23
+   * - router markers
+     - 0
+     - 0
+
+The hold misses are the ECO's own short paths: ``u_ahb_regs.events[4]_reg/D``, ``u_txset_src.req_data[3]_reg/D``
+and the scan input of ``u_datapath.u_output.clipped[1]_reg``. The 23 slew pins lie on two nets: the scan-enable
+net that now also drives the four new clk_fab flops (up to 345 ps against 320), and an ECO net with 16 loads
+(394 ps). eco/clip_flags/repair.tcl repairs these on the routed parasitics with release 1.1's cells marked
+do-not-touch, then routes the repaired nets the same way.
+
+What failed or went unchecked
+=============================
+
+- The first repair session stopped after its timing: the names in the change list carry escaped brackets, and
+  the script lost them on the way to the timer. It now marks the base cells through the database instead.
+- At the end of this session the repair, its route, the final stage, the ECO's sign-off
+  (signoff/midge_dpd_clip.toml) and its own checks had not finished, so release 1.2 is not signed off. The
+  [frozen] except list and the nets_rerouted goal (a placeholder of 400 against the 348 nets the ECO routed)
+  wait for that run.
+- A clear that wins the collision with a clamped beat passes every bench run: the documented window admits both
+  outcomes (doc/verification.rst). A mutant there would survive for the same reason.
+- After sync the register file keeps sending QUERY on the tx set channel whenever it is idle (``sync_readback``
+  is never cleared, release 1.1 behaviour), so clears and switches take 1 to 7 wait states. Noted in the
+  interface, left as it is.

@@ -18,6 +18,17 @@ one scale (0 to 17 mV).
 
 ## Status
 
+**Release 1.2 (the clip flags, STATUS bits 20 and 21) is open: it is made as an ECO on release 1.1's routed
+database and is not signed off yet.** Its specification, interface and review rows (CF-1 to CF-7 in
+`doc/design_review.rst`), the RTL, model and bench patches in `eco/clip_flags/`, its sign-off configuration
+`signoff/midge_dpd_clip.toml` and the ECO's stages (`make eco-clip`) are in place. On the patched design the
+bench passes its 12 runs (`signoff run signoff/midge_dpd_clip.toml --only lock,design,bench`, in CI), and so
+does the four-state simulation. On release 1.1's rebuilt database (run 25) the ECO copied 151 cells (8 of them
+flops) and removed 63, and routed its 348 nets in 1,822 s with 0 router markers. After that route it had +14.1 ps
+of setup at SS, hold misses of up to -15.8 ps at FF on its own short paths and 23 slew pins on two nets (run 26,
+runs/16-release-1.2.rst). Its repair, final stage, sign-off and own checks had not run to the end, and
+`make signoff`, which now judges both configurations side by side, has not been run on it.
+
 **Release 1.1 is commit ce328cc and is signed off: one `make signoff` in a fresh clone beside the working
 checkout, with no build folder and the lock compared inside it, printed SIGNOFF PASS (28 passed, lock included)
 with every project check passing, and `signoff run signoff/midge_dpd.toml --release` on its database printed
