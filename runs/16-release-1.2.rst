@@ -78,14 +78,19 @@ Extracted in its own session and timed one mode and corner a session (build/eco_
 The hold misses are the ECO's own short paths: ``u_ahb_regs.events[4]_reg/D``, ``u_txset_src.req_data[3]_reg/D``
 and the scan input of ``u_datapath.u_output.clipped[1]_reg``. The 23 slew pins lie on two nets: the scan-enable
 net that now also drives the four new clk_fab flops (up to 345 ps against 320), and an ECO net with 16 loads
-(394 ps). eco/clip_flags/repair.tcl repairs these on the routed parasitics with release 1.1's cells marked
-do-not-touch, then routes the repaired nets the same way.
+(394 ps), which is fab_rst: the patch took the reset from the net nearest the new cones, and 16 of them hang
+on it. eco/clip_flags/repair.tcl repairs these by inserted cells alone, then routes the repaired nets the same
+way: each slow load group gets a BUFx4 at its centre, as in release 1.1's ECO, and each hold endpoint of every
+mode gets HB4 delay cells at its pin until its FF delay covers the miss and 10 ps.
 
 What failed or went unchecked
 =============================
 
-- The first repair session stopped after its timing: the names in the change list carry escaped brackets, and
-  the script lost them on the way to the timer. It now marks the base cells through the database instead.
+- Three repair sessions stopped. The first lost the escaped brackets of the change list's names on the way to
+  the timer. The second marked release 1.1's cells do-not-touch and ran repair_design, which then could not
+  buffer in front of a base flop's data pin (``ODB-1211 ... is dont_touch``, ``RSZ-3006``); repair no longer
+  runs the resizer at all. The third could not find a new flop from the timer's unescaped name; the script now
+  tries the escaped form.
 - At the end of this session the repair, its route, the final stage, the ECO's sign-off
   (signoff/midge_dpd_clip.toml) and its own checks had not finished, so release 1.2 is not signed off. The
   [frozen] except list and the nets_rerouted goal (a placeholder of 400 against the 348 nets the ECO routed)

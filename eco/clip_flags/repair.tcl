@@ -32,50 +32,70 @@ foreach corner {ss ff} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Release 1.1's cells keep their masters and places: repair may size the
-# ECO's own cells and add buffers and delay cells, but not touch a base cell.
+# Release 1.1's cells keep their masters and places, so repair is by
+# inserted cells alone: repair_design and repair_timing size cells, and a
+# do-not-touch base cell stops their buffering (RSZ-3006 on a base flop's
+# data pin, run 26).
 set masters {}
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-set ecocells {}
-set file [open $build/patch/changes.txt]
-foreach line [split [read $file] \n] {
-    if {[string match "cell *" $line]} {
-        dict set ecocells [string range $line 5 end] 1
-    }
-}
-close $file
-set base_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $ecocells [$inst getName]]} {
-        $inst setDoNotTouch 1
-        lappend base_cells $inst
-    }
-}
-
 set_global_routing_layer_adjustment M2 0.35
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 global_route -start_incremental
 report_step global_route_start
 
-# SLEW, CAPACITANCE AND SETUP
-set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
-unset_case_analysis [get_ports test_se]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_se]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 \
-    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
-report_step repair_setup
+# SLEW
+# The slow loads of each net over the limit at SS get a buffer of their
+# own, at their centre, as in release 1.1's ECO.
+set slow {}
+set section ""
+set list [open $reports/repair_before/func.SS.electrical.txt]
+foreach line [split [read $list] \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {$section ne "slew" || ![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        puts "eco: slew at $name is not a load pin"
+        continue
+    }
+    dict lappend slow [get_full_name [get_nets -of_objects $pin]] $pin
+}
+close $list
+# The timer gives names without the escapes that the database keeps on
+# brackets.
+proc db_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    return $inst
+}
+
+set count 0
+dict for {net pins} $slow {
+    set name eco_clip_slew_[incr count]
+    insert_buffer -load_pins $pins -buffer_cell BUFx4_ASAP7_75t_L -buffer_name $name
+    set x 0
+    set y 0
+    foreach pin $pins {
+        lassign [[db_inst [get_full_name [get_cells -of_objects $pin]]] getLocation] px py
+        incr x $px
+        incr y $py
+    }
+    set buffer [db_inst [get_full_name [lindex [get_cells $name*] end]]]
+    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+    $buffer setPlacementStatus PLACED
+    puts "eco: $net, [llength $pins] slow loads on [$buffer getName]"
+}
+report_step slew_loads
 
 # HOLD IN EVERY MODE
-# func is repaired here. The misses of shift and capture come from their
-# own sessions above, and each such endpoint gets delay cells at its pin.
-unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -max_utilization 70
+# The misses of each mode come from its own sessions above, and each such
+# endpoint gets delay cells at its pin.
 set misses {}
-foreach mode {shift capture} {
+foreach mode {func shift capture} {
     foreach corner {SS FF TT} {
         set list [open $reports/repair_before/$mode.$corner.hold_endpoints.txt]
         foreach {pin slack} [read $list] {
@@ -87,15 +107,9 @@ foreach mode {shift capture} {
     }
 }
 add_hold_cells $misses 10.0 eco_clip_hold
-set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 \
-    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_step repair_hold
-foreach inst $base_cells {
-    $inst setDoNotTouch 0
-}
 
 # PLACEMENT OF THE REPAIR CELLS
 set changed {}
