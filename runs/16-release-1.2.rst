@@ -83,6 +83,18 @@ on it. eco/clip_flags/repair.tcl repairs these by inserted cells alone, then rou
 way: each slow load group gets a BUFx4 at its centre, as in release 1.1's ECO, and each hold endpoint of every
 mode gets HB4 delay cells at its pin until its FF delay covers the miss and 10 ps.
 
+The fourth repair session added six cells and left 12 nets to route::
+
+    eco: fab_rst, 16 slow loads on eco_clip_slew_19049
+    eco_clip_hold: u_ahb_regs.u_txset_src.req_data[3]_reg/D -15.8 ps, 1 delay cells, 36.2 ps added at FF
+    eco_clip_hold: u_ahb_regs.events[4]_reg/D -13.8 ps, 1 delay cells, 36.7 ps added at FF
+    eco_clip_hold: u_datapath.u_output.clipped[1]_reg/SI -7.7 ps, 1 delay cells, 47.8 ps added at FF
+    eco: 6 repair cells added or resized, 12 nets to route
+
+Three BUFx4 took the slow loads (fab_rst and two scan-enable groups) and three HB4 cells the hold endpoints.
+Its route of the 12 nets was started at the end of the session and did not finish, so no routed or extracted
+figure after repair exists yet.
+
 What failed or went unchecked
 =============================
 
@@ -91,7 +103,7 @@ What failed or went unchecked
   buffer in front of a base flop's data pin (``ODB-1211 ... is dont_touch``, ``RSZ-3006``); repair no longer
   runs the resizer at all. The third could not find a new flop from the timer's unescaped name; the script now
   tries the escaped form.
-- At the end of this session the repair, its route, the final stage, the ECO's sign-off
+- At the end of this session the route after repair, the final stage, the ECO's sign-off
   (signoff/midge_dpd_clip.toml) and its own checks had not finished, so release 1.2 is not signed off. The
   [frozen] except list and the nets_rerouted goal (a placeholder of 400 against the 348 nets the ECO routed)
   wait for that run.

@@ -26,8 +26,9 @@ bench passes its 12 runs (`signoff run signoff/midge_dpd_clip.toml --only lock,d
 does the four-state simulation. On release 1.1's rebuilt database (run 25) the ECO copied 151 cells (8 of them
 flops) and removed 63, and routed its 348 nets in 1,822 s with 0 router markers. After that route it had +14.1 ps
 of setup at SS, hold misses of up to -15.8 ps at FF on its own short paths and 23 slew pins on two nets (run 26,
-runs/16-release-1.2.rst). Its repair, final stage, sign-off and own checks had not run to the end, and
-`make signoff`, which now judges both configurations side by side, has not been run on it.
+runs/16-release-1.2.rst). Repair added three buffers and three delay cells, all new cells; the route after repair, the final stage,
+the ECO's sign-off and its own checks have not run to the end, and `make signoff`, which now judges both
+configurations side by side, has not been run on it.
 
 **Release 1.1 is commit ce328cc and is signed off: one `make signoff` in a fresh clone beside the working
 checkout, with no build folder and the lock compared inside it, printed SIGNOFF PASS (28 passed, lock included)
