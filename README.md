@@ -29,6 +29,10 @@ of setup at SS, hold misses of up to -15.8 ps at FF on its own short paths and 2
 runs/16-release-1.2.rst). Repair added three buffers and three delay cells, all new cells; the route after repair, the final stage,
 the ECO's sign-off and its own checks have not run to the end, and `make signoff`, which now judges both
 configurations side by side, has not been run on it.
+`doc/images/eco_release_1.2.png` marks the ECO's 151 cells (red) and the wires of its 347 routed nets (blue)
+on run 26's routed database before repair, drawn by `eco/clip_flags/eco_image.py`. The ECO's stage scripts copy
+parts of release 1.1's final and ECO scripts instead of sharing them, because release 1.1's scripts and their
+stage keys stay as they were.
 
 **Release 1.1 is commit ce328cc and is signed off: one `make signoff` in a fresh clone beside the working
 checkout, with no build folder and the lock compared inside it, printed SIGNOFF PASS (28 passed, lock included)
