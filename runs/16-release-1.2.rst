@@ -17,6 +17,9 @@ shift setup +2,027.5 ps and shift hold +25.7 ps at SS. Sign-off was not run on i
 Run 26, the ECO on run 25
 =========================
 
+Run 26 ran the ECO's stages one by one in the working checkout, as they were being written: the netlist patch,
+placement and route with the scripts committed in 9fdda87, and the repair with those of 1ea98dd.
+
 The patched RTL (eco/clip_flags/rtl.patch) was synthesized with release 1.1's script in 2 min.
 netlist_patch.py compared it with release 1.1's final netlist::
 

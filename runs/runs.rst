@@ -463,7 +463,7 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      -
      - 16-release-1.2
    * - 26
-     - 3f262fc + eco/clip_flags
+     - 9fdda87 (repair 1ea98dd)
      - release 1.2 ECO on run 25: netlist patch (151 cells added with 8 flops, 63 removed), route of 348 nets
        (1,822 s, 0 markers); repair by 6 new cells; route after repair, final and sign-off unfinished
      -

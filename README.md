@@ -25,7 +25,7 @@ database and is not signed off yet.** Its specification, interface and review ro
 bench passes its 12 runs (`signoff run signoff/midge_dpd_clip.toml --only lock,design,bench`, in CI), and so
 does the four-state simulation. On release 1.1's rebuilt database (run 25) the ECO copied 151 cells (8 of them
 flops) and removed 63, and routed its 348 nets in 1,822 s with 0 router markers. After that route it had +14.1 ps
-of setup at SS, hold misses of up to -15.8 ps at FF on its own short paths and 23 slew pins on two nets (run 26,
+of setup at SS, hold misses of up to -15.8 ps at FF on its own short paths and 23 slew pins on two nets (run 26 at 9fdda87, repair at 1ea98dd,
 runs/16-release-1.2.rst). Repair added three buffers and three delay cells, all new cells; the route after repair, the final stage,
 the ECO's sign-off and its own checks have not run to the end, and `make signoff`, which now judges both
 configurations side by side, has not been run on it.
