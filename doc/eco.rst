@@ -73,12 +73,18 @@ We make the change on release 1.2's copy of release 1.1's final database, with e
 - New cells are placed in free sites near their pins. No base cell moves.
 - Each new flop is hung on the nearest leaf net of its domain's tree, and is spliced into a scan chain of its
   domain between two neighbouring flops.
+- Before the route, slew and hold at the ECO's own pins are repaired on the global router's estimate of the
+  changed nets, read over the extracted wires of the rest. A changed net with a load over 85% of the 320 ps
+  slew limit at SS gets a buffer: for its new loads alone if a base cell drives it, else for its slow loads.
+  Each ECO endpoint within 10 ps of a hold miss gets a delay cell at its pin. The margins cover the estimate,
+  which came out up to 13% below the routed slews of run 26. The route then takes these cells with the rest of
+  the change.
 - The nets whose pins changed lose their wires and are routed again. Every other net keeps its wires, and the
   router moves them only where a new wire needs the room. The count of rerouted nets against release 1.1 is a
   goal of the ECO's sign-off.
-- Timing is repaired on the routed parasitics in every mode, hold included, and the repaired nets are routed
-  in the same way. Repair may size the ECO's own cells and add buffers and delay cells, but it does not touch a
-  cell of release 1.1, so that no base cell moves.
+- Timing is repaired again on the routed parasitics in every mode, hold included, and any repaired net is
+  routed in the same way; with nothing to repair, the router does not run again. Repair adds buffers and delay
+  cells only: it does not resize or move a cell of release 1.1.
 - The removed gates and the new flops are the only changes that the frozen comparison may find, and the
   ECO's sign-off configuration names each of them.
 

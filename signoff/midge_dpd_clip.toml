@@ -9,14 +9,25 @@ odb = "build/eco_clip/final/midge_dpd.odb"
 gds = "build/eco_clip/final/midge_dpd.gds"
 
 # FROZEN
-# Release 1.1's final database as make rebuilds it. The new flops are new
-# sinks of their domains' trees, and the gates that the patch left without
-# loads are removed; both are listed by the ECO in build/eco_clip/patch.
+# Release 1.1's final database as make rebuilds it. Under except: the eight
+# new flops, which are new sinks of the clk_fab and clk_tx trees (clock_tree),
+# and the 63 gates that the patch left without loads and removed (placement).
+# build/eco_clip/patch/patch.json lists both.
 [frozen]
 start = "build/flow/final/midge_dpd.odb"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
-except = []
-reason = "release 1.2 adds the clip flags as an ECO on release 1.1's routed block"
+except = ["u_ahb_regs.u_level_sync.stage1[3]_reg", "u_ahb_regs.u_level_sync.stage1[4]_reg",
+          "u_ahb_regs.u_level_sync.stage2[3]_reg", "u_ahb_regs.u_level_sync.stage2[4]_reg",
+          "u_datapath.u_output.clipped[0]_reg", "u_datapath.u_output.clipped[1]_reg", "u_tx_ctrl.clip_flag[0]_reg",
+          "u_tx_ctrl.clip_flag[1]_reg", "_054780_", "_054781_", "_054784_", "_054825_", "_054831_", "_054832_",
+          "_054833_", "_054843_", "_054849_", "_054850_", "_054851_", "_054852_", "_054853_", "_054854_", "_054998_",
+          "_055000_", "_055003_", "_055004_", "_055007_", "_055008_", "_055009_", "_055011_", "_055012_", "_055014_",
+          "_055015_", "_055110_", "_055111_", "_055112_", "_055113_", "_055116_", "_055117_", "_055119_", "_055122_",
+          "_055123_", "_055125_", "_055126_", "_055341_", "_055342_", "_055343_", "_055344_", "_055345_", "_055346_",
+          "_055445_", "_055446_", "_055448_", "_055459_", "_055481_", "_055483_", "_055499_", "_055500_", "_055501_",
+          "_055510_", "_055511_", "_055514_", "_055515_", "_055516_", "_055536_", "_055537_", "_055538_", "_055540_",
+          "_101714_", "_101715_", "_101716_"]
+reason = "release 1.2 adds the clip flags as an ECO on release 1.1's routed block: the new flops hang on leaves of their domains' trees, and the gates that the new cones replace are removed"
 
 # MODES
 [[mode]]
@@ -105,12 +116,15 @@ names = ["ahb_htrans[0]"]
 reason = "AHB-Lite: htrans[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY; the slave treats NONSEQ and SEQ alike"
 
 # ECO GOALS
-# No cell of release 1.1 moves. The count of rerouted nets is derived from
-# the change list in the ECO's run record.
+# No cell of release 1.1 moves. The change list has 425 nets: 362 that the
+# ECO adds or rewires and routes (347 from the netlist patch, 30 from the
+# repair before the route, 15 in both) and the 63 that it removes. The
+# router may move neighbours for at most half as many nets as it routes
+# (run 26: 119 for 347; run 27: 117 for 363), so at most 425 + 181.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 606

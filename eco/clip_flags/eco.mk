@@ -8,7 +8,7 @@ CLIP_SRC := $(CLIP_DIR)/src
 CLIP_STAMP := $(CLIP_DIR)/stamp
 CLIP_FINAL := $(CLIP_DIR)/final
 CLIP_PATCHES := $(sort $(wildcard $(CLIP_ECO)/*.patch))
-CLIP_THREADS ?= 8
+CLIP_THREADS ?= 12
 
 export CLIP_DIR CLIP_SRC
 
@@ -21,9 +21,13 @@ CLIP_SRC_KEY := $(call digest,$(RTL_FILES) $(sort $(wildcard tb/*.sv tb/*.mk tb/
     $(CLIP_PATCHES),clip-src)
 CLIP_SYNTH_KEY := $(call digest,$(RTL_FILES) $(CLIP_ECO)/rtl.patch flow/synth.tcl,$(LIB_KEY) $(TOP) $(ABC_DELAY_PS))
 CLIP_PATCH_KEY := $(call digest,flow/load.tcl $(CLIP_ECO)/netlist_patch.py $(CLIP_ECO)/patch.tcl,$(CLIP_SYNTH_KEY) $(FINAL_KEY))
-CLIP_ROUTE_KEY := $(call digest,flow/load.tcl $(CLIP_ECO)/route.tcl,$(CLIP_PATCH_KEY))
+CLIP_PREREPAIR_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl \
+    flow/hold_cells.tcl $(CLIP_ECO)/repair.tcl $(CLIP_ECO)/estimate.tcl $(CLIP_ECO)/near_sta.tcl \
+    constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(CLIP_PATCH_KEY))
+CLIP_ROUTE_KEY := $(call digest,flow/load.tcl $(CLIP_ECO)/route.tcl,$(CLIP_PREREPAIR_KEY))
 CLIP_REPAIR_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl \
-    flow/hold_cells.tcl flow/extract.tcl $(CLIP_ECO)/repair.tcl $(CLIP_ECO)/route.tcl \
+    flow/hold_cells.tcl flow/extract.tcl $(CLIP_ECO)/repair.tcl $(CLIP_ECO)/estimate.tcl $(CLIP_ECO)/near_sta.tcl \
+    $(CLIP_ECO)/route.tcl \
     constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(CLIP_ROUTE_KEY))
 CLIP_FINAL_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl \
     $(CLIP_ECO)/final.tcl $(CLIP_ECO)/eco_image.py flow/layout_image.py \
@@ -32,7 +36,7 @@ CLIP_FINAL_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl f
 CLIP_RUN = BUILD_DIR=$(CLIP_DIR) BASE_DIR=$(BUILD_DIR) THREADS=$(CLIP_THREADS) \
     $(OPENROAD) -exit -no_init -no_splash -threads $(CLIP_THREADS)
 
-.PHONY: eco-clip-src eco-clip-synth eco-clip-patch eco-clip-route eco-clip-repair eco-clip eco-clip-signoff
+.PHONY: eco-clip-src eco-clip-synth eco-clip-patch eco-clip-prerepair eco-clip-route eco-clip-repair eco-clip eco-clip-signoff
 
 # PATCHED SOURCES
 eco-clip-src: $(CLIP_STAMP)/src.$(CLIP_SRC_KEY)
@@ -71,16 +75,28 @@ $(CLIP_STAMP)/patch.$(CLIP_PATCH_KEY): $(CLIP_STAMP)/synth.$(CLIP_SYNTH_KEY) $(S
 	$(CLIP_RUN) -log $(CLIP_DIR)/logs/patch.log $(CLIP_ECO)/patch.tcl
 	$(call clip_stamp,patch,$(CLIP_PATCH_KEY))
 
+# REPAIR BEFORE THE ROUTE
+# Slew and hold at the ECO's pins on the global router's estimate, so that
+# the route takes the repair cells with the rest.
+eco-clip-prerepair: $(CLIP_STAMP)/prerepair.$(CLIP_PREREPAIR_KEY)
+$(CLIP_STAMP)/prerepair.$(CLIP_PREREPAIR_KEY): $(CLIP_STAMP)/patch.$(CLIP_PATCH_KEY)
+	REPAIR_IN=patched REPAIR_OUT=prerepaired REPAIR_PARASITICS=estimated \
+	    $(CLIP_RUN) -log $(CLIP_DIR)/logs/prerepair.log $(CLIP_ECO)/repair.tcl
+	$(call clip_stamp,prerepair,$(CLIP_PREREPAIR_KEY))
+
 # ROUTE OF THE CHANGED NETS
 eco-clip-route: $(CLIP_STAMP)/route.$(CLIP_ROUTE_KEY)
-$(CLIP_STAMP)/route.$(CLIP_ROUTE_KEY): $(CLIP_STAMP)/patch.$(CLIP_PATCH_KEY)
-	STAGE_IN=patched STAGE_OUT=routed $(CLIP_RUN) -log $(CLIP_DIR)/logs/route.log $(CLIP_ECO)/route.tcl
+$(CLIP_STAMP)/route.$(CLIP_ROUTE_KEY): $(CLIP_STAMP)/prerepair.$(CLIP_PREREPAIR_KEY)
+	STAGE_IN=prerepaired STAGE_OUT=routed $(CLIP_RUN) -log $(CLIP_DIR)/logs/route.log $(CLIP_ECO)/route.tcl
 	$(call clip_stamp,route,$(CLIP_ROUTE_KEY))
 
 # REPAIR ON THE ROUTED PARASITICS
+# Every pin in every mode and corner; the route after it skips the router
+# when the repair added nothing.
 eco-clip-repair: $(CLIP_STAMP)/repair.$(CLIP_REPAIR_KEY)
 $(CLIP_STAMP)/repair.$(CLIP_REPAIR_KEY): $(CLIP_STAMP)/route.$(CLIP_ROUTE_KEY)
-	$(CLIP_RUN) -log $(CLIP_DIR)/logs/repair.log $(CLIP_ECO)/repair.tcl
+	REPAIR_IN=routed REPAIR_OUT=repaired REPAIR_PARASITICS=extracted \
+	    $(CLIP_RUN) -log $(CLIP_DIR)/logs/repair.log $(CLIP_ECO)/repair.tcl
 	STAGE_IN=repaired STAGE_OUT=eco $(CLIP_RUN) -log $(CLIP_DIR)/logs/route_repair.log $(CLIP_ECO)/route.tcl
 	$(call clip_stamp,repair,$(CLIP_REPAIR_KEY))
 
@@ -99,6 +115,18 @@ $(CLIP_STAMP)/final.$(CLIP_FINAL_KEY): $(CLIP_STAMP)/repair.$(CLIP_REPAIR_KEY)
 	    $(CLIP_DIR)/reports/eco.png
 	$(call clip_stamp,final,$(CLIP_FINAL_KEY))
 
+# HAND-OFF VIEWS OF THE ECO
+# Release 1.1's view targets, run on the ECO's build folder. Its final stamp
+# stands for the one those targets name.
+.PHONY: eco-clip-views eco-clip-integration-doc
+CLIP_RUN_NAME ?= $(CLIP_DIR) at $(shell git rev-parse --short HEAD)
+eco-clip-views: $(CLIP_STAMP)/final.$(CLIP_FINAL_KEY)
+	$(MAKE) --no-print-directory -j 3 views BUILD_DIR=$(CLIP_DIR) -o $(CLIP_STAMP)/final.$(FINAL_KEY) \
+	    RUN="$(CLIP_RUN_NAME)"
+
+eco-clip-integration-doc:
+	$(MAKE) --no-print-directory integration-doc BUILD_DIR=$(CLIP_DIR) RUN="$(CLIP_RUN_NAME)"
+
 # SIGN-OFF OF THE ECO
 # The configuration includes the same limits and compares the result with
 # release 1.1's final database. The own checks then run on the ECO's
@@ -107,7 +135,7 @@ CLIP_CHECKS = SCAN_DIR=$(CLIP_DIR)/scan_sim NETLIST=$(CLIP_FINAL)/$(TOP).v SCAN_
     DB=$(CLIP_FINAL)/$(TOP).odb CLOCK_CHECKS_DIR=$(CLIP_DIR)/clock_checks \
     OCC_DIR=$(CLIP_DIR)/occ OCC_RTL="$(addprefix $(CLIP_SRC)/,$(OCC_RTL))" \
     FOURSTATE_DIR=$(CLIP_DIR)/fourstate FOURSTATE_FILES="$(CLIP_SRC)/tb/fourstate_tb.sv $(OCC_CELLS) \
-    $$(ls $(CLIP_SRC)/rtl/*.sv | sort) $(wildcard tb/macros/*.sv)"
+    $(sort $(wildcard $(CLIP_SRC)/rtl/*.sv)) $(wildcard tb/macros/*.sv)"
 CLIP_OWN_CHECKS := scan-sim clock-checks occ-sim fourstate-sim
 eco-clip-signoff: $(CLIP_STAMP)/final.$(CLIP_FINAL_KEY)
 	status=0; \

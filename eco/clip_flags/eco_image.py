@@ -10,9 +10,8 @@ platform = os.environ["PLATFORM_DIR"]
 # CHANGE LIST
 cells = set()
 nets = set()
-for path in (changes, os.path.join(os.path.dirname(changes), "repair_changes.txt")):
-    if not os.path.exists(path):
-        continue
+for path in (changes, *(os.path.join(os.path.dirname(changes), f"{stage}_changes.txt")
+                        for stage in ("prerepaired", "repaired"))):
     with open(path) as listing:
         for line in listing:
             kind, _, name = line.strip().partition(" ")

@@ -47,7 +47,55 @@ foreach name [dict get $patch removed_cells] {
         }
     }
 }
+set port_pins {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    dict set port_pins [$net getName] [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
 source $patch_dir/patch.tcl
+
+# PORT NETS
+# The patched netlist has no input buffers, so its cones read the input
+# ports themselves (18 of them in run 27). Every pin that the patch put on
+# an input port's net moves to the output of release 1.1's input buffer.
+# Output ports are left as release 1.1 has them: their drivers are the
+# registers' output inverters, and logic reads some of them there too.
+set moved_to_buffers 0
+dict for {name pins} $port_pins {
+    set net [$block findNet $name]
+    set added {}
+    foreach iterm [$net getITerms] {
+        if {[list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] ni $pins} {
+            lappend added $iterm
+        }
+    }
+    if {![llength $added]} continue
+    if {[llength $pins] != 1} {
+        error "eco: input port net $name has [llength $pins] pins in release 1.1, not one buffer"
+    }
+    lassign [lindex $pins 0] buffer_name buffer_pin
+    set buffer [$block findInst $buffer_name]
+    if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        error "eco: input port net $name ends at $buffer_name, not a buffer or delay cell"
+    }
+    set far ""
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq $buffer_pin} continue
+        set far [$iterm getNet]
+    }
+    foreach iterm $added {
+        if {[$iterm isOutputSignal]} {
+            error "eco: [[$iterm getInst] getName] drives port net $name"
+        }
+        $iterm disconnect
+        $iterm connect $far
+        incr moved_to_buffers
+    }
+    dict set touched [$far getName] 1
+    puts "eco: [llength $added] pins from port net $name to [$far getName] at $buffer_name"
+}
+puts "eco: $moved_to_buffers pins moved from port nets to their buffers"
 
 # SCAN FLOPS
 # Each new flop takes the SDFH of its drive and threshold voltage, as the
@@ -127,7 +175,9 @@ foreach inst $new_cells {
 
 # CLOCK LEAVES
 # A new flop hangs on the leaf net of the nearest flop that shares its
-# clock in the patched netlist.
+# clock in the patched netlist, and moves beside that flop, so that its
+# clock wire is as short as the leaf's other wires (run 27: the clk_fab
+# flops left at the centre of their data nets had 88.9 ps at the clock pin).
 proc distance {a b} {
     lassign [$a getLocation] ax ay
     lassign [$b getLocation] bx by
@@ -149,6 +199,7 @@ foreach inst $new_flops {
     }
     set leaf [[$best findITerm CLK] getNet]
     [$inst findITerm CLK] connect $leaf
+    $inst setLocation {*}[$best getLocation]
     dict set touched [$leaf getName] 1
     puts "eco: $name on [$leaf getName] beside [$best getName]"
 }
