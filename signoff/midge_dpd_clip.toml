@@ -116,15 +116,15 @@ names = ["ahb_htrans[0]"]
 reason = "AHB-Lite: htrans[1] alone tells an active transfer (NONSEQ, SEQ) from IDLE and BUSY; the slave treats NONSEQ and SEQ alike"
 
 # ECO GOALS
-# No cell of release 1.1 moves. The change list has 425 nets: 362 that the
-# ECO adds or rewires and routes (347 from the netlist patch, 30 from the
-# repair before the route, 15 in both) and the 63 that it removes. The
+# No cell of release 1.1 moves. The change list has 409 nets: 346 that the
+# ECO adds or rewires and routes (344 from the netlist patch, 4 from the
+# repair before the route, 2 in both) and the 63 that it removes. The
 # router may move neighbours for at most half as many nets as it routes
-# (run 26: 119 for 347; run 27: 117 for 363), so at most 425 + 181.
+# (run 26: 119 for 347; run 27: 117 for 363), so at most 409 + 173.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 606
+max = 582
