@@ -433,13 +433,14 @@ on a scratch copy of the change in zero-delay simulation and on the model.
        base cell moves it.
      - The ECO lists its removed gates and new flops, and the configuration names them under except. Repair
        touches no base cell.
-     - signoff frozen on the ECO database (run record).
+     - signoff frozen on the ECO's database: 7 of 7, 63 removed gates and 8 new sinks under except, none
+       unmatched; cells_moved 0 (run 29, runs/16-release-1.2.rst).
    * - CF-5
      - medium
      - The crossing entry named ``u_tx_ctrl.clip_flag_reg*``, while synthesis names the bits
        ``u_tx_ctrl.clip_flag[0]_reg``, so the entry matched nothing and the new crossings were unlisted.
      - The entry names ``u_tx_ctrl.clip_flag*``.
-     - signoff crossings on the ECO database (run record).
+     - signoff crossings on the ECO's database: 0 unlisted crossings in func, shift and capture (run 29).
    * - CF-6
      - low
      - An EVENTS clear in the first cycle after a short rst_tx_n pulse (1.2 ns) ended with OKAY, because clk_fab

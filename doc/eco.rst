@@ -90,3 +90,10 @@ We make the change on release 1.2's copy of release 1.1's final database, with e
 
 The ECO's sign-off configuration includes the same limits and compares the result with release 1.1's final
 database: ports, placement, clock tree (the new sinks excepted), pins, pin order and outline are kept.
+
+Run 29, the release run, built it this way: 153 cells added (151 by the patch, 2 by the repair before the route),
+63 removed, none resized or moved, 365 nets routed in 1,009 s with 0 router markers, nothing left for the routed
+repair, 539 nets rerouted against at most 582, and SIGNOFF PASS for the ECO's configuration (runs/16-release-1.2.rst).
+The new flops took clk_tx leaves 28, 38, 39 and 40 and clk_fab leaf 0. Each went into the scan chain of its
+domain in front of the flop beside it (``clip_flag[0]_reg`` now heads chain 2), and scan-sim shifted all 16
+chains, 10,462 flops, on the ECO's netlist.

@@ -72,11 +72,11 @@ static drop). Signoff measures the drop inside the block from its M7 straps, at 
      - VSS
      - Source
    * - inside the block, from the M7 straps (share 1.5%, 9.45 mV)
-     - 0.99% (6.25 mV)
+     - 0.99% (6.26 mV)
      - 1.28% (8.07 mV)
-     - signoff ir, run 24, an estimate
+     - signoff ir, run 29, an estimate
    * - left for the SoC grid, down to the block's M7 straps
-     - 2.01% (12.7 mV)
+     - 2.01% (12.6 mV)
      - 1.72% (10.8 mV)
      - 3% less the block's figure
    * - the SoC grid's share
@@ -86,8 +86,8 @@ static drop). Signoff measures the drop inside the block from its M7 straps, at 
 
 The worst nodes are register-file clock buffers in the channels: VDD at clkbuf_macro_5 (141.7, 4.05 um), beside
 capture file 2 on the south edge, and VSS at clkbuf_macro_13 (17.06, 117.72 um), beside coefficient file 0 on
-the north edge. The register files' terminals drop 1.7 to 4.4 mV. Release 1.0's grid took 2.84% (17.9 mV,
-run 16).
+the north edge. The register files' terminals dropped 1.7 to 4.4 mV in run 24 (release 1.1; not read again on
+the ECO). Release 1.0's grid took 2.84% (17.9 mV, run 16).
 
 Inside the block, signals are routed on M2 to M7 (M1 for pin access only) and the clock trees on M5 to M7.
 
@@ -125,7 +125,7 @@ Changes after hand-off
 
 The block carries no spare cells. Release 1.2 was made as an ECO on release 1.1's placed and routed block: its
 new cells went into free sites, with every cell of release 1.1 left in place, and the changed nets were routed
-again over the other nets' wires. A later change of function will do the same, so it will change the base
+again over the other nets' wires (run 29: 153 cells added, 63 removed, 539 nets rerouted). A later change of function will do the same, so it will change the base
 layers (the cells' own layers under the first metal) as well as the metal layers.
 
 Hand-off views
@@ -208,7 +208,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
 
 .. Tables below are written by scripts/integration_tables.py.
 
-.. list-table:: Clock arrival at the sinks, run 24
+.. list-table:: Clock arrival at the sinks, run 29
    :header-rows: 1
 
    * - Mode
@@ -226,268 +226,268 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - clk_tx
      - tx
      - registers
-     - 3205
-     - 238.1
-     - 267.2
-     - 306.3
-     - 147.4
-     - 166.2
-     - 195.7
+     - 3209
+     - 238.3
+     - 267.3
+     - 307.0
+     - 147.5
+     - 166.3
+     - 196.3
    * - func
      - clk_tx
      - tx
      - register files
      - 12
-     - 229.1
-     - 260.4
-     - 293.2
-     - 143.1
-     - 163.7
-     - 187.5
+     - 229.4
+     - 260.7
+     - 291.1
+     - 143.3
+     - 163.9
+     - 187.6
    * - func
      - clk_tx
      - tx
      - port registers
      - 175
-     - 240.5
-     - 268.5
-     - 296.4
-     - 147.9
-     - 167.3
-     - 186.7
+     - 240.7
+     - 268.9
+     - 296.9
+     - 148.1
+     - 167.7
+     - 187.3
    * - func
      - clk_trn
      - trn
      - registers
      - 7001
-     - 240.5
-     - 276.8
-     - 327.3
-     - 141.9
-     - 168.1
-     - 211.2
+     - 240.0
+     - 277.3
+     - 327.6
+     - 141.8
+     - 168.5
+     - 211.5
    * - func
      - clk_trn
      - trn
      - register files
      - 12
-     - 233.2
-     - 267.2
-     - 297.8
-     - 146.1
-     - 165.2
-     - 182.9
+     - 233.5
+     - 267.7
+     - 299.0
+     - 146.8
+     - 165.6
+     - 183.9
    * - func
      - clk_trn
      - trn
      - port registers
      - 10
-     - 243.9
-     - 277.7
-     - 316.4
-     - 143.5
-     - 167.4
-     - 191.4
+     - 244.3
+     - 278.3
+     - 316.8
+     - 143.8
+     - 167.9
+     - 191.7
    * - func
      - clk_fab
      - fab
      - registers
-     - 250
-     - 168.7
-     - 187.0
-     - 205.7
-     - 101.8
-     - 113.5
-     - 125.0
+     - 254
+     - 169.0
+     - 188.7
+     - 208.2
+     - 102.1
+     - 114.7
+     - 126.7
    * - func
      - clk_fab
      - fab
      - port registers
      - 217
-     - 168.7
-     - 186.6
-     - 205.7
-     - 101.8
-     - 113.2
-     - 125.0
+     - 169.0
+     - 188.2
+     - 208.2
+     - 102.1
+     - 114.3
+     - 126.7
    * - capture
      - clk_tx
      - tx
      - registers
-     - 3205
-     - 238.1
-     - 267.2
-     - 306.3
-     - 147.4
-     - 166.2
-     - 195.7
+     - 3209
+     - 238.3
+     - 267.3
+     - 307.0
+     - 147.5
+     - 166.3
+     - 196.3
    * - capture
      - clk_tx
      - tx
      - register files
      - 12
-     - 229.1
-     - 260.4
-     - 293.2
-     - 143.1
-     - 163.7
-     - 187.5
+     - 229.4
+     - 260.7
+     - 291.1
+     - 143.3
+     - 163.9
+     - 187.6
    * - capture
      - clk_tx
      - tx
      - port registers
      - 179
-     - 240.5
-     - 268.4
-     - 296.4
-     - 147.9
-     - 167.3
-     - 186.7
+     - 240.7
+     - 268.9
+     - 296.9
+     - 148.1
+     - 167.6
+     - 187.3
    * - capture
      - clk_trn
      - trn
      - registers
      - 7001
-     - 240.5
-     - 276.8
-     - 327.3
-     - 141.9
-     - 168.1
-     - 211.2
+     - 240.0
+     - 277.3
+     - 327.6
+     - 141.8
+     - 168.5
+     - 211.5
    * - capture
      - clk_trn
      - trn
      - register files
      - 12
-     - 233.2
-     - 267.2
-     - 297.8
-     - 146.1
-     - 165.2
-     - 182.9
+     - 233.5
+     - 267.7
+     - 299.0
+     - 146.8
+     - 165.6
+     - 183.9
    * - capture
      - clk_trn
      - trn
      - port registers
      - 20
-     - 243.9
-     - 277.2
-     - 316.4
-     - 143.5
-     - 167.5
-     - 191.4
+     - 244.3
+     - 277.8
+     - 316.8
+     - 143.8
+     - 168.0
+     - 191.7
    * - capture
      - clk_shift
      - fab
      - registers
-     - 250
-     - 297.9
-     - 324.8
-     - 352.2
-     - 184.4
-     - 201.2
-     - 217.8
+     - 254
+     - 298.2
+     - 326.5
+     - 354.8
+     - 184.7
+     - 202.4
+     - 219.5
    * - capture
      - clk_shift
      - fab
      - port registers
      - 217
-     - 297.9
-     - 324.4
-     - 352.2
-     - 184.4
-     - 201.0
-     - 217.8
+     - 298.2
+     - 326.1
+     - 354.8
+     - 184.7
+     - 202.1
+     - 219.5
    * - shift
      - clk_shift
      - tx
      - registers
-     - 3205
-     - 307.8
-     - 340.6
-     - 383.4
-     - 188.5
-     - 209.3
-     - 240.8
+     - 3209
+     - 308.1
+     - 340.8
+     - 384.1
+     - 188.7
+     - 209.4
+     - 241.4
    * - shift
      - clk_shift
      - tx
      - register files
      - 12
-     - 298.8
-     - 333.8
-     - 370.3
-     - 184.2
-     - 206.8
-     - 232.5
+     - 299.1
+     - 334.1
+     - 368.2
+     - 184.4
+     - 207.0
+     - 232.7
    * - shift
      - clk_shift
      - tx
      - port registers
-     - 3203
-     - 307.8
-     - 340.6
-     - 383.4
-     - 188.5
-     - 209.3
-     - 240.8
+     - 3207
+     - 308.1
+     - 340.8
+     - 384.1
+     - 188.7
+     - 209.4
+     - 241.4
    * - shift
      - clk_shift
      - trn
      - registers
      - 7001
-     - 280.6
-     - 318.6
-     - 370.7
-     - 174.7
-     - 202.4
-     - 247.1
+     - 280.2
+     - 319.1
+     - 371.0
+     - 174.6
+     - 202.9
+     - 247.4
    * - shift
      - clk_shift
      - trn
      - register files
      - 12
-     - 273.3
-     - 309.0
-     - 341.2
-     - 178.9
-     - 199.5
-     - 218.8
+     - 273.6
+     - 309.5
+     - 342.4
+     - 179.6
+     - 199.9
+     - 219.8
    * - shift
      - clk_shift
      - trn
      - port registers
      - 6999
-     - 280.6
-     - 318.6
-     - 370.7
-     - 174.7
-     - 202.4
-     - 247.1
+     - 280.2
+     - 319.1
+     - 371.0
+     - 174.6
+     - 202.9
+     - 247.4
    * - shift
      - clk_shift
      - fab
      - registers
-     - 250
-     - 297.9
-     - 324.8
-     - 352.2
-     - 184.4
-     - 201.2
-     - 217.8
+     - 254
+     - 298.2
+     - 326.5
+     - 354.8
+     - 184.7
+     - 202.4
+     - 219.5
    * - shift
      - clk_shift
      - fab
      - port registers
-     - 248
-     - 297.9
-     - 324.8
-     - 352.2
-     - 184.4
-     - 201.2
-     - 217.8
+     - 252
+     - 298.2
+     - 326.5
+     - 354.8
+     - 184.7
+     - 202.4
+     - 219.5
 
-.. list-table:: Port budgets as built, run 24
+.. list-table:: Port budgets as built, run 29
    :header-rows: 1
 
    * - Mode
@@ -506,19 +506,19 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 370
      - 0
-     - 266.47
-     - 165.78
-     - 37.4 (SS)
-     - 17.8 (FF)
+     - 266.64
+     - 165.87
+     - 38.0 (SS)
+     - 17.4 (FF)
    * - func
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
      - output
      - 410
      - 0
-     - 266.47
-     - 165.78
-     - 34.9 (SS)
+     - 266.64
+     - 165.87
+     - 33.7 (SS)
      - 66.7 (FF)
    * - func
      - obs_tdata[*] obs_tuser obs_tvalid
@@ -526,39 +526,39 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 330
      - 0
-     - 266.47
-     - 165.78
-     - 139.3 (SS)
-     - 18.8 (FF)
+     - 266.64
+     - 165.87
+     - 139.9 (SS)
+     - 18.3 (FF)
    * - func
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_fab
      - input
      - 1250
      - 0
-     - 185.20
-     - 112.43
-     - 282.0 (SS)
-     - 27.2 (FF)
+     - 186.91
+     - 113.59
+     - 287.2 (SS)
+     - 30.0 (FF)
    * - func
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_fab
      - output
      - 1250
      - 0
-     - 185.20
-     - 112.43
-     - 974.0 (SS)
-     - 44.6 (FF)
+     - 186.91
+     - 113.59
+     - 973.6 (SS)
+     - 43.6 (FF)
    * - func
      - test_so[*]
      - clk_shift
      - output
      - 4000
      - 0
-     - 274.89
-     - 179.40
-     - 5664.9 (SS)
+     - 274.92
+     - 179.43
+     - 5664.8 (SS)
      - no path
    * - capture
      - s_axis_tdata[*] s_axis_tvalid
@@ -566,19 +566,19 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 370
      - 0
-     - 266.47
-     - 165.78
-     - 37.4 (SS)
-     - 17.8 (FF)
+     - 266.64
+     - 165.87
+     - 38.0 (SS)
+     - 17.4 (FF)
    * - capture
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
      - output
      - 410
      - 0
-     - 266.47
-     - 165.78
-     - 34.9 (SS)
+     - 266.64
+     - 165.87
+     - 33.7 (SS)
      - 66.7 (FF)
    * - capture
      - obs_tdata[*] obs_tuser obs_tvalid
@@ -586,39 +586,39 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 330
      - 0
-     - 266.47
-     - 165.78
-     - 139.3 (SS)
-     - 18.8 (FF)
+     - 266.64
+     - 165.87
+     - 139.9 (SS)
+     - 18.3 (FF)
    * - capture
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_shift
      - input
      - 1250
      - 0
-     - 324.05
-     - 200.90
-     - 7535.5 (SS)
-     - 18.8 (FF)
+     - 325.74
+     - 202.05
+     - 7544.8 (SS)
+     - 21.4 (FF)
    * - capture
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_shift
      - output
      - 1250
      - 0
-     - 324.05
-     - 200.90
-     - 8253.0 (SS)
-     - 42.7 (FF)
+     - 325.74
+     - 202.05
+     - 8248.6 (SS)
+     - 42.0 (FF)
    * - capture
      - test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
      - input
      - 4000
      - 0
-     - 324.05
-     - 200.90
-     - 5399.5 (SS)
+     - 325.74
+     - 202.05
+     - 5401.1 (SS)
      - no path
    * - capture
      - test_so[*]
@@ -626,30 +626,30 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - output
      - 4000
      - 0
-     - 324.05
-     - 200.90
-     - 5470.9 (SS)
-     - 91.7 (FF)
+     - 325.74
+     - 202.05
+     - 5466.6 (SS)
+     - 92.1 (FF)
    * - shift
      - test_se test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
      - input
      - 4000
      - 0
-     - 325.44
-     - 204.48
-     - 2027.5 (SS)
-     - 23.0 (FF)
+     - 325.92
+     - 204.85
+     - 2029.2 (SS)
+     - 10.4 (FF)
    * - shift
      - test_so[*]
      - clk_shift
      - output
      - 4000
      - 0
-     - 325.44
-     - 204.48
-     - 5362.4 (SS)
-     - 66.5 (FF)
+     - 325.92
+     - 204.85
+     - 5361.7 (SS)
+     - 65.7 (FF)
 
 .. End of the written tables.
 
@@ -657,11 +657,11 @@ What was run
 ============
 
 ``make views`` and ``make test-views`` were developed and run on the final databases of runs 11, 13, 14 and 15.
-Every figure above is from run 24, release 1.1 at ce328cc (SIGNOFF PASS from a fresh clone and under
-``--release``, runs/15-release-1.1.rst): ``make -j2 views RUN="run 24"`` passed on its final database (each
-mode's SDC at SS and FF read back with check_setup clean, Liberty for func and capture at SS and FF written one
-corner a session, LEF, GDS and netlist in agreement), ``make integration-doc RUN="run 24"`` wrote the tables,
-and ``make test-views`` caught every planted fault in damaged copies of those views. Release 1.0's tables are
-in this file at b426c79. Flat
-timing of the top with the block's netlist and SPEF, and the top's own drop down to the M7 straps, are the top
-level's to run.
+Every figure above is from run 29, release 1.2 at 898ae88, the ECO's final database (SIGNOFF PASS from a fresh
+clone and under ``--release``, runs/16-release-1.2.rst): ``make eco-clip-views CLIP_RUN_NAME="run 29"`` passed on
+it (each mode's SDC at SS and FF read back with check_setup clean, Liberty for func and capture at SS and FF
+written one corner a session, LEF, GDS and netlist in agreement), ``make eco-clip-integration-doc
+CLIP_RUN_NAME="run 29"`` wrote the tables, and ``make test-views BUILD_DIR=build/eco_clip`` caught every planted
+fault in damaged copies of those views. Release 1.1's tables (run 24) are in this file at ce328cc and release
+1.0's at b426c79. Flat timing of the top with the block's netlist and SPEF, and the top's own drop down to the M7
+straps, are the top level's to run.

@@ -475,3 +475,45 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      -
      -
      - 16-release-1.2
+   * - 27
+     - fb9eb0a with working files
+     - release 1.2 ECO with the repair before the route (15 cells), route of 363 nets (2,455 s, 0 markers), routed
+       repair (nothing found), final; SIGNOFF FAIL on two items: 18 input ports read by logic, 88.9 ps at four
+       clk_fab clock pins
+     -
+     - +13.9 (signoff, SS)
+     - 0
+     - +0.002 (FF)
+     -
+     - 0
+     -
+     -
+     - 16-release-1.2
+   * - 28
+     - 898ae88 (working checkout)
+     - the fixed ECO at 898ae88 in the working checkout: patch (151 cells, 63 removed, 25 pins moved behind the
+       input buffers), repair before the route (2 cells), route of 365 nets (2,547 s, 0 markers); stopped when the
+       machine was replaced
+     -
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - 16-release-1.2
+   * - 29
+     - 898ae88
+     - one make signoff in a fresh clone at 898ae88 (release 1.2): release 1.1 rebuilt (1 h 48 min) and SIGNOFF
+       PASS, 28 passed; the ECO (42 min 35 s; 153 cells added, 63 removed, 0 resized or moved, 539 nets rerouted,
+       route 1,009 s) and SIGNOFF PASS, 29 passed; every own check passes on both; --release SIGNOFF PASS on both
+     - +24.6 (signoff, SS)
+     - +14.0 (signoff, SS)
+     - 0
+     - +0.2 (every mode, FF); +13.5 / +10.7 (shift, SS / TT)
+     - 0
+     - 0
+     - 60,803
+     - 9,517
+     - 16-release-1.2

@@ -16,3 +16,20 @@ midge_dpd,setup_slack_ns,0.015089
 midge_dpd,synth_cells,57743
 midge_dpd,timed_endpoints,76805
 midge_dpd,wire_length_um,451522
+midge_dpd_clip,bench_latency_cycles,20
+midge_dpd_clip,bench_msps,204.8
+midge_dpd_clip,bench_stream_end_ns,21080.3
+midge_dpd_clip,bench_stream_start_ns,1049.4
+midge_dpd_clip,cell_area_um2,9516.99
+midge_dpd_clip,core_area_um2,22274.6
+midge_dpd_clip,die_area_um2,23618.6
+midge_dpd_clip,excepted_endpoints,2188
+midge_dpd_clip,exceptions,41
+midge_dpd_clip,hold_slack_ns,0.000202
+midge_dpd_clip,max_delays_ns,14.331
+midge_dpd_clip,period_ns,0.8138
+midge_dpd_clip,power_mw,122.491
+midge_dpd_clip,setup_slack_ns,0.013953
+midge_dpd_clip,synth_cells,57627
+midge_dpd_clip,timed_endpoints,76862
+midge_dpd_clip,wire_length_um,454434

@@ -18,21 +18,46 @@ one scale (0 to 17 mV).
 
 ## Status
 
-**Release 1.2 (the clip flags, STATUS bits 20 and 21) is open: it is made as an ECO on release 1.1's routed
-database and is not signed off yet.** Its specification, interface and review rows (CF-1 to CF-7 in
-`doc/design_review.rst`), the RTL, model and bench patches in `eco/clip_flags/`, its sign-off configuration
-`signoff/midge_dpd_clip.toml` and the ECO's stages (`make eco-clip`) are in place. On the patched design the
-bench passes its 12 runs (`signoff run signoff/midge_dpd_clip.toml --only lock,design,bench`, in CI), and so
-does the four-state simulation. On release 1.1's rebuilt database (run 25) the ECO copied 151 cells (8 of them
-flops) and removed 63, and routed its 348 nets in 1,822 s with 0 router markers. After that route it had +14.1 ps
-of setup at SS, hold misses of up to -15.8 ps at FF on its own short paths and 23 slew pins on two nets (run 26 at 9fdda87, repair at 1ea98dd,
-runs/16-release-1.2.rst). Repair added three buffers and three delay cells, all new cells; the route after repair, the final stage,
-the ECO's sign-off and its own checks have not run to the end, and `make signoff`, which now judges both
-configurations side by side, has not been run on it.
-`doc/images/eco_release_1.2.png` marks the ECO's 151 cells (red) and the wires of its 347 routed nets (blue)
-on run 26's routed database before repair, drawn by `eco/clip_flags/eco_image.py`. The ECO's stage scripts copy
-parts of release 1.1's final and ECO scripts instead of sharing them, because release 1.1's scripts and their
-stage keys stay as they were.
+**Release 1.2 is commit 898ae88 and is signed off: it adds the clip flags (STATUS bits 20 and 21, cleared
+through EVENTS) as an ECO on release 1.1's routed database. One `make signoff` in a fresh clone beside the
+working checkout, with an empty build folder and the lock compared, rebuilt release 1.1 and printed SIGNOFF PASS
+for `signoff/midge_dpd.toml` (28 passed) and, for the ECO, SIGNOFF PASS for `signoff/midge_dpd_clip.toml` (29
+passed, frozen and its goals included), with every own check passing on both databases (scan-sim through all 16
+chains, clock-checks, occ-sim, fourstate-sim) in 2 h 47 min. `signoff run ... --release` then printed SIGNOFF
+PASS on both (release 1.1: 29 passed, record 19 of 19; the ECO: 30 passed, record 19 of 19). Run 29,
+runs/16-release-1.2.rst; runs/signoff.csv holds both records.** Nothing is listed in `signoff/pending`.
+
+The ECO (`make eco-clip`, 42 min 35 s in run 29) synthesizes the patched RTL, copies the changed registers' cones
+into release 1.1's final database and removes the gates left without loads, places the new cells in free sites
+with every base cell locked, hangs each new flop on a leaf of its domain's tree and on a scan chain, repairs slew
+and hold on the router's estimate, routes only the nets without wires (365, 1,009 s at 12 threads, 0 markers),
+repairs again on the routed parasitics in every mode (nothing found) and writes fill and GDS. It added 153 cells
+(8 of them flops), removed 63, resized and moved none, and rerouted 539 nets against a goal of at most 582 from
+its change list. `doc/images/eco_release_1.2.png` marks the 153 new cells (red) and the wires of the nets that
+the ECO routed (blue) on run 29's final database, drawn by `eco/clip_flags/eco_image.py`. The ECO's stage
+scripts copy parts of release 1.1's final and ECO scripts instead of sharing them, because release 1.1's
+scripts and their stage keys stay as they were.
+
+Release 1.2's figures, run 29 at 898ae88, against release 1.1 (run 24; run 29 rebuilt it with equal figures):
+
+| Figure | Limit | Run 24, release 1.1 | Run 29, release 1.2 | Source |
+|---|---|---|---|---|
+| Setup, clk_tx / clk_trn, SS | met | +27.4 / +15.1 ps | +24.6 / +14.0 ps | signoff slack, sta on both databases |
+| Hold, every mode, FF | met | +0.39 ps | +0.20 ps | signoff slack |
+| Hold, shift, SS / TT | met | +25.7 / +12.6 ps | +13.5 / +10.7 ps (new path test_si[2] to the new flop) | signoff slack |
+| Clock-pin slew at TT | 60 ps | 50.6 ps | 50.8 ps | signoff clocks |
+| Insertion / skew clk_tx | 350 / 80 ps | 306.3 / 45.8 ps | 307.0 / 46.1 ps | `make clock-checks` |
+| Insertion / skew clk_trn | 350 / 80 ps | 327.3 / 55.0 ps | 327.6 / 55.0 ps | `make clock-checks` |
+| Static drop VDD / VSS | share 1.5% | 0.99% (6.25 mV) / 1.28% (8.07 mV) | 0.99% (6.26 mV) / 1.28% (8.07 mV) | signoff ir |
+| Power at the workload, SS | | 122.476 mW | 122.491 mW, an estimate | signoff power |
+| Placed cells / registers | | 60,713 / 10,483 | 60,803 / 10,491 | signoff |
+| Cells added / removed / resized / moved | moved 0 | | 153 / 63 / 0 / 0 | signoff frozen, goals |
+| Nets rerouted | at most 582 | | 539 | signoff goals |
+| Coverage, lines / branches | 90% | 99.11 / 98.98% | 99.47 / 99.39% | signoff coverage |
+
+Each move has its cause in runs/16-release-1.2.rst: the new flop on clk_tx leaf 28 and that leaf's new route
+(clk_tx setup), coupling of new wires to nets that kept theirs (clk_trn setup, clock slew), clock nets that the
+router moved beside new wires (hold at FF, insertion), and the new flop at the head of scan chain 2 (shift hold).
 
 **Release 1.1 is commit ce328cc and is signed off: one `make signoff` in a fresh clone beside the working
 checkout, with no build folder and the lock compared inside it, printed SIGNOFF PASS (28 passed, lock included)
@@ -75,8 +100,10 @@ Release 1.1's figures, run 24 at ce328cc:
 | Cells the recovery swaps to a higher threshold voltage | | 5,303 | `build/flow/reports/recover.txt` |
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed at c26cab2 in 26 min, beside run 18's placement and
-clock trees, at 1a7b355 in 28 min 45 s, beside run 21's reroute, and at ce328cc in 18 min 23 s. The RTL is frozen at 5d2f4dd: a later change needs a reason from a report, a review or a failing
-test, named in its commit.
+clock trees, at 1a7b355 in 28 min 45 s, beside run 21's reroute, at ce328cc in 18 min 23 s, and at 898ae88 in
+12 min 11 s beside run 29's synthesis and placement, on run 29's machine. The RTL is frozen at 5d2f4dd: a later
+change needs a reason from a report, a review or a failing test, named in its commit; release 1.2 changes it
+only through the patch in `eco/clip_flags/`.
 
 Release 1.0's figures (run 16, b426c79):
 
@@ -127,6 +154,9 @@ What is closed:
 - The block's static drop within its 1.5% share of the 3% limit on both rails with the release 1.1 grid, the
   grid reviewed (PG-1 to PG-7; runs/14-static-drop.rst, run 24).
 - Power at the workload under release 1.0's: 122.48 mW against 122.67 mW (run 24).
+- Release 1.2 at 898ae88 (run 29): the clip flags as an ECO on release 1.1's routed database, SIGNOFF PASS for
+  both configurations from a fresh clone and under `--release`, with every own check passing on the ECO's
+  database and its hand-off views rebuilt from it (`doc/integration.rst`); review rows CF-1 to CF-7.
 
 What is open:
 
@@ -134,6 +164,12 @@ What is open:
   flop that the ECO sized up; the ECO repairs hold on estimated wires and does not repair again on the rerouted
   block), clock-pin slew 50.6 ps (one sink of a clk_trn leaf placed 17 to 25 um from the other 23), setup +15.1
   ps against +15.7 (not traced: no cell of the worst path was swapped by the recovery).
+- Release 1.2 leaves hold at FF at +0.20 ps: its routed repair takes only misses, and the router moved two
+  lanes' ring_clk nets beside new wires. The router also moved 131 nets whose pins did not change, 39 of them
+  clock nets with the tree's non-default rule; 19 of the nets the ECO clears (18 input-port nets and test_se)
+  are missing from its change list (runs/16-release-1.2.rst).
+- A clear that wins the collision with a clamped beat passes every bench run, since the documented window
+  admits both outcomes (doc/verification.rst).
 - The leakage recovery judges func timing only: shift setup fell from +2.90 to +2.03 ns at SS and the
   mode-select delay rose by up to 73 ps, both well inside their limits, since the mode pins' buffer trees took
   higher threshold voltages.
