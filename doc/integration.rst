@@ -123,10 +123,11 @@ interface*, section Clearing the clk_tx flags). A flag that is set again at once
 Changes after hand-off
 ======================
 
-The block carries no spare cells. Release 1.2 was made as an ECO on release 1.1's placed and routed block: its
-new cells went into free sites, with every cell of release 1.1 left in place, and the changed nets were routed
-again over the other nets' wires (run 29: 153 cells added, 63 removed, 539 nets rerouted). A later change of function will do the same, so it will change the base
-layers (the cells' own layers under the first metal) as well as the metal layers.
+The block carries no spare cells. Release 1.2 was made as an ECO on release 1.1's placed and routed block: its new
+cells went into free sites, with every cell of release 1.1 left in place, and the changed nets were routed again
+over the other nets' wires (run 29: 153 cells added, 63 removed, 539 nets rerouted). A later change of function
+will do the same, so it will change the base layers (the cells' own layers under the first metal) as well as the
+metal layers.
 
 Hand-off views
 ==============

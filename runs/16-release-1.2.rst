@@ -157,11 +157,12 @@ the two DEFs.
    * - Static drop VDD / VSS
      - 0.99% (6.25 mV) / 1.28% (8.07 mV)
      - 0.99% (6.26 mV) / 1.28% (8.07 mV)
-     - Same worst nodes (clkbuf_macro_5, clkbuf_macro_13); the new cells' current.
+     - Same worst nodes (clkbuf_macro_5, clkbuf_macro_13); the 0.01 mV on VDD was not traced.
    * - Power at the workload, SS
      - 122.476 mW
      - 122.491 mW
-     - The flags, their synchronizers and cones: internal +0.007, switching +0.008, leakage +0.001 mW.
+     - Internal +0.007, switching +0.008, leakage +0.001 mW: the new cells and the extra wire capacitance
+       (+0.63 pF); not split further.
    * - Placed cells / registers
      - 60,713 / 10,483
      - 60,803 / 10,491
@@ -177,7 +178,7 @@ the two DEFs.
    * - Deck markers of a stock block's kind
      - 28,420
      - 28,464
-     - The new cells and wires; drc passes.
+     - Not traced to the new cells; drc passes.
    * - Coverage, lines / branches
      - 99.11 / 98.98%
      - 99.47 / 99.39%
