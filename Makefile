@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all flow ci-flow synth scan floorplan pdn global_place place cts grt_func grt route eco final views ir ir-images signoff signoff-base clean-flow check-floorplan test-check-floorplan test-ci-flow
+.PHONY: all flow ci-flow synth scan floorplan pdn global_place place cts grt_func grt route eco final views ir ir-images signoff clean-flow check-floorplan test-check-floorplan test-ci-flow
 
 all: flow
 
@@ -211,14 +211,9 @@ flow: final
 # signoff judges the final layout. The project's own checks then cover what
 # it does not measure. A check that fails is open only if signoff/pending
 # lists it under its own name.
-# Release 1.1 and the release 1.2 ECO are judged side by side; the ECO's
-# stages run while release 1.1's sign-off does.
 OWN_CHECKS := scan-sim test-scan-sim clock-checks test-clock-checks occ-sim fourstate-sim
 RECORD ?= --record
 signoff: $(STAMP)/final.$(FINAL_KEY)
-	$(MAKE) --no-print-directory -j 2 signoff-base eco-clip-signoff
-
-signoff-base: $(STAMP)/final.$(FINAL_KEY)
 	status=0; \
 	signoff run signoff/midge_dpd.toml $(RECORD) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -300,4 +295,3 @@ include tb/scan.mk
 include scripts/checks.mk
 include flow/views.mk
 include ci.mk
-include eco/clip_flags/eco.mk

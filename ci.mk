@@ -1,6 +1,6 @@
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci signoff-function signoff-function-clip signoff-early
+.PHONY: ci signoff-function signoff-early
 
 # FUNCTION
 # The bench, its coverage and mutants, and the locked limits, judged by signoff on the RTL alone.
@@ -9,11 +9,6 @@ signoff-function:
 	signoff run signoff/midge_dpd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_FUNCTION_CORES) \
 	    --out $(SIGNOFF_OUT)/function
 
-# The release 1.2 ECO's function checks, on the patched copy of the RTL,
-# bench and model.
-signoff-function-clip: eco-clip-src
-	signoff run signoff/midge_dpd_clip.toml --only lock,design,bench -j 2 --out $(SIGNOFF_OUT)/function_clip
-
 # EARLY CONSTRAINT CHECK
 # Each mode's constraints and the taps, on the database that the CI flow placed.
 signoff-early: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
@@ -21,23 +16,19 @@ signoff-early: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
 
 CI_FUNCTION = model-test occ-sim fourstate-sim signoff-function
 CI_LAYOUT = ci-flow test-ci-flow signoff-early check-floorplan test-check-floorplan
-CI_CLIP = signoff-function-clip
 
-.PHONY: ci-function ci-layout ci-clip
+.PHONY: ci-function ci-layout
 
-# The function checks, the layout checks and the ECO's function checks share
-# nothing, so they run side by side, each group in order: signoff on 6 cores
-# and on 2 beside the flow's 8 threads.
+# The function checks and the layout checks share nothing, so they run side
+# by side, each group in order: signoff on 6 cores beside the flow's 8
+# threads.
 ci-function:
 	for step in $(CI_FUNCTION); do $(MAKE) --no-print-directory $$step || exit 1; done
 
 ci-layout:
 	for step in $(CI_LAYOUT); do $(MAKE) --no-print-directory $$step || exit 1; done
 
-ci-clip:
-	for step in $(CI_CLIP); do $(MAKE) --no-print-directory $$step || exit 1; done
-
 # Make stops when either group fails, so reaching the echo means every step passed.
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-clip
-	@echo "ci: $(words $(CI_FUNCTION) $(CI_LAYOUT) $(CI_CLIP)) passed, 0 failed"
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	@echo "ci: $(words $(CI_FUNCTION) $(CI_LAYOUT)) passed, 0 failed"

@@ -21,7 +21,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=set_switch", "+test=capture_train", "+test=ahb", "+test=conflicts",
                  "+test=reset_tx", "+test=reset_trn", "+test=reset_fab", "+test=phase", "+test=fullscale",
-                 "+test=test_mode"]
+                 "+test=test_mode", "+test=clip"]
   },
   "spec": "doc/specification.rst",
   "model": "model/dpd.py",

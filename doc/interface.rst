@@ -190,8 +190,8 @@ bit 8 is set.
      - ID
      - R
      - 0x4D440102
-     - block identifier [31:16] and release [15:0]. Releases 1.0 and 1.1 read 0x4D440100, release 1.2 reads
-       0x4D440102.
+     - block identifier [31:16] and release [15:0]. Releases 1.0 and 1.1 read 0x4D440100, releases 1.2 and
+       1.3 read 0x4D440102: release 1.3 is a respin of all layers with release 1.2's function and register map.
    * - 0x0004
      - STATUS
      - R

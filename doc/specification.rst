@@ -481,7 +481,11 @@ RESTORE, accepts no stream input and asserts no m_axis_tvalid.
 - rst_fab_n alone: the register file starts in the sync state, in which it refuses every command and window
   access with ERROR. It waits until every channel is idle, so that commands already in flight finish in their
   domains, then reads the active set and capture state back with QUERY (repeated while a capture runs). A domain
-  that is down gets RESTORE with set 0. The sync state then ends.
+  that is down gets RESTORE with set 0. The sync state then ends, and with it the read-back: clk_fab sends
+  QUERY only in the sync state. Releases 1.0 to 1.2 left the read-back armed after the sync state, so that
+  clk_fab sent QUERY whenever the tx channel was idle and ignored the replies. That was invisible at the
+  registers but kept the channel's handshake toggling and made a command wait for a QUERY in flight; release
+  1.3 ends it with the sync state.
 
 Because the up flag stays low until clk_fab has answered with RESTORE, a reset pulse of any length is seen by
 clk_fab, and a toggle or level cleared by a reset is never taken as a command or an acknowledge.

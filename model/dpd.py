@@ -207,6 +207,8 @@ class SampleTrace:
     activation_clipped: bool = False
     output_acc_saturated: bool = False
     output_saturated: bool = False
+    output_clamped: list = field(default_factory=lambda: [False] * OUTPUTS)
+    chain_clipped: list = field(default_factory=lambda: [False, False])
     features: list = None
     hidden_acc: list = None
     activations: list = None
@@ -255,6 +257,8 @@ def output_stage(coeff, activations, current, trace=None):
         if trace is not None:
             trace.output_acc_saturated |= acco != total
             trace.output_saturated |= y != unclipped
+            trace.output_clamped[o] = y != unclipped
+            trace.chain_clipped[c] |= y != unclipped
     if trace is not None:
         trace.output_acc = accumulators
     return outputs
@@ -288,6 +292,13 @@ class Datapath:
         return join_sample(compute(coeff, self.history, trace))
 
 
+def clipped_chains(coeff, history):
+    """Per chain, whether the output stage clamped its I or Q word for the sample in tap 0."""
+    trace = SampleTrace()
+    compute(coeff, history, trace)
+    return tuple(trace.chain_clipped)
+
+
 def run_stream(words, coeff_per_sample, traces=None):
     """Output words of a stream from reset; coeff_per_sample is one set or a list with one set per sample."""
     datapath = Datapath()
@@ -299,3 +310,31 @@ def run_stream(words, coeff_per_sample, traces=None):
         if traces is not None:
             traces.append(trace)
     return outputs
+
+
+# OUTPUT CLIP FLAGS
+
+class ClipFlags:
+    """Sticky clip flags of the two chains, stepped once per clk_tx cycle."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.flags = [False, False]
+
+    def step(self, clipped=(False, False), clear=(False, False)):
+        """clipped: the beat of this cycle clamped chain c; clear: a CLEAR naming chain c is taken in this cycle.
+
+        A clamped beat in the clearing cycle wins, so the flag stays set. Returns the flags of the next cycle.
+        """
+        for c in range(2):
+            self.flags[c] = clipped[c] or (self.flags[c] and not clear[c])
+        return tuple(self.flags)
+
+
+def stream_clips(words, coeff):
+    """Per sample of a stream from reset, the chains whose output was clamped."""
+    traces = []
+    run_stream(words, coeff, traces)
+    return [tuple(trace.chain_clipped) for trace in traces]

@@ -150,6 +150,9 @@ def generate(folder, log):
                                "output_saturated")]
         log(f"set {s}: hidden saturated {counts[0]}, clipped {counts[1]}, "
             f"output accumulator saturated {counts[2]}, output saturated {counts[3]}")
+        chains = [[n for n, t in enumerate(traces) if t.chain_clipped[c]] for c in range(2)]
+        log(f"set {s}: output clamped on chain 0 in {len(chains[0])} samples, on chain 1 in {len(chains[1])}, "
+            f"first at " + ", ".join(str(n[0]) if n else "none" for n in chains))
     distinct = distinct_samples(expected)
     log(f"samples with ten distinct outputs: {sum(distinct)} of {len(distinct)}")
     runs = []

@@ -19,6 +19,7 @@ module ahb_regs (
   input  logic        tx_up,
   input  logic        trn_up,
   input  logic        tx_drop,
+  input  logic [1:0]  tx_clip,
 
   // tx set channel
   output logic        txset_req,
@@ -41,7 +42,7 @@ module ahb_regs (
   input  logic [31:0] trn_reply
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D44_0100;
+  localparam logic [31:0] BLOCK_ID = 32'h4D44_0102;  // release 1.2
   localparam logic [3:0]  LAST_SET = 4'd9;
 
   // register offsets (haddr[4:2])
@@ -63,7 +64,7 @@ module ahb_regs (
   localparam logic [1:0] TX_RESTORE    = 2'd0;
   localparam logic [1:0] TX_SWITCH     = 2'd1;
   localparam logic [1:0] TX_QUERY      = 2'd2;
-  localparam logic [1:0] TX_CLEAR_DROP = 2'd3;
+  localparam logic [1:0] TX_CLEAR      = 2'd3;  // mask {0, chain 1, chain 0, drop} in the set field
 
   // trn channel ops
   localparam logic [2:0] TRN_RESTORE      = 3'd0;
@@ -91,13 +92,14 @@ module ahb_regs (
   logic tx_up_seen;
   logic trn_up_seen;
   logic drop_seen;
+  logic [1:0] clip_seen;
 
   cdc_sync #(
-    .WIDTH(3)
+    .WIDTH(5)
   ) u_level_sync (
     .clk(clk),
-    .d  ({tx_up, trn_up, tx_drop}),
-    .q  ({tx_up_seen, trn_up_seen, drop_seen})
+    .d  ({tx_clip, tx_up, trn_up, tx_drop}),
+    .q  ({clip_seen, tx_up_seen, trn_up_seen, drop_seen})
   );
 
   // OWNERSHIP STATE
@@ -245,7 +247,7 @@ module ahb_regs (
   logic        read_refused;
   logic        read_window;
 
-  assign status = {12'd0, drop_seen, sync, trn_up_seen, tx_up_seen, train_target, training_busy, capture_state,
+  assign status = {10'd0, clip_seen, drop_seen, sync, trn_up_seen, tx_up_seen, train_target, training_busy, capture_state,
                    switch_pending, pending_set, active_set};
 
   always_comb begin
@@ -306,6 +308,7 @@ module ahb_regs (
   // cycle. A command that needs a busy channel waits for it and is decided again in every cycle.
   logic [2:0] reg_q;
   logic [3:0] write_set;
+  logic       clear_flags;     // EVENTS write with any of bits 19 to 21
   logic       write_refused;
   logic       write_waits;     // accepted once its channel is ready
   logic       write_window;    // goes on to clk_trn
@@ -313,6 +316,7 @@ module ahb_regs (
 
   assign reg_q = addr_q[4:2];
   assign write_set = hwdata[3:0];
+  assign clear_flags = |hwdata[21:19];
   assign coeff_refused = (row_set_q == active_set) || (switch_pending && (row_set_q == pending_set)) ||
                          training_busy || !trn_up_seen;
 
@@ -324,8 +328,8 @@ module ahb_regs (
       KIND_REG: begin
         case (reg_q)
           REG_EVENTS: begin
-            write_refused = sync || (hwdata[19] && (switch_pending || !tx_up_seen));
-            write_waits = hwdata[19] && !txset_ready;
+            write_refused = sync || (clear_flags && (switch_pending || !tx_up_seen));
+            write_waits = clear_flags && !txset_ready;
           end
           REG_SET_SELECT: begin
             write_refused = sync || (write_set > LAST_SET) || switch_pending || !tx_up_seen ||
@@ -501,8 +505,10 @@ module ahb_regs (
       sync_readback <= txset_ready && capture_ready && trn_ready;
     end else if (query_final) begin
       sync <= 1'b0;
+      sync_readback <= 1'b0;
     end else if (sync && !txset_req && !tx_up_seen) begin
       sync <= 1'b0;
+      sync_readback <= 1'b0;
     end
   end
 
@@ -521,9 +527,9 @@ module ahb_regs (
     end else if (reg_write && (reg_q == REG_SET_SELECT)) begin
       txset_start = 1'b1;
       txset_start_data = {TX_SWITCH, write_set};
-    end else if (reg_write && (reg_q == REG_EVENTS) && hwdata[19]) begin
+    end else if (reg_write && (reg_q == REG_EVENTS) && clear_flags) begin
       txset_start = 1'b1;
-      txset_start_data = {TX_CLEAR_DROP, 4'd0};
+      txset_start_data = {TX_CLEAR, 1'b0, hwdata[21:19]};
     end else if (query_start) begin
       txset_start = 1'b1;
       txset_start_data = {TX_QUERY, 4'd0};

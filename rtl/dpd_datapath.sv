@@ -12,6 +12,7 @@ module dpd_datapath #(
   input  logic [383:0] coeff_rdata,          // {macro 5, ..., macro 0}
   output logic [63:0]  m_axis_tdata,
   output logic         m_axis_tvalid,
+  output logic [1:0]   clipped,
   output logic [5:0]   coeff_raddr,
   output logic         coeff_ren,
   output logic         frame_start,
@@ -109,6 +110,7 @@ module dpd_datapath #(
     .output_valid  (output_valid),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tvalid (m_axis_tvalid),
+    .clipped       (clipped),
     .out_slot      (out_slot)
   );
 

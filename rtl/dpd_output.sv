@@ -11,6 +11,7 @@ module dpd_output (
   input  logic        output_valid,
   output logic [63:0] m_axis_tdata,
   output logic        m_axis_tvalid,
+  output logic [1:0]  clipped,               // chain clamped in this beat, high with m_axis_tvalid
   output logic        out_slot
 );
 
@@ -190,6 +191,7 @@ module dpd_output (
   // same word.
   logic [91:0] unclamped;
   logic [63:0] result;
+  logic [3:0]  clamped;
 
   for (genvar o = 0; o < 4; o++) begin : output_word
     logic [22:0] sum;
@@ -211,6 +213,7 @@ module dpd_output (
     assign word = unclamped[23*o +: 23];
     assign fits = (word[22:15] == 8'h00) | (word[22:15] == 8'hFF);
     assign result[16*o +: 16] = fits ? word[15:0] : {word[22], {15{~word[22]}}};
+    assign clamped[o] = ~fits;
   end
 
   // EAST REGISTER
@@ -222,12 +225,14 @@ module dpd_output (
     if (rst) begin
       m_axis_tdata <= 64'd0;
       m_axis_tvalid <= 1'b0;
+      clipped <= 2'b00;
       out_slot <= 1'b0;
     end else begin
       if (beat) begin
         m_axis_tdata <= result;
       end
       m_axis_tvalid <= beat;
+      clipped <= {2{beat}} & {clamped[3] | clamped[2], clamped[1] | clamped[0]};
       out_slot <= output_slot;
     end
   end

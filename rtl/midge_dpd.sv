@@ -137,6 +137,7 @@ module midge_dpd (
   logic        tx_up;
   logic        trn_up;
   logic        drop_flag;
+  logic [1:0]  clip_flag;
 
   // REGISTER FILE (clk_fab)
   ahb_regs u_ahb_regs (
@@ -155,6 +156,7 @@ module midge_dpd (
     .tx_up       (tx_up),
     .trn_up      (trn_up),
     .tx_drop     (drop_flag),
+    .tx_clip     (clip_flag),
     .txset_req   (txset_req),
     .txset_data  (txset_data),
     .txset_ack   (txset_ack),
@@ -200,6 +202,7 @@ module midge_dpd (
   logic       frame_start;
   logic       out_slot;
   logic       drop;
+  logic [1:0] clipped;
   logic       cap_running;
   logic       cap_valid;
 
@@ -214,11 +217,13 @@ module midge_dpd (
     .cmd_reply  (txset_result),
     .frame_start(frame_start),
     .drop       (drop),
+    .clipped    (clipped),
     .cap_running(cap_running),
     .cap_valid  (cap_valid),
     .up         (tx_up),
     .set_next   (set_next),
-    .drop_flag  (drop_flag)
+    .drop_flag  (drop_flag),
+    .clip_flag  (clip_flag)
   );
 
   // DATAPATH (clk_tx)
@@ -237,6 +242,7 @@ module midge_dpd (
     .coeff_rdata  (coeff_rdata),
     .m_axis_tdata (m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
+    .clipped      (clipped),
     .coeff_raddr  (coeff_raddr),
     .coeff_ren    (coeff_ren),
     .frame_start  (frame_start),

@@ -1,4 +1,4 @@
-// Set selection, up flag and drop status of the clk_tx domain.
+// Set selection, up flag, drop and clip status of the clk_tx domain.
 module tx_ctrl (
   input  logic       clk,
   input  logic       rst,
@@ -14,17 +14,19 @@ module tx_ctrl (
   // datapath and capture
   input  logic       frame_start,
   input  logic       drop,
+  input  logic [1:0] clipped,     // per chain, with m_axis_tvalid
   input  logic       cap_running,
   input  logic       cap_valid,
 
   output logic       up,
   output logic [3:0] set_next,
-  output logic       drop_flag
+  output logic       drop_flag,
+  output logic [1:0] clip_flag
 );
 
   localparam logic [1:0] OP_RESTORE    = 2'd0;
   localparam logic [1:0] OP_SWITCH     = 2'd1;
-  localparam logic [1:0] OP_CLEAR_DROP = 2'd3;  // query (2) only returns the reply
+  localparam logic [1:0] OP_CLEAR      = 2'd3;  // query (2) only returns the reply
 
   // COMMANDS
   logic       take;
@@ -59,14 +61,28 @@ module tx_ctrl (
     end
   end
 
-  // DROP STATUS
+  // DROP AND CLIP STATUS
+  // CLEAR carries its mask in the set field, {0, chain 1, chain 0, drop}. A
+  // flag that is set in the cycle of its clear stays set.
+  logic [2:0] clear;
+
+  assign clear = {3{take && (cmd_op == OP_CLEAR)}} & cmd_set[2:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drop_flag <= 1'b0;
     end else if (drop) begin
       drop_flag <= 1'b1;
-    end else if (take && (cmd_op == OP_CLEAR_DROP)) begin
+    end else if (clear[0]) begin
       drop_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clip_flag <= 2'b00;
+    end else begin
+      clip_flag <= clipped | (clip_flag & ~clear[2:1]);
     end
   end
 

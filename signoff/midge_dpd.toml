@@ -62,8 +62,8 @@ reason = "Asynchronous controller triggers, each into a two-flop synchronizer on
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_regs.u_*_src.req_reg", "u_*_dst.ack_reg", "u_*_dst.busy_reg",
-        "u_tx_ctrl.up_reg", "u_tx_ctrl.drop_flag_reg", "u_trn_engine.up_reg"]
-reason = "Request, acknowledge and busy levels of the three command channels, and the up and drop levels. Each is a register output into a two-flop synchronizer."
+        "u_tx_ctrl.up_reg", "u_tx_ctrl.drop_flag_reg", "u_tx_ctrl.clip_flag*", "u_trn_engine.up_reg"]
+reason = "Request, acknowledge and busy levels of the three command channels, and the up, drop and clip flag levels. Each is a register output into a two-flop synchronizer."
 
 [[crossing]]
 scheme = "qualified"

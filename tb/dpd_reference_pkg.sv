@@ -21,6 +21,8 @@ package dpd_reference_pkg;
   // Class methods are called, not inlined, which keeps the bench's generated processes small.
   class model;
 
+    static logic [1:0] clipped;      // chains whose output infer clamped
+
     static function longint sat(longint value, int bits);
       longint high;
       longint low;
@@ -152,6 +154,7 @@ package dpd_reference_pkg;
       int c;
       int r;
       logic [63:0] result;
+      clipped = 2'b00;
       feature_vector(tap0, tap1, tap2, tap3, x);
 
       // hidden layer
@@ -176,6 +179,7 @@ package dpd_reference_pkg;
             + longint'(shortcut[set][c][r][1]) * field16(tap0, 2 * c + 1)
             + (accumulated <<< 14) + (longint'(dc[set][o]) <<< 13) + 4096;
         result[16 * o +: 16] = 16'(sat(sum >>> 13, 16));
+        if (sat(sum >>> 13, 16) != (sum >>> 13)) clipped[c] = 1'b1;
       end
       return result;
     endfunction
@@ -312,9 +316,9 @@ package dpd_reference_pkg;
     endfunction
 
     static function string status_text(logic [31:0] status);
-      return $sformatf("active %0d pending %0d switch %0b capture %0d training %0b target %0d tx %0b trn %0b sync %0b drop %0b",
+      return $sformatf("active %0d pending %0d switch %0b capture %0d training %0b target %0d tx %0b trn %0b sync %0b drop %0b clip %0b%0b",
                        status[3:0], status[7:4], status[8], status[10:9], status[11], status[15:12], status[16],
-                       status[17], status[18], status[19]);
+                       status[17], status[18], status[19], status[21], status[20]);
     endfunction
 
     static function void status(logic [31:0] data, logic [31:0] mask, logic [31:0] expected, string what);

@@ -18,6 +18,12 @@ one scale (0 to 17 mV).
 
 ## Status
 
+Main holds release 1.2's RTL, model and testbench changes folded into the sources, the base of release 1.3: a
+respin of all layers with spare cells. It is not yet signed off. The main configuration now runs the bench's
+clip test and lists the clip flags' crossing; the read-back of the register file now ends with its sync state
+(doc/specification.rst, "Domain resets"). The ECO files of release 1.2 have left main: release 1.2 rebuilds
+with `make signoff` from its commit, 898ae88. The figures below are release 1.2's and 1.1's.
+
 **Release 1.2 is commit 898ae88 and is signed off: it adds the clip flags (STATUS bits 20 and 21, cleared
 through EVENTS) as an ECO on release 1.1's routed database. One `make signoff` in a fresh clone beside the
 working checkout, with an empty build folder and the lock compared, rebuilt release 1.1 and printed SIGNOFF PASS
@@ -195,10 +201,7 @@ recovery.
 |---|---|
 | `make ci` | the test command: model tests, controller and four-state simulations, signoff's function checks with coverage and mutants, the flow through global placement with its checks, signoff's early constraint check and the floorplan check |
 | `make flow` | synthesis, scan, floorplan, power grid, placement, clock trees, global and detailed routing, the ECO, leakage recovery, fill and GDS |
-| `make signoff` | the flow, then side by side `signoff run signoff/midge_dpd.toml --record` with the project's own checks, and the release 1.2 ECO with `signoff run signoff/midge_dpd_clip.toml --record` and the own checks on its database |
-| `make eco-clip` | the release 1.2 ECO on release 1.1's final database: patched sources, synthesis, netlist patch, repair before the route, route of the changed nets, repair on the routed block, fill and GDS, in `build/eco_clip` |
-| `make eco-clip-signoff` | the ECO's sign-off and its own checks (scan-sim, clock-checks, occ-sim, fourstate-sim) |
-| `make eco-clip-views`, `make eco-clip-integration-doc CLIP_RUN_NAME="run N"` | the hand-off views of the ECO's database, and the integration tables from them |
+| `make signoff` | the flow, then `signoff run signoff/midge_dpd.toml --record` and the project's own checks |
 | `make eco` | the ECO on the routed database: repair in every mode as sign-off times it, then every signal net routed again; `ECO_ROUTE=changed` routes only the changed nets over the others' wires (a full reroute should that fail) |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, SPEF, stand-alone SDC for each mode at SS and FF, Liberty for func and capture, each read back |
 | `make test-views` | damages copies of the views and shows the read-back checks failing |
