@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -exit -no_init -no_splash -threads $(THREADS)
 
-.PHONY: all flow ci-flow synth scan floorplan pdn global_place place cts grt_func grt route eco final views ir ir-images signoff clean-flow check-floorplan test-check-floorplan test-ci-flow
+.PHONY: all flow ci-flow synth scan floorplan pdn spares global_place place cts grt_func grt route eco final views ir ir-images signoff clean-flow check-floorplan test-check-floorplan test-ci-flow
 
 all: flow
 
@@ -29,7 +29,8 @@ SYNTH_KEY := $(call digest,$(RTL_FILES) flow/synth.tcl,$(LIB_KEY) $(TOP) $(ABC_D
 SCAN_KEY := $(call digest,flow/load.tcl flow/scan.tcl,$(SYNTH_KEY))
 FLOORPLAN_KEY := $(call digest,flow/load.tcl flow/floorplan.tcl,$(SCAN_KEY))
 PDN_KEY := $(call digest,flow/load.tcl flow/pdn.tcl flow/pdn_grid.tcl,$(FLOORPLAN_KEY))
-GLOBAL_PLACE_KEY := $(call digest,flow/load.tcl flow/global_place.tcl flow/stitch.tcl flow/timing.tcl constraints/func.sdc,$(PDN_KEY))
+SPARES_KEY := $(call digest,flow/load.tcl flow/spares.tcl,$(PDN_KEY))
+GLOBAL_PLACE_KEY := $(call digest,flow/load.tcl flow/global_place.tcl flow/stitch.tcl flow/timing.tcl constraints/func.sdc,$(SPARES_KEY))
 PLACE_KEY := $(call digest,flow/load.tcl flow/place.tcl flow/timing.tcl flow/layout_image.py constraints/func.sdc,$(GLOBAL_PLACE_KEY))
 CORNER_LIB_KEY := $(call digest,,$(LIB_KEY) FF TT)
 CTS_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/cts_procs.tcl flow/cts_rings.tcl flow/cts.tcl \
@@ -38,8 +39,9 @@ GRT_FUNC_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flo
 GRT_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/hold_cells.tcl flow/grt_modes.tcl \
     constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(GRT_FUNC_KEY))
 ROUTE_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/route.tcl,$(GRT_KEY))
-ECO_ROUTE ?= full
+ECO_ROUTE ?= changed
 ECO_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl flow/hold_cells.tcl flow/eco.tcl flow/eco_reroute.tcl flow/extract.tcl \
+    flow/eco_route.tcl flow/eco_repair.tcl flow/near_sta.tcl \
     constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ROUTE_KEY) $(ECO_ROUTE))
 FINAL_KEY := $(call digest,flow/load.tcl flow/corners.tcl flow/timing.tcl flow/signoff_timing.tcl flow/signoff_sta.tcl \
     flow/recover.tcl flow/final.tcl flow/layout_image.py constraints/func.sdc constraints/shift.sdc constraints/capture.sdc,$(ECO_KEY))
@@ -92,9 +94,17 @@ $(STAMP)/pdn.$(PDN_KEY): $(STAMP)/floorplan.$(FLOORPLAN_KEY)
 	$(OPENROAD_RUN) -log $(LOG)/pdn.log flow/pdn.tcl
 	$(call stamp,pdn,$(PDN_KEY))
 
+# SPARE CELLS
+# Islands of spare gates and a scan flop, fixed and do-not-touch before
+# global placement, so that logic places around them.
+spares: $(STAMP)/spares.$(SPARES_KEY)
+$(STAMP)/spares.$(SPARES_KEY): $(STAMP)/pdn.$(PDN_KEY)
+	$(OPENROAD_RUN) -log $(LOG)/spares.log flow/spares.tcl
+	$(call stamp,spares,$(SPARES_KEY))
+
 # GLOBAL PLACEMENT
 global_place: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
-$(STAMP)/global_place.$(GLOBAL_PLACE_KEY): $(STAMP)/pdn.$(PDN_KEY)
+$(STAMP)/global_place.$(GLOBAL_PLACE_KEY): $(STAMP)/spares.$(SPARES_KEY)
 	$(OPENROAD_RUN) -log $(LOG)/global_place.log flow/global_place.tcl
 	$(call stamp,global_place,$(GLOBAL_PLACE_KEY))
 
@@ -163,22 +173,26 @@ $(STAMP)/route.$(ROUTE_KEY): $(STAMP)/grt.$(GRT_KEY)
 
 # ECO ON THE ROUTED BLOCK
 # Slew, setup and hold in every mode are repaired on the routed database,
-# timed as sign-off times it. With ECO_ROUTE=full every signal net is then
-# routed again from the ECO's placed database. With ECO_ROUTE=changed only
-# the changed nets are routed, over the held wires of the others, and a
-# failing route falls back to the full one; that route left 84 corner-spacing
-# and end-of-line markers beside the changed nets that the router did not
-# report (run 19), so the full reroute is the default.
-ECO_RUN = THREADS=$(ROUTE_THREADS) ECO_ROUTE=$(ECO_ROUTE) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS)
+# timed as sign-off times it, with resizing and new cells (flow/eco.tcl).
+# Only the nets that the repair changed are then routed, over the wires of
+# the others as the router wrote them (flow/eco_route.tcl, shared by every
+# ECO). On the routed parasitics, hold endpoints within 5 ps in any mode get
+# delay cells where setup leaves room (flow/eco_repair.tcl), and their nets
+# are routed the same way. Extraction runs in sessions of its own. With
+# ECO_ROUTE=full every signal net is routed again from the placed database
+# instead (flow/eco_reroute.tcl, release 1.1's route).
+ECO_RUN = THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 eco: $(STAMP)/eco.$(ECO_KEY)
 $(STAMP)/eco.$(ECO_KEY): $(STAMP)/route.$(ROUTE_KEY)
+	$(ECO_RUN) -log $(LOG)/eco.log flow/eco.tcl
 	if [ "$(ECO_ROUTE)" = full ]; then \
-	    $(ECO_RUN) -log $(LOG)/eco.log flow/eco.tcl && \
 	    $(ECO_RUN) -log $(LOG)/eco_reroute.log flow/eco_reroute.tcl; \
 	else \
-	    $(ECO_RUN) -log $(LOG)/eco.log flow/eco.tcl || \
-	    $(ECO_RUN) -log $(LOG)/eco_reroute.log flow/eco_reroute.tcl; \
+	    STAGE_IN=eco/placed STAGE_OUT=eco_routed $(ECO_RUN) -log $(LOG)/eco_route.log flow/eco_route.tcl; \
 	fi
+	REPAIR_IN=eco_routed REPAIR_OUT=eco_repaired $(ECO_RUN) -log $(LOG)/eco_repair.log flow/eco_repair.tcl
+	STAGE_IN=eco_repaired STAGE_OUT=eco $(ECO_RUN) -log $(LOG)/eco_route_repair.log flow/eco_route.tcl
+	EXTRACT_STAGE=eco EXTRACT_SPEF=$(BUILD_DIR)/eco/eco.spef $(ECO_RUN) -log $(LOG)/eco_extract_after.log flow/extract.tcl
 	$(call stamp,eco,$(ECO_KEY))
 
 # LEAKAGE RECOVERY, FILL, VIEWS AND GDS
@@ -211,7 +225,8 @@ flow: final
 # signoff judges the final layout. The project's own checks then cover what
 # it does not measure. A check that fails is open only if signoff/pending
 # lists it under its own name.
-OWN_CHECKS := scan-sim test-scan-sim clock-checks test-clock-checks occ-sim fourstate-sim
+OWN_CHECKS := scan-sim test-scan-sim clock-checks test-clock-checks mode-select-delay test-mode-select-delay occ-sim \
+    fourstate-sim sync-readback-sim
 RECORD ?= --record
 signoff: $(STAMP)/final.$(FINAL_KEY)
 	status=0; \
@@ -268,11 +283,11 @@ test-ci-flow: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
 	grep -q "WARNING STA-036" $(BAD_CI_DIR)/ci.log || { echo "missed: port that does not exist"; exit 1; }
 	echo "ci_checks caught every planted fault"
 
-# FLOORPLAN AND SCAN CHECK
-# Macros, pins and chains are final at global placement, so CI need not
-# wait for detailed placement.
+# FLOORPLAN, SPARE AND SCAN CHECK
+# Macros, pins, spares and chains are final at global placement, so CI need
+# not wait for detailed placement. Utilization counts the spares.
 check-floorplan: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
-	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/global_place.odb
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/spares.odb $(BUILD_DIR)/global_place.odb
 
 # The check must fail on the damaged copies, and name each fault.
 BAD_DIR := $(BUILD_DIR)/bad_floorplan
@@ -280,10 +295,11 @@ test-check-floorplan: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
 	rm -rf $(BAD_DIR)
 	BAD_DIR=$(BAD_DIR) $(OPENROAD) -exit -no_init tests/cases/check_floorplan/damage.tcl > /dev/null
 	BAD_DIR=$(BAD_DIR) $(OPENROAD) -exit -no_init tests/cases/check_floorplan/damage_placed.tcl > /dev/null
-	if $(OPENROAD) -python -exit scripts/check_floorplan.py $(BAD_DIR)/floorplan.odb $(BAD_DIR)/global_place.odb \
+	if $(OPENROAD) -python -exit scripts/check_floorplan.py $(BAD_DIR)/spares.odb $(BAD_DIR)/global_place.odb \
 	    > $(BAD_DIR)/check.txt 2>&1; then \
 	    echo "check_floorplan passed a damaged layout"; exit 1; fi
-	for item in utilization "macro legality" "macro orientation" "pin sides"; do \
+	for item in utilization "macro legality" "macro orientation" "pin sides" "spare count" "spare placement" \
+	    "spare ties"; do \
 	    grep -q "^FAIL $$item:" $(BAD_DIR)/check.txt || { echo "check_floorplan missed: $$item"; exit 1; }; done
 	echo "check_floorplan caught every planted fault"
 
@@ -294,4 +310,5 @@ include tb/bench.mk
 include tb/scan.mk
 include scripts/checks.mk
 include flow/views.mk
+include tests/sync_readback/sync_readback.mk
 include ci.mk

@@ -14,7 +14,7 @@ signoff-function:
 signoff-early: $(STAMP)/global_place.$(GLOBAL_PLACE_KEY)
 	signoff run signoff/midge_dpd.toml --early $(BUILD_DIR)/global_place.odb --out $(SIGNOFF_OUT)/early
 
-CI_FUNCTION = model-test occ-sim fourstate-sim signoff-function
+CI_FUNCTION = model-test occ-sim fourstate-sim sync-readback-sim test-sync-readback-sim signoff-function
 CI_LAYOUT = ci-flow test-ci-flow signoff-early check-floorplan test-check-floorplan
 
 .PHONY: ci-function ci-layout

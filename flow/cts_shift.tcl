@@ -7,8 +7,10 @@ source flow/cts_procs.tcl
 
 # The controllers and ring gates were fixed for the tree builder only. They
 # may move in legalization again, since a resized neighbour can overlap them.
+# Taps and spares stay fixed.
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"
+        && ![string match spare_* [$inst getName]] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
         $inst setPlacementStatus PLACED
     }
 }

@@ -20,7 +20,9 @@ exec env EXTRACT_STAGE=route EXTRACT_SPEF=$eco/route.spef \
 report_step extraction
 
 # TIMING BEFORE THE ECO
+set ::env(SETUP_BOUND) 400.0
 time_modes $build/route.odb $eco/route.spef $reports/eco_before
+unset ::env(SETUP_BOUND)
 report_step timing_before
 
 # FUNCTIONAL MODE
@@ -126,8 +128,8 @@ report_step repair_hold
 # SHIFT AND CAPTURE HOLD
 # This timer holds one mode a session (scenes of several modes share their
 # case analysis), so the hold misses of shift and capture come from their
-# own sessions above, and each failing endpoint gets delay cells with 10 ps
-# to spare.
+# own sessions above. Each failing endpoint gets delay cells with 10 ps to
+# spare, where its SS setup in func and capture has room for them.
 set misses {}
 foreach mode {shift capture} {
     foreach corner {SS FF TT} {
@@ -140,11 +142,23 @@ foreach mode {shift capture} {
         close $list
     }
 }
-add_hold_cells $misses 10.0 eco_hold
+set room {}
+foreach mode {func capture} {
+    set list [open $reports/eco_before/$mode.SS.setup_endpoints.txt]
+    foreach {pin slack} [read $list] {
+        if {![dict exists $room $pin] || $slack < [dict get $room $pin]} {
+            dict set room $pin $slack
+        }
+    }
+    close $list
+}
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
+set left [add_guarded_hold_cells $misses 10.0 $room 400.0 eco_hold]
+puts "eco: [llength $left] shift and capture hold endpoints left to the repair after the route"
 report_step delay_cells
 
 # The delay cells also lengthen paths that func times.
-set_dont_use [get_lib_cells HB4xp67_ASAP7_75t_R]
+set_dont_use [get_lib_cells {HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 70 \
     -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 report_worst_slack -max -digits 1
@@ -202,132 +216,3 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -violators > $reports/eco_global_route.electrical.txt
 report_step global_route_timing
 write_db $eco/placed.odb
-if {$::env(ECO_ROUTE) eq "full"} {
-    puts "eco: every signal net is routed again by flow/eco_reroute.tcl"
-    exit
-}
-
-# DETAILED ROUTING
-# The router's first passes visit every net that has wires, even when they
-# only route the nets without: over run 16's wires the first pass went as
-# slowly as the full route's and passed 22 GB at 30%. Every other net is
-# therefore held as special wiring, which the router avoids but never visits,
-# and gets its own wires back afterwards. Held nets give up their guides
-# meanwhile, since the router stops on the guides of a special net
-# (DRT-0218).
-# A held wire across a new cell cannot be moved: a clock leaf's M2 wire over
-# the output pin of a new buffer left a short from the 5th pass to the 20th.
-# Nets with M1 or M2 shapes over a new or resized cell are therefore routed
-# again from their own guides.
-set footprints {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    lappend footprints [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-# The access points of the main route are removed, since the router
-# crashed writing its own back over them with the nets held (dbITerm
-# setAccessPoint, signal 11).
-foreach access_point [$block getAccessPoints] {
-    odb::dbAccessPoint_destroy $access_point
-}
-
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set held {}
-set held_boxes 0
-set released 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set shapes {}
-    set over 0
-    $path_itr begin $wire
-    while {[$path_itr getNextPath $path]} {
-        while {[$path_itr getNextShape $path_shape]} {
-            set shape [$path_shape cget -shape]
-            set x1 [$shape xMin]
-            set y1 [$shape yMin]
-            set x2 [$shape xMax]
-            set y2 [$shape yMax]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                lappend shapes [list $via {*}[$shape getViaXY]]
-                set layer [[$via getBottomLayer] getName]
-            } else {
-                lappend shapes [list [$shape getTechLayer] $x1 $y1 $x2 $y2]
-                set layer [[$shape getTechLayer] getName]
-            }
-            if {$layer ni {M1 M2}} continue
-            foreach box $footprints {
-                lassign $box a1 b1 a2 b2
-                if {$x1 < $a2 && $x2 > $a1 && $y1 < $b2 && $y2 > $b1} {
-                    set over 1
-                }
-            }
-        }
-    }
-    if {$over} {
-        puts "eco: [$net getName] crosses a new cell"
-        odb::dbWire_destroy $wire
-        incr released
-        continue
-    }
-    set special_wire [odb::dbSWire_create $net ROUTED]
-    foreach shape $shapes {
-        odb::dbSBox_create $special_wire {*}$shape NONE
-    }
-    incr held_boxes [llength $shapes]
-    set guides {}
-    foreach guide [$net getGuides] {
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
-    }
-    $net clearGuides
-    $wire detach
-    $net setSpecial
-    dict set held $net [list $wire $special_wire $guides]
-}
-puts "eco: [dict size $held] nets held with $held_boxes shapes, $released nets across new cells routed again"
-report_step hold_nets
-
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-report_step detailed_route
-
-dict for {net saved} $held {
-    lassign $saved wire special_wire guides
-    odb::dbSWire_destroy $special_wire
-    $net clearSpecial
-    $wire attach $net
-    foreach guide $guides {
-        odb::dbGuide_create $net {*}$guide
-    }
-}
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        puts "eco: [$net getName] has no wires"
-        incr unrouted
-    }
-}
-write_stage eco
-report_step restore_nets
-if {$unrouted} {
-    error "eco: $unrouted nets have no wires"
-}
-
-# The router's report lists each marker that it left.
-set drc [open $reports/eco.drc.rpt]
-set markers [regexp -all {violation type} [read $drc]]
-close $drc
-puts "eco: $markers router markers"
-if {$markers} {
-    error "eco: $markers router markers remain"
-}
-
-# TIMING AFTER THE ECO
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/eco.spef
-report_step extraction_after
-time_modes $build/eco.odb $eco/eco.spef $reports/eco_after
-report_step timing_after

@@ -21,11 +21,11 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: $destroyed signal wires destroyed"
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
-write_stage eco
+detailed_route -output_drc $reports/eco_routed.drc.rpt -verbose 1
+write_stage eco_routed
 report_step detailed_route
 
-set drc [open $reports/eco.drc.rpt]
+set drc [open $reports/eco_routed.drc.rpt]
 set markers [regexp -all {violation type} [read $drc]]
 close $drc
 puts "eco: $markers router markers"
@@ -33,10 +33,3 @@ if {$markers} {
     error "eco: $markers router markers remain"
 }
 
-# TIMING AFTER THE ECO
-set_via_resistance
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco/eco.spef
-report_step extraction_after
-time_modes $build/eco.odb $eco/eco.spef $reports/eco_after
-report_step timing_after

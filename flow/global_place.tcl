@@ -1,5 +1,5 @@
 source flow/load.tcl
-read_stage pdn
+read_stage spares
 source flow/timing.tcl
 
 # TIE CELLS

@@ -63,3 +63,13 @@ foreach check {slew capacitance} {
     puts $summary [format "%-7s %-2s %-11s %5d pins" $mode $corner $check [dict size [dict get $over $check]]]
 }
 close $summary
+
+# Setup slack of every endpoint up to the bound, where the caller sets one.
+if {[info exists ::env(SETUP_BOUND)]} {
+    set endpoints [open $reports/$tag.setup_endpoints.txt w]
+    foreach path [find_timing_paths -path_delay max -slack_max $::env(SETUP_BOUND) -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+        puts $endpoints "[get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]"
+    }
+    close $endpoints
+}

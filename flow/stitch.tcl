@@ -42,8 +42,9 @@ proc clock_domain {net} {
 }
 
 set flops [dict create tx {} trn {} fab {}]
+# Spare flops, whose clock is tied, stay off the chains.
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set domain [clock_domain [[$inst findITerm CLK] getNet]]
@@ -131,7 +132,8 @@ close $report
 
 # DEAD CELLS
 # Each scan output leaves the buffer that the RTL's tie fed, so that buffer,
-# and then its tie cell, drive a net with no load. Both are removed.
+# and then its tie cell, drive a net with no load. Both are removed; the
+# spare buffers, whose outputs are open by design, stay.
 proc dead_output {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -148,7 +150,8 @@ proc dead_output {inst} {
 set removed 0
 foreach pattern {BUF* TIE*} {
     foreach inst [$block getInsts] {
-        if {[string match $pattern [[$inst getMaster] getName]] && [dead_output $inst]} {
+        if {[string match $pattern [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
+            && [dead_output $inst]} {
             set nets [lmap iterm [$inst getITerms] {$iterm getNet}]
             odb::dbInst_destroy $inst
             foreach net $nets {

@@ -4,6 +4,7 @@ import math
 import re
 import sys
 
+import numpy
 import odb
 
 UTILIZATION = (0.53, 0.55)
@@ -13,6 +14,17 @@ HALO_UM = 1.0
 TOP_SIGNAL_LAYER = 7
 CHAINS = 16
 CHAIN_BALANCE = 0.10
+
+# Spare islands: prefix, grid and the mix of each island (kind: master
+# without its threshold-voltage suffix).
+SPARE_PREFIX = "spare_"
+SPARE_GRID = (6, 5)
+SPARE_MIX = {
+    "tielo": "TIELOx1", "tiehi": "TIEHIx1", "inv": "INVx1", "buf": "BUFx2", "nand2": "NAND2xp5",
+    "nor2": "NOR2xp33", "aoi21": "AOI21xp5", "oai21": "OAI21xp5", "aoi22": "AOI22xp5", "ao22": "AO22x1",
+    "ao21": "AO21x1", "xor2": "XOR2xp5", "dff": "SDFHx1",
+}
+SPARE_REACH_UM = 26.0
 
 # Port edges, with the half of the south edge where one is planned.
 PORT_EDGES = [
@@ -242,8 +254,13 @@ def next_scan_inputs(net):
     return found
 
 
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX)
+
+
 def check_chains(block):
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    scan_flops = [inst for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDFH") and not is_spare(inst)]
     lengths = []
     segment = [inst for inst in block.getInsts()
                if re.fullmatch(r"u_occ_config\.segment\\?\[0\\?\]_reg", inst.getName())]
@@ -278,6 +295,146 @@ def check_chains(block):
     report("scan chains", not problems, "; ".join(problems) or "lengths " + " ".join(map(str, lengths)))
 
 
+# SPARE ISLANDS
+# Count and mix, grid and reach, ties, and placement clear of halos and
+# blockages, on the placed database, so that repair after the spares were
+# laid down is judged too.
+def check_spares(block):
+    dbu = block.getDbUnitsPerMicron()
+    islands = {}
+    for inst in block.getInsts():
+        if not is_spare(inst):
+            continue
+        match = re.fullmatch(re.escape(SPARE_PREFIX) + r"(r(\d+)c(\d+))_(\w+)", inst.getName())
+        if not match:
+            islands.setdefault("unnamed", {})[inst.getName()] = inst
+            continue
+        islands.setdefault(match.group(1), {})[match.group(4)] = inst
+
+    columns, rows = SPARE_GRID
+    planned = {f"r{r}c{c}" for r in range(rows) for c in range(columns)}
+    problems = []
+    if set(islands) != planned:
+        missing = sorted(planned - set(islands))
+        extra = sorted(set(islands) - planned)
+        problems += [f"island {name} missing" for name in missing[:4]]
+        problems += [f"{name} is not a planned island" for name in extra[:4]]
+    for name, cells in sorted(islands.items()):
+        kinds = {kind: re.sub(r"_ASAP7_75t_\w+$", "", inst.getMaster().getName()) for kind, inst in cells.items()}
+        if kinds != SPARE_MIX:
+            wrong = sorted(set(SPARE_MIX.items()) ^ set(kinds.items()))
+            problems.append(f"{name}: mix differs in {', '.join(kind for kind, _ in wrong[:4])}")
+    count = sum(len(cells) for cells in islands.values())
+    report("spare count", not problems,
+           "; ".join(problems[:6]) or f"{len(islands)} islands ({columns} by {rows}), {count} cells, "
+           f"{len(SPARE_MIX)} of each island's kinds")
+
+    # Placement: fixed, untouchable, in a row, clear of macro halos and of
+    # every blockage.
+    halo = round(HALO_UM * dbu)
+    macros = [inst.getBBox() for inst in macros_of(block)]
+    blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+    problems = []
+    for cells in islands.values():
+        for inst in cells.values():
+            box = inst.getBBox()
+            if inst.getPlacementStatus() != "FIRM" or not inst.isDoNotTouch():
+                problems.append(f"{inst.getName()} is {inst.getPlacementStatus()}"
+                                f"{'' if inst.isDoNotTouch() else ', not do-not-touch'}")
+            for macro in macros:
+                if box.xMin() < macro.xMax() + halo and macro.xMin() - halo < box.xMax() and \
+                        box.yMin() < macro.yMax() + halo and macro.yMin() - halo < box.yMax():
+                    problems.append(f"{inst.getName()} inside a macro halo")
+            for blockage in blockages:
+                if box.xMin() < blockage.xMax() and blockage.xMin() < box.xMax() and \
+                        box.yMin() < blockage.yMax() and blockage.yMin() < box.yMax():
+                    problems.append(f"{inst.getName()} on a placement blockage")
+    report("spare placement", not problems,
+           "; ".join(problems[:6]) or f"fixed and do-not-touch, {HALO_UM} um clear of every macro, off every blockage")
+
+    # Ties: every input on a tie net of its own island, every output open,
+    # each tie net loaded by its island's spares alone.
+    problems = []
+    for name, cells in sorted(islands.items()):
+        tie_nets = {}
+        for kind in ("tielo", "tiehi"):
+            inst = cells.get(kind)
+            net = next((iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()), None) if inst else None
+            if net is None:
+                problems.append(f"{name}: no {kind} net")
+                continue
+            tie_nets[net.getName()] = net
+            outside = [iterm.getInst().getName() for iterm in net.getITerms()
+                       if not iterm.getInst().getName().startswith(f"{SPARE_PREFIX}{name}_")]
+            if outside or net.getBTerms():
+                problems.append(f"{name}: {kind} net also reaches {(outside or ['a port'])[0]}")
+            if not net.isDoNotTouch():
+                problems.append(f"{name}: {kind} net is not do-not-touch")
+        for kind, inst in cells.items():
+            if kind in ("tielo", "tiehi"):
+                continue
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                pin = iterm.getMTerm().getName()
+                if iterm.isOutputSignal():
+                    if net is not None:
+                        problems.append(f"{inst.getName()}/{pin} drives {net.getName()}")
+                elif net is None or net.getName() not in tie_nets:
+                    problems.append(f"{inst.getName()}/{pin} is {'open' if net is None else 'on ' + net.getName()}")
+    report("spare ties", not problems,
+           "; ".join(problems[:6]) or "every input on its island's tie cells, every output open")
+
+    # Reach: the largest distance from a row site (sampled every 1 um) to the
+    # nearest spare of each kind, and each island's offset from its grid point.
+    core = block.getCoreArea()
+    pitch = (core.dx() / columns, core.dy() / rows)
+    offsets = []
+    for name, cells in islands.items():
+        match = re.fullmatch(r"r(\d+)c(\d+)", name)
+        if not match or not cells:
+            continue
+        boxes = [inst.getBBox() for inst in cells.values()]
+        cx = (min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2
+        cy = (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2
+        gx = core.xMin() + (int(match.group(2)) + 0.5) * pitch[0]
+        gy = core.yMin() + (int(match.group(1)) + 0.5) * pitch[1]
+        offsets.append(math.hypot(cx - gx, cy - gy) / dbu)
+    points = []
+    for row in block.getRows():
+        box = row.getBBox()
+        y = (box.yMin() + box.yMax()) / 2
+        x = box.xMin()
+        while x <= box.xMax():
+            points.append((x, y))
+            x += dbu
+    sites = numpy.array(points, dtype=float)
+    reach = {}
+    for kind in SPARE_MIX:
+        centres = []
+        for cells in islands.values():
+            inst = cells.get(kind)
+            if inst is not None:
+                box = inst.getBBox()
+                centres.append(((box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2))
+        if not centres:
+            reach[kind] = (math.inf, math.inf)
+            continue
+        dx = numpy.abs(sites[:, 0:1] - numpy.array([c[0] for c in centres])[None, :])
+        dy = numpy.abs(sites[:, 1:2] - numpy.array([c[1] for c in centres])[None, :])
+        worst_e = float(numpy.hypot(dx, dy).min(axis=1).max())
+        worst_m = float((dx + dy).min(axis=1).max())
+        reach[kind] = (worst_e / dbu, worst_m / dbu)
+    far = max(value[0] for value in reach.values()) if reach else math.inf
+    report("spare pitch", far <= SPARE_REACH_UM,
+           f"grid {pitch[0] / dbu:.2f} x {pitch[1] / dbu:.2f} um, islands up to "
+           f"{max(offsets, default=math.inf):.2f} um from their grid points; largest distance from a row site to a "
+           f"spare {far:.1f} um (limit {SPARE_REACH_UM}), Manhattan {max(v[1] for v in reach.values()):.1f} um")
+    for kind, (euclid, manhattan) in reach.items():
+        print(f"  reach {kind:6s} {euclid:6.1f} um, Manhattan {manhattan:6.1f} um")
+
+
 def main():
     if len(sys.argv) != 3:
         raise SystemExit("FAIL usage: check_floorplan.py FLOORPLAN_ODB PLACED_ODB")
@@ -288,6 +445,7 @@ def main():
     check_pins(placed)
     check_routing_settings(placed, sorted(glob.glob("flow/*.tcl")))
     check_chains(placed)
+    check_spares(placed)
     if failures:
         print(f"{len(failures)} failed: {', '.join(failures)}")
         sys.exit(1)

@@ -1,5 +1,5 @@
 DB ?= build/flow/final/midge_dpd.odb
-FLOORPLAN_DB ?= build/flow/floorplan.odb
+FLOORPLAN_DB ?= build/flow/spares.odb
 UNBUILT_DB ?= build/flow/place.odb
 CLOCK_CHECKS_DIR ?= build/clock_checks
 CLOCK_CHECKS_THREADS ?= 4
@@ -69,4 +69,16 @@ mode-select-delay:
 	    $(OPENROAD) -exit -no_init -no_splash -threads $(CLOCK_CHECKS_THREADS) scripts/mode_select_delay.tcl \
 	    > $(CLOCK_CHECKS_DIR)/report/mode_select_delay.log 2>&1 \
 	    || { tail -5 $(CLOCK_CHECKS_DIR)/report/mode_select_delay.log; exit 1; }
-	grep -E "^u_occ_|max_delay" $(CLOCK_CHECKS_DIR)/report/mode_select_delay.log
+	grep -E "^u_occ_|max_delay|^mode-select" $(CLOCK_CHECKS_DIR)/report/mode_select_delay.log
+
+# The check must fail against a 10 ps bound.
+.PHONY: test-mode-select-delay
+test-mode-select-delay:
+	mkdir -p $(CLOCK_CHECKS_DIR)/bad
+	if MODE_SELECT_LIMIT=10 DB=$(DB) SPEF=$(SPEF) CORNER=SS BUILD_DIR=$(BUILD_DIR) THREADS=$(CLOCK_CHECKS_THREADS) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -no_init -no_splash -threads $(CLOCK_CHECKS_THREADS) \
+	    scripts/mode_select_delay.tcl > $(CLOCK_CHECKS_DIR)/bad/mode_select_delay.log 2>&1; then \
+	    echo "mode-select delay passed a 10 ps bound"; exit 1; fi
+	grep -q "mode-select delay over 10 ps" $(CLOCK_CHECKS_DIR)/bad/mode_select_delay.log \
+	    || { echo "mode-select delay failed for another reason"; exit 1; }
+	echo "mode-select delay caught the 10 ps bound"

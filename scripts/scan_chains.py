@@ -334,7 +334,9 @@ def main():
         chains.append((chain, parities))
 
     # COVERAGE, LENGTHS AND DOMAINS
-    scan_flops = [name for name, (cell, _) in instances.items() if SCAN_CELL.match(cell)]
+    # Spare flops, with their clock and inputs tied, are on no chain.
+    scan_flops = [name for name, (cell, _) in instances.items()
+                  if SCAN_CELL.match(cell) and not plain(name).startswith("spare_")]
     unchained = [name for name in scan_flops if name not in owner]
     if unchained:
         fail(f"{len(unchained)} scan flops are on no chain, {plain(unchained[0])} first")

@@ -19,4 +19,29 @@ set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] / 2}] [expr {[$die yMax] - 48}] [expr {[$die xMax] / 2 + 24}] [$die yMax]
 
+# SPARE ISLAND MOVED INTO THE HALO OF A CAPTURE MACRO
+set box [[$block findInst u_capture_mem.macro_1] getBBox]
+set x [expr {[$box xMin] - 600}]
+foreach inst [$block getInsts] {
+    if {[string match spare_r2c3_* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {[$box yMax] - 2700}]
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+    }
+}
+
+# SPARE GATE REMOVED FROM ITS ISLAND
+set spare [$block findInst spare_r0c0_xor2]
+$spare setDoNotTouch 0
+foreach net {spare_r0c0_lo spare_r0c0_hi} {
+    [$block findNet $net] setDoNotTouch 0
+}
+odb::dbInst_destroy $spare
+
+# SPARE INPUT CUT FROM ITS TIE
+[$block findNet spare_r1c1_hi] setDoNotTouch 0
+[$block findInst spare_r1c1_nand2] setDoNotTouch 0
+[[$block findInst spare_r1c1_nand2] findITerm A] disconnect
+
 write_db $out/global_place.odb
