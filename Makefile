@@ -182,16 +182,32 @@ $(STAMP)/route.$(ROUTE_KEY): $(STAMP)/grt.$(GRT_KEY)
 # ECO_ROUTE=full every signal net is routed again from the placed database
 # instead (flow/eco_reroute.tcl, release 1.1's route).
 ECO_RUN = THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -no_splash -threads $(ROUTE_THREADS)
+
+# Route of the nets without wires from stage $(1) to stage $(2). A route
+# that stops on a pin without an access point (DRT-1231) starts again with
+# that pin's net cleared, at most three times.
+define eco_route
+	rm -f $(BUILD_DIR)/$(2).clear; \
+	for attempt in 1 2 3 4; do \
+	    if STAGE_IN=$(1) STAGE_OUT=$(2) CLEAR_FILE=$(BUILD_DIR)/$(2).clear \
+	        $(ECO_RUN) -log $(LOG)/$(2).route_$$attempt.log flow/eco_route.tcl; then exit 0; fi; \
+	    pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOG)/$(2).route_$$attempt.log); \
+	    test -n "$$pins" || exit 1; \
+	    printf "%s\n" "$$pins" >> $(BUILD_DIR)/$(2).clear; \
+	    echo "eco route $(2): attempt $$attempt stopped on $$pins"; \
+	done; \
+	exit 1
+endef
+
 eco: $(STAMP)/eco.$(ECO_KEY)
 $(STAMP)/eco.$(ECO_KEY): $(STAMP)/route.$(ROUTE_KEY)
 	$(ECO_RUN) -log $(LOG)/eco.log flow/eco.tcl
 	if [ "$(ECO_ROUTE)" = full ]; then \
 	    $(ECO_RUN) -log $(LOG)/eco_reroute.log flow/eco_reroute.tcl; \
-	else \
-	    STAGE_IN=eco/placed STAGE_OUT=eco_routed $(ECO_RUN) -log $(LOG)/eco_route.log flow/eco_route.tcl; \
 	fi
+	$(if $(filter full,$(ECO_ROUTE)),,$(call eco_route,eco/placed,eco_routed))
 	REPAIR_IN=eco_routed REPAIR_OUT=eco_repaired $(ECO_RUN) -log $(LOG)/eco_repair.log flow/eco_repair.tcl
-	STAGE_IN=eco_repaired STAGE_OUT=eco $(ECO_RUN) -log $(LOG)/eco_route_repair.log flow/eco_route.tcl
+	$(call eco_route,eco_repaired,eco)
 	EXTRACT_STAGE=eco EXTRACT_SPEF=$(BUILD_DIR)/eco/eco.spef $(ECO_RUN) -log $(LOG)/eco_extract_after.log flow/extract.tcl
 	$(call stamp,eco,$(ECO_KEY))
 

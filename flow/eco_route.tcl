@@ -14,6 +14,33 @@ set stage $::env(STAGE_OUT)
 # wrote them: extraction, which orders them anew and drops the router's
 # patches, runs only in sessions of its own.
 set_routing_layers -signal M2-M7 -clock M5-M7
+
+# PIN ACCESS
+# The router can stop with DRT-1231 on a pin of a net that it was not asked
+# to route, when a neighbour's new wires leave the pin no access point. The
+# make target then starts the route again from the stage's database, with
+# the net of each such pin in the clear file, and that net loses its wires
+# and is routed with the rest.
+if {[info exists ::env(CLEAR_FILE)] && [file exists $::env(CLEAR_FILE)]} {
+    set list [open $::env(CLEAR_FILE)]
+    foreach name [split [string trim [read $list]] \n] {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+        }
+        if {$inst eq "NULL"} {
+            error "eco: no instance for the pin $name"
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco: [$net getName] cleared for the pin $name"
+        }
+    }
+    close $list
+}
+
 set open {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
