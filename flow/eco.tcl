@@ -26,8 +26,8 @@ unset ::env(SETUP_BOUND)
 report_step timing_before
 
 # FUNCTIONAL MODE
-# Repair sees the functional constraints as sign-off reads them, with the
-# scan enable held low. The shift and capture endpoints are taken from
+# Repair sees the functional constraints as sign-off reads them, with test
+# mode held low. The shift and capture endpoints are taken from
 # their own sessions further down.
 set ::clock_tree_built 1
 source $platform/setRC.tcl
@@ -68,11 +68,12 @@ report_step global_route_start
 # to choose, it put HB1 delay cells on 40 to 80 um wires, which the routed
 # block timed at 414 ps slew and -50.1 ps setup (first ECO on run 14).
 # The scan enable is constant in func, and repair leaves a constant net
-# alone, so the scan-enable tree is repaired with the case analysis lifted.
+# alone, so the scan-enable tree is repaired with test mode's case analysis
+# lifted.
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
-unset_case_analysis [get_ports test_se]
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_se]
+set_case_analysis 0 [get_ports test_mode]
 report_step repair_design
 
 # SLEW ON ROUTED WIRES

@@ -38,9 +38,15 @@ proc scan_exempt {inst} {
 # the same drive and threshold voltage by hand. SDFH gives QN, like the flop
 # it replaces. The scan input holds the flop's own state until the chains
 # are stitched.
-set scan_enable [$block findNet test_se]
+# Every SE pin takes the net of the scan-enable gate, test_se qualified by
+# test_mode, so that test_se has no effect in func.
+set gate [$block findInst u_scan_enable]
+if {$gate eq "NULL"} {
+    error "no scan-enable gate u_scan_enable in the netlist"
+}
+set scan_enable [[$gate findITerm Y] getNet]
 if {$scan_enable eq "NULL"} {
-    error "no test_se net in the netlist"
+    error "the scan-enable gate drives no net"
 }
 set db [ord::get_db]
 set replaced 0

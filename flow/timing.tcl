@@ -6,9 +6,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # CONSTRAINTS
-# The flow times the functional mode. The scan enable and the controllers'
-# select pins are then under case analysis, and the shift and capture modes
-# are read by sign-off from their own files.
+# The flow times the functional mode. Test mode is then under case
+# analysis, which holds the scan enable and the controllers' select pins,
+# and the shift and capture modes are read by sign-off from their own files.
 read_sdc constraints/func.sdc
 
 # The scan enable and test mode are left free in the flow, so that repair

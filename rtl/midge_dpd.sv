@@ -43,6 +43,17 @@ module midge_dpd (
   input  logic        test_trn_trigger
 );
 
+  // SCAN ENABLE
+  // test_se is free in func, so it enables scan only in test mode. A kit cell, so that scan insertion finds the net
+  // that it drives.
+  logic scan_enable;
+
+  AND2x2_ASAP7_75t_SL u_scan_enable (
+    .A(test_mode),
+    .B(test_se),
+    .Y(scan_enable)
+  );
+
   // CLOCK CONTROLLERS
   logic [1:0] tx_pulses;
   logic [1:0] trn_pulses;
@@ -53,7 +64,7 @@ module midge_dpd (
 
   occ_config u_occ_config (
     .clk       (clk_shift),
-    .test_se   (test_se),
+    .test_se   (scan_enable),
     .scan_in   (test_si[15]),
     .scan_out  (config_scan_out),
     .tx_pulses (tx_pulses),
@@ -343,7 +354,7 @@ module midge_dpd (
   trn_engine u_trn_engine (
     .clk          (trn_clock),
     .rst          (trn_rst),
-    .test_se      (test_se),
+    .scan_enable  (scan_enable),
     .cmd_valid    (trn_valid),
     .cmd_op       (trn_command[78:76]),
     .cmd_addr     (trn_command[75:64]),

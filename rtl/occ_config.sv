@@ -1,7 +1,7 @@
 // Pulse counts of the two clock controllers, a four-bit shift segment on clk_shift.
 module occ_config (
   input  logic       clk,          // clk_shift
-  input  logic       test_se,
+  input  logic       test_se,      // the top's scan enable: test_se qualified by test_mode
   input  logic       scan_in,
   output logic       scan_out,
   output logic [1:0] tx_pulses,    // pulses per trigger minus one

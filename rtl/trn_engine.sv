@@ -2,7 +2,7 @@
 module trn_engine (
   input  logic          clk,
   input  logic          rst,
-  input  logic          test_se,          // opens the weight-bank clock gates in scan shift
+  input  logic          scan_enable,      // opens the weight-bank clock gates in scan shift
 
   // command channel
   input  logic          cmd_valid,
@@ -710,7 +710,7 @@ module trn_engine (
         .OUTPUT_LANE(h < 4)
       ) lane (
         .clk            (clk),
-        .test_se        (test_se),
+        .scan_enable    (scan_enable),
         .a_select       (issue_a_select),
         .b_operand      (b_bus[h / 2 == 1 ? 1 : 0]),
         .gather_w2      (gather[h % 4]),

@@ -3,7 +3,7 @@ module trn_lane #(
   parameter bit OUTPUT_LANE = 1'b0    // also computes output o = lane and holds its DC and shortcut
 ) (
   input  logic        clk,
-  input  logic        test_se,
+  input  logic        scan_enable,
 
   // issue stage
   input  logic [2:0]  a_select,
@@ -59,7 +59,7 @@ module trn_lane #(
     .OUTPUT_LANE(OUTPUT_LANE)
   ) weights (
     .clk        (clk),
-    .test_enable(test_se),
+    .test_enable(scan_enable),
     .ring_shift (ring_shift),
     .ring_write(ring_write),
     .ring_head (ring_head),

@@ -4,8 +4,9 @@ read_db $::env(DB)
 read_spef $::env(SPEF)
 
 # PIN TO MUX OUTPUT
-# Case analysis holds test_mode and test_se in every mode, so no mode times
-# their way through the controllers' clock-mux selects. Tester rule 1 keeps
+# Case analysis holds test_mode in every mode, and with it the selects that
+# test_se reaches, so no mode times their way through the controllers'
+# clock-mux selects. Tester rule 1 keeps
 # clk_shift still for 2 ns around each change, which these delays must
 # stay well inside. The fab mux selects on test_mode alone.
 create_clock -name pins -period 10000

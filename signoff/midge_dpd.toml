@@ -56,8 +56,8 @@ reason = "Asynchronous domain resets. Each reaches only the first flop of a two-
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["test_tx_trigger", "test_trn_trigger"]
-reason = "Asynchronous controller triggers, each into a two-flop synchronizer on its PLL clock."
+from = ["test_tx_trigger", "test_trn_trigger", "test_se"]
+reason = "Asynchronous controller triggers and the scan enable, each into a two-flop synchronizer on its PLL clock. test_se is free in func, where it reaches nothing else."
 
 [[crossing]]
 scheme = "synchroniser"

@@ -3051,7 +3051,8 @@ module midge_dpd_tb;
     // inputs
     shift_clock_on = 1'b0;
     test_mode = 1'b0;
-    test_se = 1'b0;
+    // test_se is free in func (clocking notes, Modes), so two runs hold it high
+    test_se = (test_name inside {"capture_train", "conflicts"});
     test_si = 16'h0;
     test_tx_trigger = 1'b0;
     test_trn_trigger = 1'b0;
