@@ -45,7 +45,10 @@ views: $(addprefix views-,$(VIEW_CASES))
 
 # The integration notes take the tables of the run that was signed off.
 integration-doc:
-	$(PYTHON_EXE) scripts/integration_tables.py $(VIEWS_WORK) --run "$(RUN)" --doc doc/integration.rst
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/spares.odb $(BUILD_DIR)/global_place.odb \
+	    > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1 || { cat $(BUILD_DIR)/reports/check_floorplan.txt; exit 1; }
+	$(PYTHON_EXE) scripts/integration_tables.py $(VIEWS_WORK) --run "$(RUN)" --doc doc/integration.rst \
+	    --spares $(BUILD_DIR)/reports/spares.txt $(BUILD_DIR)/reports/check_floorplan.txt
 
 # PLANTED FAULTS
 # A copy of the views loses its SPEF, gets an empty timing model, a LEF

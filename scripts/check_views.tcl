@@ -89,11 +89,16 @@ if {[readable spef $spef]} {
         lassign [tool_output {report_parasitic_annotation -report_unannotated}] status text
         set listed [regexp -all -inline {(?n)^ (\S+)$} $text]
         set unread {}
+        set open {}
         set bare {}
+        # An output with no net, as on every spare cell, has no wire to annotate.
         foreach {line name} $listed {
             set port [get_ports -quiet $name]
+            set pin [get_pins -quiet $name]
             if {[llength $port] && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} {
                 lappend unread $name
+            } elseif {![llength $port] && (![llength $pin] || [get_nets -quiet -of_objects $pin] in {NULL {}})} {
+                lappend open $name
             } else {
                 lappend bare $name
             }
@@ -101,10 +106,10 @@ if {[readable spef $spef]} {
         if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
             || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
             fail spef "no annotation count in: [string trim $text]"
-        } elseif {[llength $bare] || $unannotated + $partial != [llength $unread] + [llength $bare]} {
+        } elseif {[llength $bare] || $unannotated + $partial != [llength $unread] + [llength $open] + [llength $bare]} {
             fail spef "$unannotated drivers unannotated and $partial partially annotated from $spef: [lrange $bare 0 7]"
         } else {
-            note "spef: every driver with a load annotated ([llength $unread] unread inputs: $unread)"
+            note "spef: every driver with a load annotated ([llength $unread] unread inputs: $unread; [llength $open] open outputs)"
         }
     }
 }

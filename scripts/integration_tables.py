@@ -95,14 +95,44 @@ def budget_table(work, run):
     return list_table(f"Port budgets as built, {run}", header, rows)
 
 
+# SPARE ISLANDS
+# From the spare stage's report and the floorplan check's reach lines.
+def spare_table(report, check, run):
+    rows = []
+    with open(report) as source:
+        for line in source:
+            fields = line.split()
+            if len(fields) == 6 and fields[0].startswith("spare_"):
+                name, grid_x, grid_y, x, y, offset = fields
+                rows.append([name, f"{grid_x}, {grid_y}", f"{x}, {y}", offset])
+    if not rows:
+        raise SystemExit(f"no islands in {report}")
+    reach = []
+    with open(check) as source:
+        for line in source:
+            match = re.match(r"\s+reach (\w+)\s+([\d.]+) um, Manhattan\s+([\d.]+) um", line)
+            if match:
+                reach.append(list(match.groups()))
+    if not reach:
+        raise SystemExit(f"no reach lines in {check}")
+    islands = list_table(f"Spare islands, {run}", ["Island", "Grid point (um)", "Lower left (um)", "Offset (um)"],
+                         rows)
+    kinds = list_table(f"Farthest row site from a spare of each kind, {run}",
+                       ["Kind", "Distance (um)", "Manhattan (um)"], reach)
+    return islands + "\n\n" + kinds
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("work")
     parser.add_argument("--run", required=True)
     parser.add_argument("--doc")
+    parser.add_argument("--spares", nargs=2, metavar=("REPORT", "CHECK"))
     arguments = parser.parse_args()
 
     text = insertion_table(arguments.work, arguments.run) + "\n\n" + budget_table(arguments.work, arguments.run)
+    if arguments.spares:
+        text += "\n\n" + spare_table(*arguments.spares, arguments.run)
     if not arguments.doc:
         print(text)
         return
