@@ -105,7 +105,7 @@ Pulse-count segment
 
 The counts live in ``occ_config``, four flops on clk_shift at the head of the clk_fab chain. test_si[15] enters
 the segment, and its scan output continues the clk_fab chain once the chain is stitched. The segment shifts
-while test_se is 1 and holds while test_se is 0, so clk_shift capture pulses for clk_fab leave it unchanged.
+while the scan enable is 1 and holds while it is 0, so clk_shift capture pulses for clk_fab leave it unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,8 @@ Resets
 ``cdc_reset`` synchronizes rst_tx_n, rst_trn_n and rst_fab_n into their domains. The raw reset reaches only
 the first of two flops on the domain clock, so the active-high reset output is both asserted and released on a
 clock edge, and the reset net is a timed path. The output is forced to 0 while test_mode is 1, so scan controls
-every flop of the domain. A reset takes effect only while its clock runs, two clock edges after the pin falls.
+every flop of the domain. A reset takes effect only while its clock runs, two clock edges after the pin falls,
+and only if a rising edge of its clock samples the pin low, so a pulse shorter than a period may be missed.
 
 The top clocks each reset synchronizer with its controller output. In test mode that is clk_shift or a burst,
 so the synchronizer flops hold whatever scan left in them until func resumes.
@@ -195,7 +196,7 @@ Implementation
    * - occ_fab
      - clk (clk_fab), clk_shift, test_mode, clk_out
    * - occ_config
-     - clk (clk_shift), test_se, scan_in, scan_out, tx_pulses[1:0], trn_pulses[1:0]
+     - clk (clk_shift), test_se (the top's scan enable), scan_in, scan_out, tx_pulses[1:0], trn_pulses[1:0]
    * - clock_gate
      - clk, enable, test_enable, clk_gated
    * - clock_mux
@@ -215,6 +216,9 @@ Notes for the flow and constraints:
 - In shift, case analysis on the mux select pins holds every controller on clk_shift. In capture the PLL
   controllers' select is 0 from the ports, and the clk_fab mux select is held at 1 on its cell pins, because
   it comes from flops.
+- The scan enable is test_se qualified by test_mode, a kit AND gate at the top (u_scan_enable), so test_se has
+  no effect in func. It opens the W1 rings' clock gates, shifts the segment and, after scan insertion, drives
+  every scan flop's SE pin. The func constraints leave test_se free and bound it as an asynchronous test input.
 - test_mode, test_se and the triggers cross into the PLL clocks and clk_fab through ``cdc_sync``. The pulse
   counts change only in shift, while the pulse logic is idle, and hold in capture, so they cross as static
   signals. In func, clk_shift clocks only the segment.

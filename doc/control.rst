@@ -64,7 +64,9 @@ Bus timing
 
 The slave registers hreadyout, hresp and hrdata, so no port-to-port path crosses the block. Reads of
 registers are decided in the address phase and complete with no wait state. Writes always take one wait
-state, because the ownership rules read hwdata and an ERROR response must start in the first data-phase cycle.
+state, except a transfer sampled while clk_fab is in reset, which ends with ERROR without a wait state. The
+wait state is there because the ownership rules read hwdata and an ERROR response must start in the first
+data-phase cycle.
 The write is decided at the end of that wait state, which is also the cycle its state change is made, so a
 transfer that follows on the bus sees the change.
 
@@ -232,7 +234,7 @@ and is cancelled once the domain is seen down: a switch, capture or training end
 window access ends with ERROR. When a reset lasts longer, RESTORE is already waiting in the channel when it
 ends, and the domain is up again a few of its own cycles plus two clk_fab cycles later.
 
-A reset pulse of any length is seen, because up stays low until clk_fab answers with RESTORE, and the
+A reset that takes effect, however short, is seen, because up stays low until clk_fab answers with RESTORE, and the
 synchronizers of every level have no reset, so they hold the true level across a clk_fab reset.
 
 tx control

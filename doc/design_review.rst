@@ -459,3 +459,116 @@ on a scratch copy of the change in zero-delay simulation and on the model.
 
 The review found the STATUS timing of the clear, the crossing scheme, the rst_fab_n and rst_trn_n rows and the
 scan plan sound. Nothing was run on a placed database and no timing analysis was run in the review.
+
+Findings of the review of release 1.3
+=====================================
+
+The respin (*Midge-DPD architecture*, section Release 1.3) was reviewed twice. RS-1 to RS-5 are the faults
+found in the plan before any change. A second review read the requirements, the plan, the fold, the spare
+stage and the new ECO scripts before the first flow run with them, from the scripts and signoff's own help and
+source; it ran no tool. Its rows are RV-1 to RV-9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - RS-1
+     - high
+     - Forty islands of the listed mix take 51.9 um2. With release 1.1's 12,208 um2 and the fold, the starting
+       utilization would pass 55% and fail the floorplan check. The kit has no 2-input mux.
+     - 30 islands (6 by 5) of 1.268 um2 each, derived from the kit's LEF and the measured scan netlist; AO22 in
+       place of a mux; no rows added, since the release keeps release 1.1's outline.
+     - check-floorplan utilization item: 54.96% (55.0% as printed) on the release 1.3 scan netlist with spares,
+       in CI and run 30.
+   * - RS-2
+     - high
+     - The stitch follows every SDFH flop's clock to a controller and stops on a spare flop with a tied clock; the
+       chain checks count spare flops as unchained; the tie repair at global placement would give each tied
+       input a tie cell of its own.
+     - One prefix (``spare_``); the islands are fixed and do-not-touch (instances and tie nets) before global
+       placement; the stitch, the stitch's dead-cell removal, the chain trace and the floorplan check leave the
+       prefix out.
+     - check-floorplan at global placement: chains of 641 to 700 flops, spare ties intact after the tie repair
+       (CI). The tie repair skips do-not-touch instances and nets.
+   * - RS-3
+     - high
+     - Hold repair to a 5 ps margin with HB4 cells alone turns an endpoint with little SS setup into a setup
+       miss.
+     - Delay cells only where SS setup in func and capture keeps 1.1 times their SS delay plus 5 ps, HB1 and
+       BUFx2 where an HB4 does not fit; the closure ECO may resize; endpoints left under the margin are listed
+       in ``eco_repaired_hold_left.txt``.
+     - The routed repair's report of endpoints taken and left, and sign-off setup and hold in every mode at SS
+       and FF (run 30).
+   * - RS-4
+     - medium
+     - The clip flags' crossing entry and the bench's clip run existed only in the ECO's configuration, and the
+       Makefile included the ECO's make file.
+     - The fold moves both into ``signoff/midge_dpd.toml`` and ``design.json`` and removes the ECO's make file,
+       CI group and configuration.
+     - signoff bench (12 runs, clip included) and crossings in CI and make signoff; CI on the fold's commit.
+   * - RS-5
+     - medium
+     - Equivalence, the RTL comparison, LVS, power and IR need the routed layout, so CI cannot show them with the
+       spares.
+     - CI shows what ``--early`` and the floorplan and scan scripts judge; the first make signoff, started as
+       soon as the spares passed CI, shows the rest.
+     - signoff early (PASS with the spares, 26 of 26 constrained items) and run 30.
+   * - RV-1
+     - high
+     - The closure ECO still added delay cells for shift and capture hold misses before the route, with no
+       setup guard.
+     - Those cells take the same guard as the routed repair, from the SS setup slack of func and capture
+       before the ECO.
+     - eco.log lines ``eco_hold:`` with each endpoint's setup room (run 30).
+   * - RV-2
+     - high
+     - An endpoint below 0 ps with no setup room for an HB4 was only listed.
+     - Smaller delay cells (HB1, BUFx2) are tried under the same guard; what is left is listed.
+     - ``eco_repaired_hold_left.txt`` and sign-off hold at FF (run 30).
+   * - RV-3
+     - medium
+     - The room test used bare cell delays, without the slow-corner derate or the new wire.
+     - The SS delay is taken 1.1 times.
+     - Sign-off setup at the new delay cells' endpoints (run 30).
+   * - RV-4
+     - medium
+     - The floorplan check's damage test expected a spare count failure that no damage planted.
+     - The damaged copy loses one spare gate.
+     - make test-check-floorplan names every spare item.
+   * - RV-5
+     - medium
+     - The read-back change goes beyond the fold and was not in the plan or the review.
+     - Release 1.2's run record left ``sync_readback`` armed and unsettled. Release 1.3 fixes it, the
+       specification keeps the rule and the release notes the history.
+     - make sync-readback-sim (three runs) and make test-sync-readback-sim (285 QUERY with the armed read-back).
+   * - RV-6
+     - medium
+     - ``make clock-checks`` took the starting utilization from the floorplan database, without the spares.
+     - It reads the spare stage's database.
+     - make clock-checks and check-floorplan print the same utilization (run 30).
+   * - RV-7
+     - low
+     - An output port among the hold endpoints would stop the routed repair.
+     - Ports are skipped and left to sign-off.
+     - Code reading; no port was within the margin in the trial on release 1.1's database.
+   * - RV-8
+     - low
+     - The route of the changed nets is the default; in run 19 such a route left markers that the router did not
+       report.
+     - A route that stops on DRT-1231 starts again with that pin's net cleared; ``ECO_ROUTE=full`` routes every
+       signal net again instead, by hand; sign-off's routing and drc checks judge the result.
+     - signoff routing and drc (run 30).
+   * - RV-9
+     - low
+     - The tie repair and the tree builder were not yet seen with the spares in; signoff's notes report a
+       do-not-touch spare flop stopping the tree builder.
+     - None needed if both pass.
+     - check-floorplan spare ties at global placement (CI) and the clock-tree stage of run 30.
+
+The review found the fold, the stage names and files of the ECO chain and every other script that enumerates
+instances sound with the spares. Equivalence, LVS, power and IR were not read for the spares.

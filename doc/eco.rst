@@ -4,7 +4,9 @@ Release 1.2: clip flags
 
 Release 1.2 adds one sticky clip flag per chain (specification, "Output clip flags"; interface, STATUS and
 EVENTS) as a functional ECO on release 1.1's routed database. Release 1.1's RTL, testbench, constraints and
-flow scripts are left as they are, so that make still rebuilds its database. The ECO is named clip_flags.
+flow scripts are left as they are, so that make still rebuilds its database. The ECO is named clip_flags. Its
+scripts and patches stay in ``eco/clip_flags`` and ``signoff/midge_dpd_clip.toml``, outside the build and CI,
+and run at 898ae88. Release 1.3 folds the change into the sources and builds it from synthesis.
 
 Change
 ======

@@ -5,7 +5,7 @@ Floorplan
 The block is a rectangle 1.6 times as wide as it is tall, with the data flowing from west to east. The
 coefficient macros stand along the north edge above the MAC slices they feed, and the capture macros along the
 south edge next to the observation pins and the output stage. The training engine fills the middle between the
-capture row and the accumulators. ``flow/floorplan.tcl`` and ``flow/pdn.tcl`` build it, and
+capture row and the accumulators. ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/spares.tcl`` build it, and
 ``scripts/check_floorplan.py`` holds the placed database to it in CI.
 
 Sizes
@@ -30,12 +30,91 @@ synthesis that keeps the RTL's registers apart added 1.5% of cell area on the sa
      - 193.104 x 122.310 um (23,619 um2)
      - core plus a margin of 2.16 um (eight rows) on each side, within the outline goal of 23,700 um2
    * - Starting utilization
-     - 54.8%
-     - (9,118 + 3,090) / 22,275 on the scan netlist of run 13
+     - 54.96%
+     - (9,115 + 3,090 + 38 of spares) / 22,275 on the release 1.3 scan netlist; 54.8% without spares on run 13
 
 The 1.6:1 aspect is taken on the core, as at RTL freeze, and the margin makes the die 1.579:1. A die of exactly
 1.6:1 within 23,700 um2 would leave at most 434 rows and a starting utilization near 55%, at the edge of the
 53 to 55% that the floorplan check allows, so we keep the core's aspect.
+
+Spare cells
+===========
+
+From release 1.3 the block carries 30 islands of spare cells, so that a small fix can be made in metal alone.
+``flow/spares.tcl`` places them after the power grid and before global placement, fixed and do-not-touch, so
+that logic places around them and no tie or buffer repair splits their ties. Every spare name begins with
+``spare_``, and each island is named by its grid row and column (``spare_r2c3_nand2``).
+
+Each island stands in one row: its two tie cells, the gates and one scan flop. The gates cover what a small fix
+needs and what release 1.2's ECO used most (22 AO21, 17 INV, 12 AOI21 among its 151 cells). The kit has no
+2-input mux, so an AO22 with an inverter on its select stands in. The flop is the design's own SDFHx1 in LVT,
+so that a used spare can be spliced into its domain's scan chain. The gates are RVT, the flavour most logic
+ends in after leakage recovery, since a metal fix cannot change the threshold voltage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Sites
+     - Inputs tied to
+   * - tie cells
+     - TIELOx1, TIEHIx1 (LVT)
+     - 3 + 3
+     -
+   * - inverter, buffer
+     - INVx1, BUFx2
+     - 3 + 5
+     - low
+   * - NAND2, NOR2
+     - NAND2xp5, NOR2xp33
+     - 4 + 4
+     - high, low
+   * - AOI21, OAI21
+     - AOI21xp5, OAI21xp5
+     - 5 + 5
+     - A1 and A2 high, B low; A1 and A2 low, B high
+   * - AOI22, AO22
+     - AOI22xp5, AO22x1
+     - 6 + 9
+     - high, low
+   * - AO21, XOR2
+     - AO21x1, XOR2xp5
+     - 6 + 9
+     - low
+   * - flop
+     - SDFHx1 (LVT)
+     - 25
+     - CLK, D, SI and SE low
+   * - island
+     - 13 cells
+     - 87 (4.698 x 0.27 um, 1.268 um2)
+     -
+
+Every output is left open. No spare is on a scan chain or a clock tree. The flop's clock is tied, so the timer
+sees a constant clock and no endpoint, and signoff's early check on the placed database found no unclocked
+register and no unconstrained endpoint with the spares in (``make signoff-early``). The scan stitch, the
+chain trace of ``make scan-sim`` and the floorplan check leave the prefix out, and the stitch's removal of
+buffers with open outputs skips it.
+
+The count comes from the area that the floorplan check's 55% ceiling leaves on the fixed outline. The
+release 1.3 scan netlist has 9,115.1 um2 of cells and the macros 3,089.9 um2, 12,205.0 um2 in all. 55% of the
+22,274.6 um2 core is 12,251.0 um2, which leaves 46.0 um2, room for 36 islands at 45.7 um2. We place 30 (a
+6 by 5 grid, 38.0 um2), which gives a starting utilization of 54.96% and keeps 8 um2 for synthesis to move
+without pushing the floorplan over 55%. More spares would need whole rows: one more row adds 51 um2 of core
+and keeps the aspect within the check's 1.57 to 1.63, but the release keeps release 1.1's outline and pin plan,
+so we did not add one.
+
+The islands sit on a grid of 31.46 x 23.60 um (the core divided 6 by 5), each in the free span of a row nearest
+its grid point, whole sites from the macros' halos, their pin channels, the taps and one another. On a clear
+core every site would lie within 19.7 um of an island, half the diagonal of a grid cell. Six grid points fall on
+or beside a register file, and those islands move up to 8.1 um, so on the release 1.3 placement the farthest
+site lies 25.1 um from the nearest island, at the north edge between coefficient files 0 and 1 (34 um
+Manhattan). Every island carries the whole mix, so the figure holds for each kind. The floorplan check holds
+the spares to the count and mix of every island, fixed and do-not-touch placement 1 um clear of every macro and
+off every blockage, ties to the island's own tie cells with every output open, and a farthest site within
+26 um. ``make test-check-floorplan`` shows each of those items failing on a damaged copy (a gate removed, an
+island moved into a halo, an input cut from its tie).
 
 Pins
 ====

@@ -98,7 +98,8 @@ We expect software to bring the block up in this order:
 
 1. Release the three resets. Wait until STATUS shows tx up and trn up and sync clear.
 2. Write the coefficient sets through the COEFF window, low half first for each 64-bit word. Set 0 is active
-   after reset, so load the sets other than 0 first, or load set 0 before the stream starts.
+   after reset and cannot be written until another set is active: load the other sets, switch (step 3), then
+   load set 0 with a set that is safe to run, since a clk_fab reset while tx is down makes set 0 active again.
 3. Write SET_SELECT and wait for EVENTS switch done.
 4. Start the stream. The block locks to the first s_axis_tvalid.
 
@@ -123,11 +124,16 @@ interface*, section Clearing the clk_tx flags). A flag that is set again at once
 Changes after hand-off
 ======================
 
-The block carries no spare cells. Release 1.2 was made as an ECO on release 1.1's placed and routed block: its new
-cells went into free sites, with every cell of release 1.1 left in place, and the changed nets were routed again
-over the other nets' wires (run 29: 153 cells added, 63 removed, 539 nets rerouted). A later change of function
-will do the same, so it will change the base layers (the cells' own layers under the first metal) as well as the
-metal layers.
+From release 1.3 the block carries 30 islands of spare cells on a 6 by 5 grid over the standard-cell rows
+(*Midge-DPD floorplan*, section Spare cells). Each island holds TIELOx1 and TIEHIx1, INVx1, BUFx2, NAND2xp5,
+NOR2xp33, AOI21xp5, OAI21xp5, AOI22xp5, AO22x1, AO21x1, XOR2xp5 and one SDFHx1 scan flop, with every input
+tied through the island's tie cells and every output open. A fix in metal alone takes the spares nearest the
+logic it changes, cuts their inputs from the tie nets and routes them in the metal layers. A spare flop that is
+used goes on its domain's clock leaf and into a scan chain of that domain (its SI from the chain, its QN to the
+next flop's SI), and the stitch report and ``make scan-sim`` are then run on the patched netlist. The islands,
+their offsets from the grid and the largest distance from a row site to each kind are listed with the other
+tables below. Release 1.2, which had no spares, was made as an ECO on release 1.1's placed block and changed
+base and metal layers (run 29: 153 cells added, 63 removed, 539 nets rerouted).
 
 Hand-off views
 ==============
@@ -209,7 +215,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
 
 .. Tables below are written by scripts/integration_tables.py.
 
-.. list-table:: Clock arrival at the sinks, run 29
+.. list-table:: Clock arrival at the sinks, run 30
    :header-rows: 1
 
    * - Mode
@@ -228,267 +234,267 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - tx
      - registers
      - 3209
-     - 238.3
-     - 267.3
-     - 307.0
-     - 147.5
-     - 166.3
-     - 196.3
+     - 217.2
+     - 266.1
+     - 298.6
+     - 133.7
+     - 165.3
+     - 188.5
    * - func
      - clk_tx
      - tx
      - register files
      - 12
-     - 229.4
-     - 260.7
-     - 291.1
-     - 143.3
-     - 163.9
-     - 187.6
+     - 223.9
+     - 256.0
+     - 286.2
+     - 139.0
+     - 159.8
+     - 184.2
    * - func
      - clk_tx
      - tx
      - port registers
      - 175
-     - 240.7
-     - 268.9
-     - 296.9
-     - 148.1
-     - 167.7
-     - 187.3
+     - 217.2
+     - 264.7
+     - 297.8
+     - 133.7
+     - 164.5
+     - 188.5
    * - func
      - clk_trn
      - trn
      - registers
      - 7001
-     - 240.0
-     - 277.3
-     - 327.6
-     - 141.8
-     - 168.5
-     - 211.5
+     - 235.9
+     - 271.7
+     - 309.1
+     - 137.8
+     - 164.9
+     - 192.8
    * - func
      - clk_trn
      - trn
      - register files
      - 12
-     - 233.5
-     - 267.7
-     - 299.0
-     - 146.8
-     - 165.6
-     - 183.9
+     - 232.9
+     - 264.5
+     - 295.3
+     - 143.5
+     - 164.3
+     - 185.5
    * - func
      - clk_trn
      - trn
      - port registers
      - 10
-     - 244.3
-     - 278.3
-     - 316.8
-     - 143.8
-     - 167.9
-     - 191.7
+     - 239.4
+     - 269.2
+     - 303.9
+     - 142.8
+     - 161.5
+     - 187.8
    * - func
      - clk_fab
      - fab
      - registers
      - 254
-     - 169.0
-     - 188.7
-     - 208.2
-     - 102.1
-     - 114.7
-     - 126.7
+     - 164.7
+     - 182.9
+     - 202.4
+     - 99.7
+     - 112.2
+     - 126.9
    * - func
      - clk_fab
      - fab
      - port registers
-     - 217
-     - 169.0
-     - 188.2
-     - 208.2
-     - 102.1
-     - 114.3
-     - 126.7
+     - 216
+     - 164.7
+     - 182.7
+     - 202.4
+     - 99.7
+     - 112.0
+     - 126.9
    * - capture
      - clk_tx
      - tx
      - registers
      - 3209
-     - 238.3
-     - 267.3
-     - 307.0
-     - 147.5
-     - 166.3
-     - 196.3
+     - 217.2
+     - 266.1
+     - 298.6
+     - 133.7
+     - 165.3
+     - 188.5
    * - capture
      - clk_tx
      - tx
      - register files
      - 12
-     - 229.4
-     - 260.7
-     - 291.1
-     - 143.3
-     - 163.9
-     - 187.6
+     - 223.9
+     - 256.0
+     - 286.2
+     - 139.0
+     - 159.8
+     - 184.2
    * - capture
      - clk_tx
      - tx
      - port registers
      - 179
-     - 240.7
-     - 268.9
-     - 296.9
-     - 148.1
-     - 167.6
-     - 187.3
+     - 217.2
+     - 264.7
+     - 297.8
+     - 133.7
+     - 164.5
+     - 188.5
    * - capture
      - clk_trn
      - trn
      - registers
      - 7001
-     - 240.0
-     - 277.3
-     - 327.6
-     - 141.8
-     - 168.5
-     - 211.5
+     - 235.9
+     - 271.7
+     - 309.1
+     - 137.8
+     - 164.9
+     - 192.8
    * - capture
      - clk_trn
      - trn
      - register files
      - 12
-     - 233.5
-     - 267.7
-     - 299.0
-     - 146.8
-     - 165.6
-     - 183.9
+     - 232.9
+     - 264.5
+     - 295.3
+     - 143.5
+     - 164.3
+     - 185.5
    * - capture
      - clk_trn
      - trn
      - port registers
      - 20
-     - 244.3
-     - 277.8
-     - 316.8
-     - 143.8
-     - 168.0
-     - 191.7
+     - 239.1
+     - 270.3
+     - 304.2
+     - 142.7
+     - 162.6
+     - 189.5
    * - capture
      - clk_shift
      - fab
      - registers
      - 254
-     - 298.2
-     - 326.5
-     - 354.8
-     - 184.7
-     - 202.4
-     - 219.5
+     - 298.6
+     - 325.7
+     - 354.1
+     - 185.7
+     - 203.5
+     - 223.5
    * - capture
      - clk_shift
      - fab
      - port registers
-     - 217
-     - 298.2
-     - 326.1
-     - 354.8
-     - 184.7
-     - 202.1
-     - 219.5
+     - 216
+     - 298.6
+     - 325.5
+     - 354.1
+     - 185.7
+     - 203.4
+     - 223.5
    * - shift
      - clk_shift
      - tx
      - registers
      - 3209
-     - 308.1
-     - 340.8
-     - 384.1
-     - 188.7
-     - 209.4
-     - 241.4
+     - 269.7
+     - 320.9
+     - 355.8
+     - 165.3
+     - 198.3
+     - 222.8
    * - shift
      - clk_shift
      - tx
      - register files
      - 12
-     - 299.1
-     - 334.1
-     - 368.2
-     - 184.4
-     - 207.0
-     - 232.7
+     - 276.3
+     - 310.8
+     - 343.4
+     - 170.6
+     - 192.7
+     - 218.5
    * - shift
      - clk_shift
      - tx
      - port registers
      - 3207
-     - 308.1
-     - 340.8
-     - 384.1
-     - 188.7
-     - 209.4
-     - 241.4
+     - 269.7
+     - 320.9
+     - 355.8
+     - 165.3
+     - 198.3
+     - 222.8
    * - shift
      - clk_shift
      - trn
      - registers
      - 7001
-     - 280.2
-     - 319.1
-     - 371.0
-     - 174.6
+     - 280.5
+     - 318.1
+     - 357.4
+     - 174.1
      - 202.9
-     - 247.4
+     - 232.6
    * - shift
      - clk_shift
      - trn
      - register files
      - 12
-     - 273.6
-     - 309.5
-     - 342.4
-     - 179.6
-     - 199.9
-     - 219.8
+     - 277.4
+     - 310.9
+     - 343.7
+     - 179.9
+     - 202.4
+     - 225.3
    * - shift
      - clk_shift
      - trn
      - port registers
      - 6999
-     - 280.2
-     - 319.1
-     - 371.0
-     - 174.6
+     - 280.5
+     - 318.1
+     - 357.4
+     - 174.1
      - 202.9
-     - 247.4
+     - 232.6
    * - shift
      - clk_shift
      - fab
      - registers
      - 254
-     - 298.2
-     - 326.5
-     - 354.8
-     - 184.7
-     - 202.4
-     - 219.5
+     - 298.6
+     - 325.7
+     - 354.1
+     - 185.7
+     - 203.5
+     - 223.5
    * - shift
      - clk_shift
      - fab
      - port registers
      - 252
-     - 298.2
-     - 326.5
-     - 354.8
-     - 184.7
-     - 202.4
-     - 219.5
+     - 298.6
+     - 325.7
+     - 354.1
+     - 185.7
+     - 203.5
+     - 223.5
 
-.. list-table:: Port budgets as built, run 29
+.. list-table:: Port budgets as built, run 30
    :header-rows: 1
 
    * - Mode
@@ -507,59 +513,59 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 370
      - 0
-     - 266.64
-     - 165.87
-     - 38.0 (SS)
-     - 17.4 (FF)
+     - 265.41
+     - 164.89
+     - 40.8 (SS)
+     - 30.3 (FF)
    * - func
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
      - output
      - 410
      - 0
-     - 266.64
-     - 165.87
-     - 33.7 (SS)
-     - 66.7 (FF)
+     - 265.41
+     - 164.89
+     - 49.6 (SS)
+     - 56.9 (FF)
    * - func
      - obs_tdata[*] obs_tuser obs_tvalid
      - clk_tx
      - input
      - 330
      - 0
-     - 266.64
-     - 165.87
-     - 139.9 (SS)
-     - 18.3 (FF)
+     - 265.41
+     - 164.89
+     - 132.2 (SS)
+     - 19.8 (FF)
    * - func
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_fab
      - input
      - 1250
      - 0
-     - 186.91
-     - 113.59
-     - 287.2 (SS)
-     - 30.0 (FF)
+     - 181.19
+     - 111.09
+     - 125.9 (SS)
+     - 33.4 (FF)
    * - func
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_fab
      - output
      - 1250
      - 0
-     - 186.91
-     - 113.59
-     - 973.6 (SS)
-     - 43.6 (FF)
+     - 181.19
+     - 111.09
+     - 985.5 (SS)
+     - 45.6 (FF)
    * - func
      - test_so[*]
      - clk_shift
      - output
      - 4000
      - 0
-     - 274.92
-     - 179.43
-     - 5664.8 (SS)
+     - 275.20
+     - 179.03
+     - 5683.5 (SS)
      - no path
    * - capture
      - s_axis_tdata[*] s_axis_tvalid
@@ -567,59 +573,59 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 370
      - 0
-     - 266.64
-     - 165.87
-     - 38.0 (SS)
-     - 17.4 (FF)
+     - 265.41
+     - 164.89
+     - 40.8 (SS)
+     - 30.3 (FF)
    * - capture
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
      - output
      - 410
      - 0
-     - 266.64
-     - 165.87
-     - 33.7 (SS)
-     - 66.7 (FF)
+     - 265.41
+     - 164.89
+     - 49.6 (SS)
+     - 56.9 (FF)
    * - capture
      - obs_tdata[*] obs_tuser obs_tvalid
      - clk_tx
      - input
      - 330
      - 0
-     - 266.64
-     - 165.87
-     - 139.9 (SS)
-     - 18.3 (FF)
+     - 265.41
+     - 164.89
+     - 132.2 (SS)
+     - 19.8 (FF)
    * - capture
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_shift
      - input
      - 1250
      - 0
-     - 325.74
-     - 202.05
-     - 7544.8 (SS)
-     - 21.4 (FF)
+     - 324.91
+     - 203.12
+     - 7382.1 (SS)
+     - 23.4 (FF)
    * - capture
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_shift
      - output
      - 1250
      - 0
-     - 325.74
-     - 202.05
-     - 8248.6 (SS)
-     - 42.0 (FF)
+     - 324.91
+     - 203.12
+     - 8261.5 (SS)
+     - 45.0 (FF)
    * - capture
      - test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
      - input
      - 4000
      - 0
-     - 325.74
-     - 202.05
-     - 5401.1 (SS)
+     - 324.91
+     - 203.12
+     - 5394.9 (SS)
      - no path
    * - capture
      - test_so[*]
@@ -627,30 +633,204 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - output
      - 4000
      - 0
-     - 325.74
-     - 202.05
-     - 5466.6 (SS)
-     - 92.1 (FF)
+     - 324.91
+     - 203.12
+     - 5486.8 (SS)
+     - 82.4 (FF)
    * - shift
      - test_se test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
      - input
      - 4000
      - 0
-     - 325.92
-     - 204.85
-     - 2029.2 (SS)
-     - 10.4 (FF)
+     - 319.12
+     - 201.51
+     - 3048.7 (SS)
+     - 13.3 (FF)
    * - shift
      - test_so[*]
      - clk_shift
      - output
      - 4000
      - 0
-     - 325.92
-     - 204.85
-     - 5361.7 (SS)
-     - 65.7 (FF)
+     - 319.12
+     - 201.51
+     - 5371.2 (SS)
+     - 63.3 (FF)
+
+.. list-table:: Spare islands, run 30
+   :header-rows: 1
+
+   * - Island
+     - Grid point (um)
+     - Lower left (um)
+     - Offset (um)
+   * - spare_r0c0
+     - 17.892, 13.959
+     - 19.224, 13.770
+     - 3.681
+   * - spare_r0c1
+     - 49.356, 13.959
+     - 47.034, 13.770
+     - 0.060
+   * - spare_r0c2
+     - 80.820, 13.959
+     - 78.462, 13.770
+     - 0.055
+   * - spare_r0c3
+     - 112.284, 13.959
+     - 109.944, 13.770
+     - 0.055
+   * - spare_r0c4
+     - 143.748, 13.959
+     - 135.270, 13.770
+     - 6.129
+   * - spare_r0c5
+     - 175.212, 13.959
+     - 176.850, 13.770
+     - 3.987
+   * - spare_r1c0
+     - 17.892, 37.557
+     - 15.552, 37.530
+     - 0.108
+   * - spare_r1c1
+     - 49.356, 37.557
+     - 47.034, 37.530
+     - 0.111
+   * - spare_r1c2
+     - 80.820, 37.557
+     - 78.462, 37.530
+     - 0.108
+   * - spare_r1c3
+     - 112.284, 37.557
+     - 109.944, 37.530
+     - 0.108
+   * - spare_r1c4
+     - 143.748, 37.557
+     - 141.426, 37.530
+     - 0.111
+   * - spare_r1c5
+     - 175.212, 37.557
+     - 172.854, 37.530
+     - 0.108
+   * - spare_r2c0
+     - 17.892, 61.155
+     - 15.552, 61.020
+     - 0.009
+   * - spare_r2c1
+     - 49.356, 61.155
+     - 47.034, 61.020
+     - 0.027
+   * - spare_r2c2
+     - 80.820, 61.155
+     - 78.462, 61.020
+     - 0.009
+   * - spare_r2c3
+     - 112.284, 61.155
+     - 109.944, 61.020
+     - 0.009
+   * - spare_r2c4
+     - 143.748, 61.155
+     - 141.426, 61.020
+     - 0.027
+   * - spare_r2c5
+     - 175.212, 61.155
+     - 172.854, 60.750
+     - 0.270
+   * - spare_r3c0
+     - 17.892, 84.753
+     - 15.552, 84.510
+     - 0.108
+   * - spare_r3c1
+     - 49.356, 84.753
+     - 47.034, 84.510
+     - 0.111
+   * - spare_r3c2
+     - 80.820, 84.753
+     - 78.462, 84.510
+     - 0.108
+   * - spare_r3c3
+     - 112.284, 84.753
+     - 109.944, 84.510
+     - 0.108
+   * - spare_r3c4
+     - 143.748, 84.753
+     - 141.426, 84.510
+     - 0.111
+   * - spare_r3c5
+     - 175.212, 84.753
+     - 172.854, 84.510
+     - 0.108
+   * - spare_r4c0
+     - 17.892, 108.351
+     - 10.638, 108.270
+     - 4.905
+   * - spare_r4c1
+     - 49.356, 108.351
+     - 55.134, 108.270
+     - 8.127
+   * - spare_r4c2
+     - 80.820, 108.351
+     - 81.540, 108.270
+     - 3.069
+   * - spare_r4c3
+     - 112.284, 108.351
+     - 109.944, 108.270
+     - 0.055
+   * - spare_r4c4
+     - 143.748, 108.351
+     - 141.426, 108.270
+     - 0.060
+   * - spare_r4c5
+     - 175.212, 108.351
+     - 172.854, 108.270
+     - 0.055
+
+.. list-table:: Farthest row site from a spare of each kind, run 30
+   :header-rows: 1
+
+   * - Kind
+     - Distance (um)
+     - Manhattan (um)
+   * - tielo
+     - 24.7
+     - 33.5
+   * - tiehi
+     - 24.7
+     - 33.4
+   * - inv
+     - 24.9
+     - 33.6
+   * - buf
+     - 25.0
+     - 33.8
+   * - nand2
+     - 24.9
+     - 33.7
+   * - nor2
+     - 24.7
+     - 33.5
+   * - aoi21
+     - 24.8
+     - 33.5
+   * - oai21
+     - 25.0
+     - 33.8
+   * - aoi22
+     - 24.9
+     - 33.6
+   * - ao22
+     - 24.8
+     - 33.5
+   * - ao21
+     - 25.1
+     - 33.8
+   * - xor2
+     - 24.7
+     - 33.4
+   * - dff
+     - 24.8
+     - 33.5
 
 .. End of the written tables.
 

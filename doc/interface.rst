@@ -118,7 +118,7 @@ Ports
      - 1
      - clk_shift
      - north
-     - test mode and scan enable
+     - test mode and scan enable; test_se has no effect while test_mode is 0
    * - test_si, test_so
      - in, out
      - 16
@@ -172,11 +172,11 @@ Registers
 =========
 
 Accesses are 32-bit words (ahb_hsize = 2, address aligned). Any other size or alignment, an unmapped address,
-a write to a read-only register (CAPTURE included), or a refused command ends with a two-cycle ERROR response.
+a write to a read-only register (the CAPTURE window included), or a refused command ends with a two-cycle ERROR response.
 Commands are posted: an accepted command gets OKAY after one wait state and its progress is seen in STATUS and
 EVENTS. A command whose channel is still draining the previous one waits until the channel is free. Bits that a
-register does not define read as zero. STATUS[7:4] keeps the last requested set and is meaningful only while
-bit 8 is set.
+register does not define read as zero and are ignored when written. STATUS[7:4] keeps the last requested set
+and is meaningful only while bit 8 is set. STATUS[15:12] keeps the target of the last accepted TRAIN.
 
 .. list-table::
    :header-rows: 1
@@ -216,7 +216,7 @@ bit 8 is set.
      - CAPTURE
      - W
      -
-     - any write starts a capture with the loop delay of LOOP_DELAY
+     - any write starts a capture with the loop delay of LOOP_DELAY; reads end with ERROR
    * - 0x0014
      - LOOP_DELAY
      - R/W
@@ -233,7 +233,8 @@ bit 8 is set.
      - W
      -
      - row r (0 to 63), macro m (0 to 5), half w: address 0x1000 + 64 r + 8 m + 4 w. Write the low half (w = 0)
-       first. The write of the high half writes the 64-bit word. Reads end with ERROR (review finding DR-8).
+       first. The write of the high half writes the 64-bit word. m = 6 and 7 (offsets 48 to 63 of a row) end
+       with ERROR. Reads end with ERROR (review finding DR-8).
    * - 0x2000 to 0x23CF
      - WEIGHT window
      - R/W
@@ -260,9 +261,6 @@ A write to EVENTS with any of bits 19 to 21 set is a command on the tx set chann
   and flags written as 0 are left as they are. A drop or a clamped beat of a flag in the cycle that clears it
   wins, so that flag stays set. EVENTS bits 0 to 5 written as 1 are cleared by the same write.
 
-From the end of sync on, the register file sends QUERY on the tx set channel whenever it is idle (release 1.1
-behaviour, kept by release 1.2), so a clear usually meets a QUERY in flight and takes 1 to 7 wait states.
-
 The write is posted: its OKAY does not wait for the clear. The request leaves at the start of the OKAY cycle,
 and at the design's clock frequencies the clear reaches clk_tx 2 to 3 clk_tx cycles after the OKAY cycle begins,
 often before that cycle ends, and a STATUS read whose address phase is 4 or more
@@ -274,8 +272,9 @@ at time F and P the clk_tx period, a clamped beat of the chain whose m_axis_tval
 cleared with the flag, and one whose cycle begins at F + 3P or later leaves the flag set. For a beat between
 the two either outcome is correct, and both occur.
 
-Window accesses cross into clk_trn and take wait states (ahb_hreadyout low) until it answers. The bench
-measured these counts at the design's clock ratio:
+Window accesses cross into clk_trn and take wait states (ahb_hreadyout low) until it answers. At the rated
+clocks an access that finds the trn channel idle takes these counts, and more when it follows another window
+access or a RESTORE:
 
 .. list-table::
    :header-rows: 1
@@ -287,11 +286,15 @@ measured these counts at the design's clock ratio:
    * - COEFF high half
      - 6
    * - CAPTURE window read
-     - 8
-   * - WEIGHT read
+     - 6
+   * - WEIGHT read, indices 0 to 191
      - 15
-   * - WEIGHT write
-     - 17
+   * - WEIGHT read, indices 192 to 243
+     - 6
+   * - WEIGHT write, indices 0 to 191
+     - 16
+   * - WEIGHT write, indices 192 to 243
+     - 7
 
 Ownership rules
 ===============
@@ -388,14 +391,14 @@ Resets
        weights are undefined after a reset taken during training or a WEIGHT window access. The clk_tx flags
        are left as they are.
    * - rst_fab_n
-     - Every access but ID and STATUS ends with ERROR while STATUS sync is set. Commands already in flight
-       finish. The active set and capture state are then read back, so the datapath never changes set. The
+     - Every access but ID and STATUS ends with ERROR while STATUS sync is set. A command that its domain has
+       already taken finishes; one whose request the reset drops first is not carried out. The active set and capture state are then read back, so the datapath never changes set. The
        clk_tx flags are left as they are. Their synchronizers have no reset, so a STATUS read shows them
        throughout the reset and sync, from the first cycle. A CLEAR already in flight still clears its flags.
 
 An access in the first cycle after a reset ends is decided by the same rules: it is refused while the domain it
 needs is down or while clk_fab is in sync. An EVENTS clear is therefore refused in the first cycle after
-rst_fab_n (sync) and after a rst_tx_n held low for at least 4 clk_tx cycles (tx down), and accepted in the
-first cycle after rst_trn_n, which leaves the flags as they are. After a shorter rst_tx_n pulse, clk_fab may not
-yet see tx down, so the write can end with OKAY. Its CLEAR is then cancelled, and the reset has cleared the
-flags already.
+rst_fab_n (sync), and accepted in the first cycle after rst_trn_n, which leaves the flags as they are. After
+rst_tx_n it is refused while clk_fab sees tx down. It ends with OKAY when clk_fab has not yet seen the reset (its
+CLEAR is then cancelled, and the reset has cleared the flags already) or when RESTORE has already brought tx up
+(it then waits for the channel, and its CLEAR is carried out).

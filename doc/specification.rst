@@ -282,6 +282,8 @@ that frame for r = 0 to 4, and the set of the previous sample for r = 5. One rea
      - S[1][1][0]
      - S[1][1][1]
 
+The datapath never reads the bytes and fields marked zero or rows 60 to 63; training writes them as zero.
+
 Set switching
 -------------
 
@@ -290,7 +292,8 @@ of the sample that enters that frame, and the set number travels with the sample
 biases, the output-layer row, the DC terms and the shortcut of a sample are all read with that sample's set.
 The DC and shortcut registers are double-buffered because they are read in one frame and used in the next.
 Every sample is therefore computed with exactly one set (review finding DR-4). A switch takes effect at the
-first frame that starts after the command reaches clk_tx, whether or not a sample arrives in that frame.
+first frame that starts after the command reaches clk_tx, whether or not a sample arrives in that frame. A
+SWITCH reaches clk_tx like a CLEAR, 2 to 3 clk_tx cycles after its OKAY cycle begins.
 
 In scan capture the weight operand registers hold their scan-loaded value instead of loading the macro read
 data, because the macros' contents are unknown after shift. This lets the at-speed capture test the
@@ -325,7 +328,8 @@ Capture
 =======
 
 A capture command carries the loop delay D (0 to 255 samples). A capture frame is the six clk_tx cycles that
-start with the output slot, the frame cycle in which m_axis_tvalid can be asserted. The capture starts at the
+start with the output slot, the frame cycle in which m_axis_tvalid can be asserted (seven cycles after each
+frame cycle 0, so a sample accepted in cycle A leaves in the slot at A + 20). The capture starts at the
 first output slot after the command reaches clk_tx, which is capture frame 0. A sample belongs to the capture
 frame in which it is seen at the port: the m_axis beat in the frame's first cycle, and an observation sample in
 the cycle where obs_tvalid is sampled high.
@@ -482,13 +486,10 @@ RESTORE, accepts no stream input and asserts no m_axis_tvalid.
   access with ERROR. It waits until every channel is idle, so that commands already in flight finish in their
   domains, then reads the active set and capture state back with QUERY (repeated while a capture runs). A domain
   that is down gets RESTORE with set 0. The sync state then ends, and with it the read-back: clk_fab sends
-  QUERY only in the sync state. Releases 1.0 to 1.2 left the read-back armed after the sync state, so that
-  clk_fab sent QUERY whenever the tx channel was idle and ignored the replies. That was invisible at the
-  registers but kept the channel's handshake toggling and made a command wait for a QUERY in flight; release
-  1.3 ends it with the sync state.
+  QUERY only in the sync state.
 
-Because the up flag stays low until clk_fab has answered with RESTORE, a reset pulse of any length is seen by
-clk_fab, and a toggle or level cleared by a reset is never taken as a command or an acknowledge.
+Because the up flag stays low until clk_fab has answered with RESTORE, a reset that takes effect, however short,
+is seen by clk_fab, and a toggle or level cleared by a reset is never taken as a command or an acknowledge.
 
 Supply and static drop
 ======================

@@ -26,10 +26,10 @@ Ports
      - in
      - 1
      - clk_trn and its synchronous reset, active high
-   * - test_se
+   * - scan_enable
      - in
      - 1
-     - scan enable, opens the clock gates of the W1 rings in shift
+     - scan enable (test_se in test mode), opens the clock gates of the W1 rings in shift
    * - cmd_valid
      - in
      - 1

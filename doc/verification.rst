@@ -12,8 +12,9 @@ Testbench
 =========
 
 The bench runs the three functional clocks at their own periods (813.8, 1017.2 and 2500 ps) with start
-offsets that share no edge. Every run but test_mode holds clk_shift low and keeps test_mode, test_se and the
-triggers at 0. test_mode runs clk_shift at its 10 ns period whenever it shifts or reads the register file in
+offsets that share no edge. Every run but test_mode holds clk_shift low and keeps test_mode and the triggers
+at 0. test_se is free in func (*Clocking and test modes*, Modes): capture_train and conflicts hold it at 1
+throughout, and the other runs but test_mode at 0. test_mode runs clk_shift at its 10 ns period whenever it shifts or reads the register file in
 capture, and stops it in the low phase, as the tester rules require. The clk_tx period comes from the
 ``+period_ns`` argument that sign-off adds.
 
@@ -290,6 +291,30 @@ Three control mutants survive. None shows at a port, so no better test exists fo
      - The products of those steps reach the accumulator and are dropped, because steps 28 and 42 restart
        it and no result is loaded or written in between.
 
+Since the scan enable became test_se qualified by test_mode, two mutants of the draw over all modules survive
+as well, and the check catches 28 of 30 there (bar 85%) and 17 of 20 in control (bar 70%). Both act only in
+scan shift. Before, each sat on the test_se net that
+``[[inserted]]`` holds at 0 and was set aside. No test was added for them. The netlist's scan enable is
+exercised by ``make scan-sim``, which shifts every chain through the AND gate, but that is not a mutant kill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no bench run shows it
+   * - 25
+     - lane 7's W1 ring clock gate loses its test enable (stuck at 0 at the cell's SE pin)
+     - The ring then holds still during shift instead of turning. The test_mode run reads no working weight
+       after a shift.
+   * - 27
+     - the scan-enable gate's test_se input stuck at 0
+     - The segment then never shifts and keeps its start value. The mutant runs start from all ones, which
+       gives 3 clk_tx pulses per trigger, the count that the test_mode run loads and checks at m_axis. The
+       clk_trn count differs (3 for 4), but no port of that run shows it. From a random start
+       (``+verilator+rand+reset+2``, seed 2) the test_mode run fails on it, with 8 m_axis beats for 6.
+
 Signoff's gatesim ran every run on the synthesized and the final netlist of run 11, from three random starts and
 from all ones. All passed but reset_trn, which failed on both netlists from the random starts seed1 and seed2
 (``switch to set 8 not seen on m_axis``, after the reset sweep) and passed from seed3 and from all ones. The
@@ -403,8 +428,8 @@ Where the documents leave a choice, the bench takes these:
 
 - The clear's window counts from the start of the OKAY cycle. The RTL takes the clear at a clk_tx edge 0.06 to
   0.87 ns before the end of the OKAY cycle, so a window that starts at the end of the OKAY cycle would fail it.
-- A clear is not held to one wait state. After sync the tx set channel carries QUERY commands back to back, and
-  a clear took 1 to 7 wait states in these runs. A clear or SET_SELECT behind a clear must wait more than one.
+- A clear or SET_SELECT on an idle tx set channel takes one wait state. One behind a clear waits until the
+  channel is idle again, and the bench holds that count only to more than one.
 - The flags are compared two clk_fab cycles after the expected value last changed, which covers both
   synchronizer stages and the clear's window.
 
@@ -529,3 +554,40 @@ boundary by exactly one clk_tx cycle, so that the six writes at offsets -0.70 to
 the clear's cycle, cleared the flag in place of keeping it. Both outcomes lie inside the documented window, and
 no port shows the clear's clk_tx cycle more exactly, so no port test can tell the two designs apart. A mutant
 that inverts this priority will survive for the same reason.
+
+Release 1.3: read-back and own checks
+=====================================
+
+The locked bench cannot tell whether the register file sends QUERY after its sync state, since no register
+value changes. ``tests/sync_readback/sync_readback_tb.sv`` drives ``ahb_regs`` alone, answers every channel
+four cycles after its request and counts the tx set commands for 4,000 clk_fab cycles after reset
+(``make sync-readback-sim``, in CI and among the own checks of ``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Expected
+     - Release 1.3
+   * - idle
+     - both domains up, capture idle
+     - one QUERY, nothing else
+     - 1 QUERY
+   * - running
+     - the capture runs for the first three read-backs
+     - four QUERY
+     - 4 QUERY
+   * - tx_down
+     - clk_tx down until RESTORE
+     - one RESTORE, no QUERY
+     - 0 QUERY, 1 RESTORE
+
+``make test-sync-readback-sim`` applies ``tests/cases/sync_readback/armed.patch``, which restores release
+1.2's armed read-back, to a copy of the RTL. The tx_down run then counts 285 QUERY commands and fails. A SET_SELECT
+written in the first cycle after the sync state is not tested.
+
+``make mode-select-delay`` now fails when a path from test_mode or test_se to a controller's clock mux exceeds
+its 2 ns bound, and ``make test-mode-select-delay`` shows it failing against a 10 ps bound on the same
+database. The floorplan check's spare items (count and mix, placement, ties, pitch) fail on the damaged copy
+of ``make test-check-floorplan`` (*Midge-DPD floorplan*, section Spare cells).

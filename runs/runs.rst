@@ -517,3 +517,17 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - 60,803
      - 9,517
      - 16-release-1.2
+   * - 30
+     - 7de4890, ECO route 78ee1fe
+     - make signoff in a fresh clone at 7de4890 (spare-cell respin): route 32 min 19 s, 0 markers; the ECO route
+       stopped on DRT-1231, and make resumed in the same clone at 78ee1fe (ECO 49.5 min); SIGNOFF PASS, 28
+       passed, every own check; --release SIGNOFF PASS, 29 passed; not released (scan enable acts in func)
+     - +26.3 (signoff, SS)
+     - +6.5 (signoff, SS)
+     - 0
+     - +5.29 (every mode, FF); +24.6 / +14.8 (shift, SS / TT)
+     - 0
+     - 0
+     - 61,176
+     - 9,652
+     - 17-spare-respin
