@@ -66,18 +66,26 @@ set_output_delay {*}$shift_outside -max 4000.0 [get_ports {test_so[*]}]
 set_output_delay {*}$shift_outside -min 0.0 [get_ports {test_so[*]}]
 
 # TEST INPUTS
-# test_se is free in this mode: test_mode low holds the scan-enable gate
-# and the controllers' mux selects at 0, and it reaches only the
-# controllers' synchronizers. Scan inputs, test_se and the controller
-# triggers are timed from the clk_shift edge and then bounded as
-# asynchronous inputs below.
-set_input_delay 0.0 -clock clk_shift [get_ports {test_se test_si[*] test_tx_trigger test_trn_trigger}]
+# Scan inputs and controller triggers are timed from the clk_shift edge and
+# then bounded as asynchronous inputs below.
+set_input_delay 0.0 -clock clk_shift [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]
 
-# Scan inputs, test_se and controller triggers are asynchronous to the
-# running clocks in this mode, so they keep a bound of the clk_tx period.
-set_max_delay -ignore_clock_latency 813.8 -from [get_ports {test_se test_si[*] test_tx_trigger test_trn_trigger}]
+# Scan inputs and controller triggers are asynchronous to the running
+# clocks in this mode, so they keep a bound of the clk_tx period.
+set_max_delay -ignore_clock_latency 813.8 -from [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]
 # Asynchronous test inputs have no hold check.
-set_false_path -hold -from [get_ports {test_se test_si[*] test_tx_trigger test_trn_trigger}]
+set_false_path -hold -from [get_ports {test_si[*] test_tx_trigger test_trn_trigger}]
+
+# test_se is free in this mode. Test mode low holds the scan-enable gate and
+# the controllers' mux selects at 0, so it reaches only the controllers'
+# synchronizers, and it is timed and bounded as the triggers are.
+set_input_delay 0.0 -clock clk_shift [get_ports test_se]
+
+# test_se is asynchronous to the running clocks, so it keeps a bound of the
+# clk_tx period.
+set_max_delay -ignore_clock_latency 813.8 -from [get_ports test_se]
+# test_se, as an asynchronous test input, has no hold check.
+set_false_path -hold -from [get_ports test_se]
 
 # RESETS
 # Each reset is timed from its own domain's clock edge and then bounded as

@@ -11,10 +11,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # and the shift and capture modes are read by sign-off from their own files.
 read_sdc constraints/func.sdc
 
-# The scan enable and test mode are left free in the flow, so that repair
-# buffers their trees across the block and fixes the shift paths.
-# Sign-off's modes hold them by case analysis.
-unset_case_analysis [get_ports {test_se test_mode}]
+# Test mode is left free in the flow, and with it the scan enable, so that
+# repair buffers their trees across the block and fixes the shift paths.
+# Sign-off's modes hold test mode by case analysis.
+unset_case_analysis [get_ports test_mode]
+
+# With test mode free, test_se reaches the controllers' mux selects, and its
+# func delay and bound would time it into every clock tree as data (run 31's
+# placement cloned the clk_trn mux). The flow drops them, so that no path
+# starts at test_se, as before it was free in func.
+unset_input_delay -clock clk_shift [get_ports test_se]
+unset_path_exceptions -setup -from [get_ports test_se]
+unset_path_exceptions -hold -from [get_ports test_se]
 
 # Writes the worst slack per clock and the worst paths of a stage.
 proc report_stage {stage} {
