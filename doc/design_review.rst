@@ -484,7 +484,7 @@ source; it ran no tool. Its rows are RV-1 to RV-9.
      - 30 islands (6 by 5) of 1.268 um2 each, derived from the kit's LEF and the measured scan netlist; AO22 in
        place of a mux; no rows added, since the release keeps release 1.1's outline.
      - check-floorplan utilization item: 54.96% (55.0% as printed) on the release 1.3 scan netlist with spares,
-       in CI and run 30.
+       in CI and runs 30 and 32.
    * - RS-2
      - high
      - The stitch follows every SDFH flop's clock to a controller and stops on a spare flop with a tied clock; the
@@ -503,7 +503,7 @@ source; it ran no tool. Its rows are RV-1 to RV-9.
        BUFx2 where an HB4 does not fit; the closure ECO may resize; endpoints left under the margin are listed
        in ``eco_repaired_hold_left.txt``.
      - The routed repair's report of endpoints taken and left, and sign-off setup and hold in every mode at SS
-       and FF (run 30).
+       and FF (runs 30 and 32).
    * - RS-4
      - medium
      - The clip flags' crossing entry and the bench's clip run existed only in the ECO's configuration, and the
@@ -517,24 +517,24 @@ source; it ran no tool. Its rows are RV-1 to RV-9.
        spares.
      - CI shows what ``--early`` and the floorplan and scan scripts judge; the first make signoff, started as
        soon as the spares passed CI, shows the rest.
-     - signoff early (PASS with the spares, 26 of 26 constrained items) and run 30.
+     - signoff early (PASS with the spares, 26 of 26 constrained items) and runs 30 and 32.
    * - RV-1
      - high
      - The closure ECO still added delay cells for shift and capture hold misses before the route, with no
        setup guard.
      - Those cells take the same guard as the routed repair, from the SS setup slack of func and capture
        before the ECO.
-     - eco.log lines ``eco_hold:`` with each endpoint's setup room (run 30).
+     - eco.log lines ``eco_hold:`` with each endpoint's setup room (runs 30 and 32).
    * - RV-2
      - high
      - An endpoint below 0 ps with no setup room for an HB4 was only listed.
      - Smaller delay cells (HB1, BUFx2) are tried under the same guard; what is left is listed.
-     - ``eco_repaired_hold_left.txt`` and sign-off hold at FF (run 30).
+     - ``eco_repaired_hold_left.txt`` and sign-off hold at FF (runs 30 and 32).
    * - RV-3
      - medium
      - The room test used bare cell delays, without the slow-corner derate or the new wire.
      - The SS delay is taken 1.1 times.
-     - Sign-off setup at the new delay cells' endpoints (run 30).
+     - Sign-off setup at the new delay cells' endpoints (runs 30 and 32).
    * - RV-4
      - medium
      - The floorplan check's damage test expected a spare count failure that no damage planted.
@@ -550,7 +550,7 @@ source; it ran no tool. Its rows are RV-1 to RV-9.
      - medium
      - ``make clock-checks`` took the starting utilization from the floorplan database, without the spares.
      - It reads the spare stage's database.
-     - make clock-checks and check-floorplan print the same utilization (run 30).
+     - make clock-checks and check-floorplan print the same utilization (runs 30 and 32).
    * - RV-7
      - low
      - An output port among the hold endpoints would stop the routed repair.
@@ -562,13 +562,13 @@ source; it ran no tool. Its rows are RV-1 to RV-9.
        report.
      - A route that stops on DRT-1231 starts again with that pin's net cleared; ``ECO_ROUTE=full`` routes every
        signal net again instead, by hand; sign-off's routing and drc checks judge the result.
-     - signoff routing and drc (run 30).
+     - signoff routing and drc (runs 30 and 32).
    * - RV-9
      - low
      - The tie repair and the tree builder were not yet seen with the spares in; signoff's notes report a
        do-not-touch spare flop stopping the tree builder.
      - None needed if both pass.
-     - check-floorplan spare ties at global placement (CI) and the clock-tree stage of run 30.
+     - check-floorplan spare ties at global placement (CI) and the clock-tree stages of runs 30 and 32.
 
 The review found the fold, the stage names and files of the ECO chain and every other script that enumerates
 instances sound with the spares. Equivalence, LVS, power and IR were not read for the spares.

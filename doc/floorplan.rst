@@ -98,8 +98,8 @@ chain trace of ``make scan-sim`` and the floorplan check leave the prefix out, a
 buffers with open outputs skips it.
 
 The count comes from the area that the floorplan check's 55% ceiling leaves on the fixed outline. The
-release 1.3 scan netlist has 9,115.1 um2 of cells and the macros 3,089.9 um2, 12,205.0 um2 in all. 55% of the
-22,274.6 um2 core is 12,251.0 um2, which leaves 46.0 um2, room for 36 islands at 45.7 um2. We place 30 (a
+release 1.3 scan netlist has 9,115.2 um2 of cells and the macros 3,089.9 um2, 12,205.1 um2 in all. 55% of the
+22,274.6 um2 core is 12,251.0 um2, which leaves 45.9 um2, room for 36 islands at 45.7 um2. We place 30 (a
 6 by 5 grid, 38.0 um2), which gives a starting utilization of 54.96% and keeps 8 um2 for synthesis to move
 without pushing the floorplan over 55%. More spares would need whole rows: one more row adds 51 um2 of core
 and keeps the aspect within the check's 1.57 to 1.63, but the release keeps release 1.1's outline and pin plan,

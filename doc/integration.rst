@@ -215,7 +215,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
 
 .. Tables below are written by scripts/integration_tables.py.
 
-.. list-table:: Clock arrival at the sinks, run 30
+.. list-table:: Clock arrival at the sinks, run 32
    :header-rows: 1
 
    * - Mode
@@ -234,267 +234,267 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - tx
      - registers
      - 3209
-     - 217.2
-     - 266.1
-     - 298.6
-     - 133.7
-     - 165.3
-     - 188.5
+     - 237.8
+     - 262.9
+     - 309.6
+     - 146.5
+     - 162.5
+     - 197.6
    * - func
      - clk_tx
      - tx
      - register files
      - 12
-     - 223.9
-     - 256.0
-     - 286.2
-     - 139.0
-     - 159.8
-     - 184.2
+     - 221.9
+     - 253.4
+     - 283.0
+     - 136.3
+     - 158.0
+     - 179.0
    * - func
      - clk_tx
      - tx
      - port registers
      - 175
-     - 217.2
-     - 264.7
-     - 297.8
-     - 133.7
-     - 164.5
-     - 188.5
+     - 237.8
+     - 264.1
+     - 297.2
+     - 146.7
+     - 163.7
+     - 187.4
    * - func
      - clk_trn
      - trn
      - registers
      - 7001
-     - 235.9
-     - 271.7
-     - 309.1
-     - 137.8
-     - 164.9
-     - 192.8
+     - 241.1
+     - 290.7
+     - 337.9
+     - 147.2
+     - 176.2
+     - 210.9
    * - func
      - clk_trn
      - trn
      - register files
      - 12
-     - 232.9
-     - 264.5
-     - 295.3
-     - 143.5
-     - 164.3
-     - 185.5
+     - 249.4
+     - 284.3
+     - 318.2
+     - 153.8
+     - 177.0
+     - 201.6
    * - func
      - clk_trn
      - trn
      - port registers
      - 10
-     - 239.4
-     - 269.2
-     - 303.9
-     - 142.8
-     - 161.5
-     - 187.8
+     - 260.7
+     - 289.1
+     - 321.3
+     - 153.2
+     - 172.5
+     - 196.5
    * - func
      - clk_fab
      - fab
      - registers
      - 254
-     - 164.7
-     - 182.9
-     - 202.4
-     - 99.7
-     - 112.2
-     - 126.9
+     - 163.9
+     - 188.8
+     - 210.4
+     - 99.4
+     - 115.1
+     - 130.1
    * - func
      - clk_fab
      - fab
      - port registers
      - 216
-     - 164.7
-     - 182.7
-     - 202.4
-     - 99.7
-     - 112.0
-     - 126.9
+     - 163.9
+     - 188.3
+     - 210.4
+     - 99.4
+     - 114.8
+     - 130.1
    * - capture
      - clk_tx
      - tx
      - registers
      - 3209
-     - 217.2
-     - 266.1
-     - 298.6
-     - 133.7
-     - 165.3
-     - 188.5
+     - 237.8
+     - 262.9
+     - 309.6
+     - 146.5
+     - 162.5
+     - 197.6
    * - capture
      - clk_tx
      - tx
      - register files
      - 12
-     - 223.9
-     - 256.0
-     - 286.2
-     - 139.0
-     - 159.8
-     - 184.2
+     - 221.9
+     - 253.4
+     - 283.0
+     - 136.3
+     - 158.0
+     - 179.0
    * - capture
      - clk_tx
      - tx
      - port registers
      - 179
-     - 217.2
-     - 264.7
-     - 297.8
-     - 133.7
-     - 164.5
-     - 188.5
+     - 237.8
+     - 264.0
+     - 297.2
+     - 146.7
+     - 163.6
+     - 187.4
    * - capture
      - clk_trn
      - trn
      - registers
      - 7001
-     - 235.9
-     - 271.7
-     - 309.1
-     - 137.8
-     - 164.9
-     - 192.8
+     - 241.1
+     - 290.7
+     - 337.9
+     - 147.2
+     - 176.2
+     - 210.9
    * - capture
      - clk_trn
      - trn
      - register files
      - 12
-     - 232.9
-     - 264.5
-     - 295.3
-     - 143.5
-     - 164.3
-     - 185.5
+     - 249.4
+     - 284.3
+     - 318.2
+     - 153.8
+     - 177.0
+     - 201.6
    * - capture
      - clk_trn
      - trn
      - port registers
      - 20
-     - 239.1
-     - 270.3
-     - 304.2
-     - 142.7
-     - 162.6
-     - 189.5
+     - 259.9
+     - 289.8
+     - 332.0
+     - 152.9
+     - 173.5
+     - 206.0
    * - capture
      - clk_shift
      - fab
      - registers
      - 254
-     - 298.6
-     - 325.7
-     - 354.1
-     - 185.7
-     - 203.5
-     - 223.5
+     - 337.1
+     - 373.4
+     - 406.4
+     - 216.3
+     - 239.1
+     - 261.3
    * - capture
      - clk_shift
      - fab
      - port registers
      - 216
-     - 298.6
-     - 325.5
-     - 354.1
-     - 185.7
-     - 203.4
-     - 223.5
+     - 337.1
+     - 372.9
+     - 406.4
+     - 216.3
+     - 238.8
+     - 261.3
    * - shift
      - clk_shift
      - tx
      - registers
      - 3209
-     - 269.7
-     - 320.9
+     - 325.7
      - 355.8
-     - 165.3
-     - 198.3
-     - 222.8
+     - 407.5
+     - 200.2
+     - 219.1
+     - 257.0
    * - shift
      - clk_shift
      - tx
      - register files
      - 12
-     - 276.3
-     - 310.8
-     - 343.4
-     - 170.6
-     - 192.7
-     - 218.5
+     - 309.7
+     - 346.2
+     - 380.8
+     - 190.0
+     - 214.5
+     - 238.4
    * - shift
      - clk_shift
      - tx
      - port registers
      - 3207
-     - 269.7
-     - 320.9
+     - 325.7
      - 355.8
-     - 165.3
-     - 198.3
-     - 222.8
+     - 407.5
+     - 200.2
+     - 219.1
+     - 257.0
    * - shift
      - clk_shift
      - trn
      - registers
      - 7001
-     - 280.5
-     - 318.1
-     - 357.4
-     - 174.1
-     - 202.9
-     - 232.6
+     - 308.7
+     - 361.7
+     - 412.2
+     - 205.0
+     - 237.0
+     - 274.8
    * - shift
      - clk_shift
      - trn
      - register files
      - 12
-     - 277.4
-     - 310.9
-     - 343.7
-     - 179.9
-     - 202.4
-     - 225.3
+     - 317.0
+     - 355.2
+     - 392.6
+     - 211.6
+     - 237.9
+     - 265.4
    * - shift
      - clk_shift
      - trn
      - port registers
      - 6999
-     - 280.5
-     - 318.1
-     - 357.4
-     - 174.1
-     - 202.9
-     - 232.6
+     - 308.7
+     - 361.6
+     - 412.2
+     - 205.0
+     - 237.0
+     - 274.8
    * - shift
      - clk_shift
      - fab
      - registers
      - 254
-     - 298.6
-     - 325.7
-     - 354.1
-     - 185.7
-     - 203.5
-     - 223.5
+     - 337.1
+     - 373.4
+     - 406.4
+     - 216.3
+     - 239.1
+     - 261.3
    * - shift
      - clk_shift
      - fab
      - port registers
      - 252
-     - 298.6
-     - 325.7
-     - 354.1
-     - 185.7
-     - 203.5
-     - 223.5
+     - 337.1
+     - 373.4
+     - 406.4
+     - 216.3
+     - 239.1
+     - 261.3
 
-.. list-table:: Port budgets as built, run 30
+.. list-table:: Port budgets as built, run 32
    :header-rows: 1
 
    * - Mode
@@ -513,59 +513,59 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 370
      - 0
-     - 265.41
-     - 164.89
-     - 40.8 (SS)
-     - 30.3 (FF)
+     - 262.24
+     - 162.11
+     - 43.0 (SS)
+     - 6.3 (FF)
    * - func
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
      - output
      - 410
      - 0
-     - 265.41
-     - 164.89
-     - 49.6 (SS)
-     - 56.9 (FF)
+     - 262.24
+     - 162.11
+     - 18.7 (SS)
+     - 59.7 (FF)
    * - func
      - obs_tdata[*] obs_tuser obs_tvalid
      - clk_tx
      - input
      - 330
      - 0
-     - 265.41
-     - 164.89
-     - 132.2 (SS)
-     - 19.8 (FF)
+     - 262.24
+     - 162.11
+     - 143.9 (SS)
+     - 12.7 (FF)
    * - func
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_fab
      - input
      - 1250
      - 0
-     - 181.19
-     - 111.09
-     - 125.9 (SS)
-     - 33.4 (FF)
+     - 187.09
+     - 114.01
+     - 96.3 (SS)
+     - 30.4 (FF)
    * - func
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_fab
      - output
      - 1250
      - 0
-     - 181.19
-     - 111.09
-     - 985.5 (SS)
-     - 45.6 (FF)
+     - 187.09
+     - 114.01
+     - 984.6 (SS)
+     - 44.3 (FF)
    * - func
      - test_so[*]
      - clk_shift
      - output
      - 4000
      - 0
-     - 275.20
-     - 179.03
-     - 5683.5 (SS)
+     - 321.02
+     - 215.67
+     - 5672.3 (SS)
      - no path
    * - capture
      - s_axis_tdata[*] s_axis_tvalid
@@ -573,59 +573,59 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - input
      - 370
      - 0
-     - 265.41
-     - 164.89
-     - 40.8 (SS)
-     - 30.3 (FF)
+     - 262.24
+     - 162.11
+     - 43.0 (SS)
+     - 6.3 (FF)
    * - capture
      - m_axis_tdata[*] m_axis_tvalid
      - clk_tx
      - output
      - 410
      - 0
-     - 265.41
-     - 164.89
-     - 49.6 (SS)
-     - 56.9 (FF)
+     - 262.24
+     - 162.11
+     - 18.7 (SS)
+     - 59.7 (FF)
    * - capture
      - obs_tdata[*] obs_tuser obs_tvalid
      - clk_tx
      - input
      - 330
      - 0
-     - 265.41
-     - 164.89
-     - 132.2 (SS)
-     - 19.8 (FF)
+     - 262.24
+     - 162.11
+     - 143.9 (SS)
+     - 12.7 (FF)
    * - capture
      - ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready
      - clk_shift
      - input
      - 1250
      - 0
-     - 324.91
-     - 203.12
-     - 7382.1 (SS)
-     - 23.4 (FF)
+     - 372.61
+     - 238.76
+     - 7347.2 (SS)
+     - 16.7 (FF)
    * - capture
      - ahb_hrdata[*] ahb_hreadyout ahb_hresp
      - clk_shift
      - output
      - 1250
      - 0
-     - 324.91
-     - 203.12
-     - 8261.5 (SS)
-     - 45.0 (FF)
+     - 372.61
+     - 238.76
+     - 8260.8 (SS)
+     - 43.7 (FF)
    * - capture
      - test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
      - input
      - 4000
      - 0
-     - 324.91
-     - 203.12
-     - 5394.9 (SS)
+     - 372.61
+     - 238.76
+     - 5292.3 (SS)
      - no path
    * - capture
      - test_so[*]
@@ -633,32 +633,32 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - output
      - 4000
      - 0
-     - 324.91
-     - 203.12
-     - 5486.8 (SS)
-     - 82.4 (FF)
+     - 372.61
+     - 238.76
+     - 5430.8 (SS)
+     - 110.3 (FF)
    * - shift
      - test_se test_si[*] test_tx_trigger test_trn_trigger
      - clk_shift
      - input
      - 4000
      - 0
-     - 319.12
-     - 201.51
-     - 3048.7 (SS)
-     - 13.3 (FF)
+     - 360.12
+     - 231.58
+     - 2406.0 (SS)
+     - 19.4 (FF)
    * - shift
      - test_so[*]
      - clk_shift
      - output
      - 4000
      - 0
-     - 319.12
-     - 201.51
-     - 5371.2 (SS)
-     - 63.3 (FF)
+     - 360.12
+     - 231.58
+     - 5367.9 (SS)
+     - 61.6 (FF)
 
-.. list-table:: Spare islands, run 30
+.. list-table:: Spare islands, run 32
    :header-rows: 1
 
    * - Island
@@ -786,7 +786,7 @@ reaches or is reached from. The register-file rows rest on their typical-only vi
      - 172.854, 108.270
      - 0.055
 
-.. list-table:: Farthest row site from a spare of each kind, run 30
+.. list-table:: Farthest row site from a spare of each kind, run 32
    :header-rows: 1
 
    * - Kind
@@ -838,11 +838,10 @@ What was run
 ============
 
 ``make views`` and ``make test-views`` were developed and run on the final databases of runs 11, 13, 14 and 15.
-Every figure above is from run 29, release 1.2 at 898ae88, the ECO's final database (SIGNOFF PASS from a fresh
-clone and under ``--release``, runs/16-release-1.2.rst): ``make eco-clip-views CLIP_RUN_NAME="run 29"`` passed on
-it (each mode's SDC at SS and FF read back with check_setup clean, Liberty for func and capture at SS and FF
-written one corner a session, LEF, GDS and netlist in agreement), ``make eco-clip-integration-doc
-CLIP_RUN_NAME="run 29"`` wrote the tables, and ``make test-views BUILD_DIR=build/eco_clip`` caught every planted
-fault in damaged copies of those views. Release 1.1's tables (run 24) are in this file at ce328cc and release
-1.0's at b426c79. Flat timing of the top with the block's netlist and SPEF, and the top's own drop down to the M7
-straps, are the top level's to run.
+Every figure above is from run 32, release 1.3 at a318d0d (SIGNOFF PASS from a fresh clone,
+runs/18-release-1.3.rst): ``make views`` passed on its final database (each mode's SDC at SS and FF read back
+with check_setup clean, Liberty for func and capture at SS and FF written one corner a session, LEF, GDS and
+netlist in agreement), ``make integration-doc RUN="run 32"`` wrote the tables, and ``make test-views`` caught
+every planted fault in damaged copies of those views. Release 1.2's tables (run 29) are in this file at e19df55,
+release 1.1's (run 24) at ce328cc and release 1.0's at b426c79. Flat timing of the top with the block's
+netlist and SPEF, and the top's own drop down to the M7 straps, are the top level's to run.

@@ -5,7 +5,8 @@ Spare-cell respin: first layout (run 30)
 Run 30 is the first layout of the respin that folds release 1.2 into the sources and lays down 30 islands of
 spare cells (*Midge-DPD floorplan*, section Spare cells). It ran ``make signoff`` in a fresh clone beside the
 working checkout, with an empty build folder, 12 threads and the lock compared. Its layout is not released: the
-scan enable was found to act in func after it (run 31, ``18-release-1.3``), and the mend needs a new layout.
+scan enable was found to act in func after it, and the mend needed a new layout (runs 31 and 32,
+``18-release-1.3``).
 
 .. list-table::
    :header-rows: 1

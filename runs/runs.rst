@@ -531,3 +531,30 @@ function checks (bench, coverage, mutants) are recorded in 04-function-mutants.
      - 61,176
      - 9,652
      - 17-spare-respin
+   * - 31
+     - 11748f4, then with the flow's view changed
+     - make signoff in a fresh clone, twice: the flow's timing view timed test_se into the clock trees as data,
+       placement cloned the clk_trn mux, and the clock-tree stage stopped (Empty command name in cts.tcl)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 18-release-1.3
+   * - 32
+     - a318d0d
+     - make signoff in a fresh clone (release 1.3, scan enable qualified by test_mode): route 63 min 39 s, 0
+       markers; closure ECO 78 min (25 and 8 nets, 0 markers); SIGNOFF PASS, 28 passed, every own check; 4 h 37
+       min 50 s, peak 24.3 GB
+     - +18.7 (signoff, SS)
+     - +24.5 (flow final, SS)
+     - 0
+     - +5.28 (every mode, FF); +21.7 / +14.1 (shift, SS / TT)
+     - 0
+     - 0
+     - 61,082
+     - 9,547
+     - 18-release-1.3
