@@ -89,11 +89,13 @@ of the slowdown was not traced. The closure ECO:
    * - Leakage recovery
      - 6,284 logic cells to a higher threshold voltage
 
-Sign-off: SIGNOFF PASS, 28 passed, (gatesim ran capture_train and
-conflicts with test_se high on the synthesized and the final netlist, 24 of 24 items). Own checks: scan-sim (16 chains, 10,462 flops, 146,096 bits), test-scan-sim, clock-checks, test-clock-checks,
-mode-select-delay (216 to 351 ps against 2 ns), test-mode-select-delay, occ-sim, fourstate-sim and
-sync-readback-sim all pass. The whole ``make signoff`` took 4 h 37 min 50 s, peak 24.3 GB. ``--release`` on its own output folder: SIGNOFF PASS, 29 passed, record 19 of 19. ``make views`` and
-``make test-views``: pass, and ``make integration-doc RUN="run 32"`` wrote the integration tables.
+Sign-off: SIGNOFF PASS, 28 passed (gatesim ran capture_train and conflicts with test_se high on the synthesized
+and the final netlist, 24 of 24 items). Own checks: scan-sim (16 chains, 10,462 flops, 146,096 bits),
+test-scan-sim, clock-checks, test-clock-checks, mode-select-delay (216 to 351 ps against 2 ns),
+test-mode-select-delay, occ-sim, fourstate-sim and sync-readback-sim all pass. The whole ``make signoff`` took
+4 h 37 min 50 s, peak 24.3 GB. ``--release`` on its own output folder: SIGNOFF PASS, 29 passed, record 19 of
+19. ``make views`` and ``make test-views`` pass, and ``make integration-doc RUN="run 32"`` wrote the
+integration tables.
 
 .. list-table:: Run 32 against run 29 (release 1.2) and run 30
    :header-rows: 1
